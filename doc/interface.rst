@@ -1,0 +1,408 @@
+Crepe-HSE interface
+===================
+
+This document specifies what is seen at the ports and registers of
+``crepe_hse``. The units, arithmetic and clocking are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_in``
+     - in
+     - 1
+     -
+     - west
+     - core clock from the chip PLL, 1.0625 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west
+     - whole-block reset, active low
+   * - ``rst_h_n``
+     - in
+     - 1
+     - async
+     - west
+     - clk_h domain reset, active low
+   * - ``rst_q_n``
+     - in
+     - 1
+     - async
+     - west
+     - clk_q domain reset, active low
+   * - ``clk_h_out``
+     - out
+     - 1
+     -
+     - west
+     - forwarded clk_h, reference for the AXI and ``irq`` ports
+   * - ``clk_q_out``
+     - out
+     - 1
+     -
+     - north
+     - forwarded clk_q, reference for the ``smp_`` ports
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - clk_h
+     - west
+     - write address channel
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - clk_h
+     - west
+     - write data channel
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - clk_h
+     - west
+     - write response channel
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - clk_h
+     - west
+     - read address channel
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - clk_h
+     - west
+     - read data channel
+   * - ``irq``
+     - out
+     - 1
+     - clk_h
+     - west
+     - interrupt, level, active high
+   * - ``smp_data``
+     - in
+     - 64
+     - clk_q
+     - north
+     - sample word, 16 samples, oldest in bits 3:0
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - clk_q
+     - north
+     - sample handshake
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - west
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in scan test: selects ``scan_clk``, bypasses dividers and resets
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - west
+     - 1 while shifting
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan_clk
+     - west
+     - scan chain ends
+
+All AXI and ``irq`` timing counts from ``clk_h_out`` at its pin, and the
+``smp_`` timing from ``clk_q_out``. In the RTL the scan chains are not yet
+stitched: ``scan_out`` is 0 and ``scan_in`` is not read.
+
+The AXI slave accepts one write and one read at a time. A write completes when
+both the address and the data have been accepted. Reads and writes are
+independent, and when both complete in one clk_h cycle on the same register
+the read returns the value from before the write. ``s_axi_wstrb`` is honoured
+on RW registers, byte by byte. Every response is OKAY (0), except an access to
+an unmapped address or a write to a read-only register, which returns SLVERR
+(2) and changes nothing. ``awready``, ``wready``, ``arready``, ``bvalid``,
+``rvalid`` and ``irq`` are 0 from the assertion of ``rst_h_n`` or
+``rst_core_n`` until the first clk_h edge after the clk_h domain is released.
+A transfer that was in flight when the reset came is lost.
+
+Sample ingest
+-------------
+
+A word is taken at a clk_q edge with ``smp_valid`` and ``smp_ready`` both 1.
+``smp_ready`` is 1 while a capture is armed and fewer than 1,024 words have
+been taken, and 0 otherwise. The words are written to the snapshot in order,
+word 0 first. When the 1,024th word is taken the capture ends, and
+IRQ_STATUS.CAPTURE is set.
+
+Registers
+---------
+
+Addresses are byte addresses. All registers are 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x48534531
+     - identification
+   * - 0x004
+     - CONFIG
+     - RO
+     - see text
+     - bits 7:0 ``NUM_CHANNELS``
+   * - 0x008
+     - CTRL
+     - RW
+     - 0
+     - bit 0 SYSTEM (0 GPS, 1 BeiDou), bit 1 SKIP_SEARCH
+   * - 0x00C
+     - CMD
+     - WO
+     -
+     - bit 0 ARM_CAPTURE, bit 1 START, bit 2 PREDICT, bit 3 PASS, bit 4
+       ABORT (one command a write; write 1 to the bit)
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - bit 0 BUSY, bit 1 CAPTURING, bit 2 SNAPSHOT_VALID, bit 3 CONVERGED,
+       bits 7:4 FAIL_CODE, bits 15:8 ITERATIONS, bits 23:16 VERIFIED,
+       bit 24 CAPTURE_ERROR, bit 25 CMD_ERROR
+   * - 0x014
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 DONE, bit 1 PASS, bit 2 CAPTURE, bit 3 ERROR
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x01C
+     - THRESHOLD
+     - RW
+     - 0x00010000
+     - tap power a peak must exceed to verify
+   * - 0x020
+     - LIMITS
+     - RW
+     - 0x00000408
+     - bits 3:0 MAX_ITER, bits 12:8 SEARCH_MIN (channels needed to accept a
+       search offset), bits 31:16 CONV_LIMIT (metres)
+   * - 0x024
+     - FREQ_OFFSET
+     - RW
+     - 0
+     - carrier offset added to every channel, signed, units of 2^-32 cycle
+       per sample
+   * - 0x028
+     - SEARCH_WINDOW
+     - RW
+     - 0
+     - number of offsets to try, 0 meaning the whole code (293 GPS, 585
+       BeiDou)
+   * - 0x02C
+     - PASS_COUNT
+     - RO
+     - 0
+     - passes completed since START
+   * - 0x030
+     - SEARCH_RESULT
+     - RO
+     - 0
+     - offset index at which the search succeeded
+   * - 0x034
+     - CAPTURE_COUNT
+     - RO
+     - 0
+     - words taken by the current or last capture
+   * - 0x040
+     - MEM_ADDR
+     - RW
+     - 0
+     - bits 10:0 word address: 0 to 1,023 orbit, 1,024 to 1,151 fix
+   * - 0x044
+     - MEM_WDATA_LO
+     - RW
+     - 0
+     - bits 31:0 of the word to write
+   * - 0x048
+     - MEM_WDATA_HI
+     - RW
+     - 0
+     - bits 63:32 of the word to write
+   * - 0x04C
+     - MEM_CMD
+     - WO
+     -
+     - bit 0 READ, bit 1 WRITE; MEM_ADDR increments after each
+   * - 0x050
+     - MEM_RDATA_LO
+     - RO
+     - 0
+     - bits 31:0 of the last word read
+   * - 0x054
+     - MEM_RDATA_HI
+     - RO
+     - 0
+     - bits 63:32 of the last word read
+   * - 0x058
+     - MEM_STATUS
+     - RO
+     - 0
+     - bit 0 BUSY, bit 1 ERROR
+   * - 0x400 + 0x40 c + 4 w
+     - CHANNEL c, word w (w = 0 to 5)
+     - RW
+     - 0
+     - shadow register w of channel c
+   * - 0x400 + 0x40 c + 0x20 + 4 m
+     - CHANNEL c, power m (m = 0 to 7)
+     - RO
+     - 0
+     - tap power m of channel c's last finished pass
+
+Commands
+~~~~~~~~
+
+ARM_CAPTURE starts a capture of 1,024 words and clears SNAPSHOT_VALID. START
+runs the engine on the snapshot. PREDICT runs the predictor on the first group
+of the visibility list with the working fix and writes the channels' shadow
+registers and the geometry rows, without a pass. PASS runs one pass with the
+shadow registers as they stand. ABORT stops the engine after the pass in
+progress, with FAIL_CODE 7.
+
+A command that cannot be taken sets CMD_ERROR and IRQ_STATUS.ERROR and does
+nothing else: ARM_CAPTURE, START, PREDICT or PASS while BUSY or CAPTURING,
+START or PASS without SNAPSHOT_VALID, a CMD write with more than one bit set,
+and a write to a channel's shadow register while BUSY. So a capture and a pass
+never meet on the snapshot, and START while busy is refused. A CMD write with
+no bit set, and ABORT while idle, do nothing. CMD_ERROR tells whether the last
+CMD write with a bit set, or the last channel shadow write, was refused.
+STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends.
+IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises. A reset of the clk_h
+domain alone clears SNAPSHOT_VALID, so the snapshot must be captured again.
+
+START and PREDICT clear PASS_COUNT, ITERATIONS, SEARCH_RESULT, FAIL_CODE,
+CONVERGED and VERIFIED. FAIL_CODE and CONVERGED take their final values when
+BUSY falls, in the cycle in which IRQ_STATUS.DONE is set. A PASS command sets
+IRQ_STATUS.PASS and not DONE. VERIFIED saturates at 31.
+
+Memory window and channel window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write response to MEM_CMD comes when the memory operation has finished, so
+MEM_RDATA_LO and MEM_RDATA_HI hold the word once the MEM_CMD write has been
+answered. MEM_CMD with both bits set writes. MEM_ADDR increments when the
+request is sent. An address above 1,151 is answered with MEM_STATUS.ERROR set
+and, for a read, zero data. MEM_STATUS.ERROR is the error flag of the last
+operation, also set when the clk_q domain was reset during it. A request waits
+while the clk_q domain is in reset.
+
+The write response to a channel shadow word comes when the word has been sent
+to pass control. A read of a channel word is answered when pass control
+returns it. A shadow write with a partial strobe reads the word back, merges
+the strobed bytes and writes it. Reads of CMD and MEM_CMD return 0 with OKAY.
+Address bits 1:0 are ignored.
+
+Outcome codes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - FAIL_CODE
+     - Meaning
+   * - 0
+     - none (CONVERGED is 1 after success)
+   * - 1
+     - search window exhausted
+   * - 2
+     - fewer than five verified satellites in an iteration
+   * - 3
+     - pivot below the minimum (singular normal equations)
+   * - 4
+     - no convergence within MAX_ITER iterations
+   * - 5
+     - memory error (orbit memory reset during an access)
+   * - 7
+     - aborted
+
+On any failure the engine leaves the input fix rows untouched, writes nothing
+to the result rows, goes idle and sets IRQ_STATUS.DONE.
+
+Fix memory
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0
+     - input fix: x (bits 31:0) and y (bits 63:32), metres, signed
+   * - 1
+     - input fix: z (bits 31:0) and clock bias (bits 63:32), metres, signed
+   * - 2
+     - input fix: receiver time of the first sample, units of 2^-16 s
+   * - 3
+     - bits 7:0 number of visible satellites
+   * - 4 to 7
+     - working fix, as words 0 to 3
+   * - 8 to 11
+     - result fix, as words 0 to 3
+   * - 16 to 27
+     - visibility list, slot numbers as bytes, first in bits 7:0 of word 16
+   * - 32 to 127
+     - geometry rows, written by the predictor
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered in clk_h. A cause
+that is set in the same cycle as a write of 1 to its IRQ_STATUS bit stays
+set: the new event wins over the clear.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI write and read to one register, completing in one cycle
+     - the read returns the old value
+   * - host access to an orbit or fix word while the predictor or solver
+       uses the memory
+     - the arbiter serves the solver, then the predictor, then the host; the
+       order between a host write and an engine read of the same word is
+       free
+   * - ARM_CAPTURE while a pass replays
+     - refused with CMD_ERROR
+   * - START while BUSY
+     - refused with CMD_ERROR
+   * - interrupt clear in the cycle of a new event
+     - the event stays set

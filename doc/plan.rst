@@ -1,0 +1,362 @@
+Crepe-HSE specification
+=======================
+
+Crepe-HSE is the hot-start engine of a low-power GNSS receiver. It keeps a
+4 ms snapshot of the front end's samples, predicts the code phase and Doppler
+of each visible satellite from stored orbit polynomials and the last fix,
+verifies each prediction by correlating it against the snapshot, and refines
+position, clock bias and coarse time by least squares until the fix converges.
+The block is one flat level, ``crepe_hse``, in ASAP7 at SS (0.63 V, 100 C),
+with 12 correlator channels (``NUM_CHANNELS``) and nine SRAMs.
+
+The ports and registers are specified in the interface document. This
+document covers the units, the arithmetic, the clocks and resets, and the
+floorplan.
+
+Normal operation
+----------------
+
+You load the orbit polynomials and the last fix through the indirect memory
+window, arm a capture, and the ingest unit fills the snapshot with 1,024
+sample words. You then write START. The sequencer runs the common-offset
+search (unless CTRL.SKIP_SEARCH is set) and then iterations. In each
+iteration the satellites of the visibility list are taken in groups of
+``NUM_CHANNELS``. For each group the predictor computes every channel's start
+state and the satellite's geometry row, a pass replays the snapshot through
+all channels, and the solver reads the tap powers of the pass, verifies the
+peak of each channel and adds the verified satellites to the normal
+equations. After the last group of an iteration the solver solves the normal
+equations by Cholesky and updates the working fix. The engine stops with
+success when the update is below CONV_LIMIT, or with a failure code.
+
+Passes run back to back: while pass *g* runs, the predictor prepares group
+*g+1* and the solver consumes the dump of pass *g-1*. A pass takes 4,096 core
+cycles, so the predictor and the solver each have 2,048 clk_h cycles per
+group.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Content
+   * - Clock generator
+     - ``crepe_clkgen``
+     - root
+     - clock mux, phase counter, core, half-rate and quarter-rate gates,
+       core reset sequencing
+   * - Reset synchronizers
+     - ``crepe_reset_sync``
+     - own domain
+     - one per domain
+   * - Ingest
+     - ``crepe_ingest``
+     - clk_q
+     - ``smp_`` handshake, word register, capture word count
+   * - Snapshot
+     - ``crepe_snapshot``
+     - clk_core
+     - four 256x64 SRAMs, capture write, replay read and broadcast
+   * - Pass control
+     - ``crepe_pass_ctrl``
+     - clk_core
+     - pass timing, shadow register writes, dump reads, pass-done
+   * - Correlator channel
+     - ``crepe_channel``
+     - clk_core, own gate
+     - Gold code (``crepe_gold``), code and carrier NCOs, 8 taps in I and Q,
+       squarer, tap powers, dump bank
+   * - Orbit memory
+     - ``crepe_orbit_mem``
+     - clk_q
+     - four 256x64 orbit SRAMs, one 128x64 fix SRAM, arbiter
+   * - Predictor
+     - ``crepe_predictor``
+     - clk_h
+     - polynomial evaluation, range, line of sight, code phase, Doppler,
+       Gold-code jump-ahead
+   * - Solver
+     - ``crepe_solver``
+     - clk_h
+     - peak search, verification, normal equations, Cholesky
+   * - Sequencer
+     - ``crepe_seq``
+     - clk_h
+     - offset search, iterations, convergence test, status
+   * - Host interface
+     - ``crepe_axi_regs``
+     - clk_h
+     - AXI4-Lite slave, registers, memory window, channel window, interrupt
+   * - Wrappers
+     - ``crepe_sram_256x64``, ``crepe_sram_128x64``, ``crepe_clock_gate``
+     -
+     - ``fakeram_256x64``, ``fakeram7_128x64``, ``ICGx1_ASAP7_75t_R``
+
+Every functional register has a synchronous, active-high reset from its
+domain's reset synchronizer. Only the synchronizers' first two stages have an
+asynchronous reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - clk_core
+     - ``clk_in`` through the clock mux and the core gate
+     - 941.18 ps
+     - phase counter, snapshot, pass control, channels
+   * - clk_h
+     - half-rate gate
+     - 1,882.35 ps
+     - host interface, sequencer, predictor, solver
+   * - clk_q
+     - quarter-rate gate
+     - 3,764.71 ps
+     - ingest, orbit memory
+   * - scan_clk
+     - ``scan_clk`` through the clock mux
+     - 10 ns
+     - every register in scan shift
+
+The clock mux selects ``scan_clk`` when ``scan_mode`` is 1. Its output is the
+root. The phase counter ``phase[1:0]`` is clocked by the ungated root and
+counts 0, 1, 2, 3 while the core synchronizer is released. It is held at 0
+while the core domain is in reset. Each gate latches its enable while the root
+is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Rising edges
+   * - core
+     - core domain active, or core in reset
+     - every root edge while enabled
+   * - half-rate
+     - ``phase[0] == 1``
+     - root edges after which ``phase`` is 0 or 2
+   * - quarter-rate
+     - ``phase == 3``
+     - root edges after which ``phase`` is 0
+
+So every clk_q edge is also a clk_h edge and a clk_core edge. In the SDC,
+clk_h and clk_q are generated clocks on the gate outputs with
+``-edges {1 2 5}`` and ``-edges {1 2 9}``. The forwarded clocks ``clk_h_out``
+and ``clk_q_out`` are driven from the gate outputs.
+
+After the core synchronizer releases, the divided clocks restart on the second
+root rising edge (``phase`` goes 0 to 1 on the first, and clk_h rises on the
+second). clk_q first rises on the fourth.
+
+Transfers between clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer between clk_core, clk_h and clk_q is register to register, is
+timed with one core period of setup, and uses the phase to decide when the
+receiving domain samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Source register updates
+     - Destination takes an event
+   * - core to h
+     - only when ``phase[0] == 1`` (at an h edge)
+     - every h edge
+   * - h to core
+     - every h edge
+     - only in core cycles with ``phase[0] == 0``
+   * - core to q
+     - only when ``phase == 3``
+     - every q edge
+   * - q to core
+     - every q edge
+     - only in core cycles with ``phase == 0``
+   * - h to q
+     - only in h cycles with ``q_last == 1``
+     - every q edge
+   * - q to h
+     - every q edge
+     - only in h cycles with ``q_last == 0``
+
+``q_last`` is an h-domain register, loaded at every h edge with
+``phase == 1``. It is 1 in the h cycle that ends at a q edge. Each h unit that
+talks to the q domain keeps its own copy. An event from a faster to a slower
+clock is held for one cycle of the slower clock, from one of its edges to the
+next. An event from a slower to a faster clock is one cycle of the slower
+clock long, and the faster domain acts on it only in its first cycle after
+the slower edge. So the destination sees every event exactly once. Data that
+goes with an event is launched from the same edge and held as long.
+
+Resets
+------
+
+Each domain has a reset port, asserted asynchronously and released through
+``crepe_reset_sync``: two flip-flops with an asynchronous reset (released
+synchronously), followed by one plain flip-flop whose output is the domain's
+synchronous reset (``rst_core``, ``rst_h``, ``rst_q``). So assertion reaches
+the functional logic synchronously as well, and a reset never reaches a
+register's data input within its setup window. The second stage's inverted
+output (``block_h``, ``block_q``) is asserted at once and gates the host and
+ingest ports. The domain reset register is also the report that other domains
+read: a domain ignores events from a domain whose report is 1. In scan mode
+the asynchronous resets are held off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Asynchronous input of the synchronizer
+     - Minimum length
+   * - ``rst_core_n``
+     - ``rst_core_n``
+     - 4 clk_in cycles
+   * - ``rst_h_n``
+     - ``rst_h_n`` and ``rst_core_n``
+     - 4 clk_in cycles
+   * - ``rst_q_n``
+     - ``rst_q_n`` and ``rst_core_n``
+     - 8 clk_in cycles
+
+``rst_core_n`` resets the whole block. While ``rst_core`` is 1 the phase
+counter is held, so clk_h, clk_q and the forwarded clocks stop low, and the
+core gate and every channel gate are forced on. When ``rst_core`` falls, the
+phase counter restarts, and the core logic reset ``rst_core_logic`` stays 1
+for 16 more root cycles (four clk_q edges, during which both divided domains
+load their report and clear their registers). It then falls at the first root
+edge at which ``rst_h`` and ``rst_q`` are both 0. The reports are not read
+before the 16 cycles have passed, because they may hold stale or power-up
+values.
+
+``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
+The dividers keep running. The core domain aborts a pass in progress (the
+dump is not signalled), and the orbit memory drops the h domain's requests.
+The AXI ports are blocked from the assertion on.
+
+``rst_q_n`` alone resets the ingest unit and the orbit memory. A capture in
+progress is aborted (STATUS.CAPTURE_ERROR is set in the h domain). Requests
+from the h domain that were waiting for the orbit memory are answered with
+zero data and an error flag when it leaves reset, so the predictor and solver
+end their operation with a failure.
+
+Arithmetic of a channel
+-----------------------
+
+Sample format: a 64-bit sample word holds 16 samples, the oldest in bits 3:0.
+A sample holds I in bits 1:0 and Q in bits 3:2. Each is sign and magnitude:
+bit 1 (or 3) is the sign (1 is negative) and bit 0 (or 2) the magnitude
+(0 gives 1, 1 gives 3). A replay cycle carries four samples, ``j = 0..3``,
+from bits ``4j+3:4j`` of a 16-bit quarter word, quarter 0 first.
+
+Shadow registers (written during a pass, committed at the first sample of the
+next pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Field
+     - Meaning
+   * - 0
+     - ``code_frac[31:0]``
+     - fraction of a chip at the pass's first sample, units of 2^-32 chip
+   * - 1
+     - ``code_inc[31:0]``
+     - chips per sample, units of 2^-32 chip
+   * - 2
+     - ``car_inc[31:0]``
+     - carrier cycles per sample, signed, units of 2^-32 cycle
+   * - 3
+     - ``enable`` (bit 31), ``system`` (bit 30), ``slot[6:0]`` (bits 22:16),
+       ``k0[10:0]`` (bits 10:0)
+     - channel on, 0 GPS L1 C/A or 1 BeiDou B1I, orbit slot, chip index of
+       the first history chip
+   * - 4
+     - ``g2[10:0]`` (bits 26:16), ``g1[10:0]`` (bits 10:0)
+     - generator states at chip ``k0 + 8``
+   * - 5
+     - ``g2_init[10:0]`` (bits 26:16), ``hist[7:0]`` (bits 7:0)
+     - the G2 state at chip 0, chips ``k0`` to ``k0 + 7`` (bit ``i`` is chip
+       ``k0 + i``)
+
+The code length ``L`` is 1,023 for GPS and 2,046 for BeiDou. The G1 state at
+chip 0 is all ones (GPS, 10 bits) or ``01010101010`` (BeiDou, 11 bits, stage 1
+in bit 0).
+
+Gold generator. Both systems use Fibonacci registers with stage 1 in bit 0
+and the output taken from the last stage (bit 9 for GPS, bit 10 for BeiDou).
+One step shifts every stage up by one and loads stage 1 with the feedback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - System
+     - G1 feedback (stages)
+     - G2 feedback (stages)
+   * - GPS
+     - 3, 10
+     - 2, 3, 6, 8, 9, 10
+   * - BeiDou
+     - 1, 7, 8, 9, 10, 11
+     - 1, 2, 3, 4, 5, 8, 9, 11
+
+The chip is ``G1 output XOR G2 output``, 1 meaning -1 in the correlation and
+0 meaning +1. A PRN is selected only by ``g2_init``, which the host computes
+from the PRN's G2 delay or phase selection and stores in the orbit slot. The
+generator counts its chip index, and when a step leaves chip ``L - 1`` it
+loads the chip-0 states instead of stepping (this truncates the BeiDou code to
+2,046 chips).
+
+Code NCO. The channel keeps ``frac`` (32 bits) and the history ``hist[7:0]``
+of chips ``k .. k+7``. In each replay cycle, with ``inc = code_inc``:
+
+* ``u_j = frac + j * inc`` (34 bits) for ``j = 0..3``
+* tap ``m`` (``m = 0..7``, offset ``(2m - 7) / 4`` chips) of sample ``j``
+  uses history bit ``floor((u_j[33:30] + 2m - 7) / 4) + 2``
+* ``s = frac + 4 * inc`` (34 bits), ``frac <= s[31:0]``, and the history
+  advances by ``a = s[33:32]`` chips (0 to 3): ``hist`` shifts down by ``a``
+  and takes ``a`` new chips from the generator at the top
+
+Carrier NCO. The channel keeps ``phase`` (32 bits, 0 at commit). Sample ``j``
+uses ``t_j = (phase[31:16] + j * car_inc[31:16])[15:13]`` (16-bit
+arithmetic), and ``phase <= phase + 4 * car_inc`` each cycle. Wipe-off uses
+the eight-entry table ``cos = 2, 1, -1, -2, -2, -1, 1, 2`` and
+``sin = 1, 2, 2, 1, -1, -2, -2, -1`` indexed by ``t_j``:
+``I' = I cos + Q sin`` and ``Q' = Q cos - I sin``, each in -12 to 12.
+
+Taps. For each tap ``m`` the cycle's sum over ``j`` of ``chip * I'`` and
+``chip * Q'`` is added into the coherent sums ``sum_i[m]`` and ``sum_q[m]``
+(18 bits, signed, saturating).
+
+Epochs. The prompt chip index is ``k + 2`` (mod ``L``). A cycle in which the
+prompt index passes from ``L - 1`` to 0 closes the fragment: the sums
+including that cycle are moved to the squarer buffer, and the sums restart at
+0. The last cycle of a pass also closes the fragment. A fragment shorter than
+32 cycles is dropped, so the buffer is always free when a fragment closes.
+
+Squarer. One squarer per channel takes the 16 buffered sums in order, tap 0
+I, tap 0 Q, tap 1 I, and so on, one a cycle, and adds
+``(sum_i^2 + sum_q^2) >> 6`` into ``power[m]`` (32 bits, saturating). The
+pass's powers are copied into the dump bank when the squarer has finished
+the pass's last fragment, and ``power`` then restarts at 0. The dump bank
+holds the eight powers of the last finished pass.
+
+Hand-off by pass control: a pass starts in the core cycle after the previous
+one when the sequencer has requested it, else the channels stop. Pass-done is
+signalled once every channel has copied its dump bank.
+
+Floorplan
+---------
+
+To be derived at the first synthesis.

@@ -1,0 +1,41 @@
+# Global placement
+
+read_db $::env(DESIGN_DIR)/scan.odb
+source [file join [file dirname [info script]] setup.tcl]
+read_sdc constraints/crepe_hse_flow.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Aim ten points above the cells' share of the free rows
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set density [expr {min(0.85, $cell_area / $row_area + 0.10)}]
+puts [format "global_place: cells %.0f um2 in %.0f um2 of rows, density %.2f" $cell_area $row_area $density]
+
+# Spread the cells without the pins
+global_placement -skip_io -density $density
+
+# Place the pins beside their logic
+# The edge constraints of the floorplan are kept in the database.
+place_pins -hor_layers M4 -ver_layers M5
+
+# Place with timing and congestion
+global_placement -timing_driven -routability_driven -density $density
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
+repair_design
+
+write_db $design_dir/global_place.odb

@@ -1,0 +1,71 @@
+# Scan flop swap
+
+read_db $::env(DESIGN_DIR)/pdn.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Swap every plain flop for its scan twin
+# SDFH has the pins of DFFHQN plus SE and SI, and a new instance keeps the
+# old name so that registers still match the RTL.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} continue
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops swapped to SDFH"
+
+# Hand the inferred clock gates to scan_en
+# Synthesis ties their test enable low; in shift every gate must pass the clock.
+set handed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} continue
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr handed
+}
+puts "scan: $handed inferred clock gates take scan_en"
+
+# Remove tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Connect the new cells' supplies
+global_connect
+
+write_db $design_dir/scan.odb

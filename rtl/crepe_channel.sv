@@ -1,0 +1,630 @@
+// Correlator channel
+
+module crepe_channel (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+  input  logic [15:0] smp,
+  input  logic        smp_valid,
+  input  logic        smp_first,
+  input  logic        smp_last,
+  input  logic        sh_we,
+  input  logic [2:0]  sh_addr,
+  input  logic [31:0] sh_wdata,
+  input  logic        rd_en,
+  input  logic [3:0]  rd_addr,
+  output logic [31:0] rd_data,
+  output logic        busy,
+  output logic        dump_done
+);
+
+  localparam int SAMPLES = 4;
+  localparam int TAPS    = 8;
+
+  logic channel_clk;
+
+  // Shadow registers
+  logic [31:0] code_frac_shadow;
+  logic [31:0] code_inc_shadow;
+  logic [31:0] car_inc_shadow;
+  logic        enable_shadow;
+  logic        system_shadow;
+  logic [6:0]  slot_shadow;
+  logic [10:0] k0_shadow;
+  logic [10:0] g1_shadow;
+  logic [10:0] g2_shadow;
+  logic [10:0] g2_init_shadow;
+  logic [7:0]  hist_shadow;
+  logic        shadow_fresh;
+
+  // Start state from the shadow registers
+  logic [11:0] start_code_length;
+  logic [11:0] start_gen_sum;
+  logic [10:0] start_gen_index;
+
+  // Active pass state
+  logic        load;
+  logic        step;
+  logic [31:0] code_inc;
+  logic [31:0] car_inc;
+  logic        channel_enable;
+  logic        system;
+  logic [10:0] g2_init;
+  logic [11:0] code_length;
+  logic [31:0] frac_next;
+  logic [1:0]  advance;
+  logic [3:0]  code_position [SAMPLES];
+  logic [7:0]  history;
+  logic [10:0] prompt_index;
+  logic [31:0] carrier_phase;
+  logic [2:0]  carrier_index [SAMPLES];
+  logic [2:0]  chips;
+
+  // Next pass state
+  logic [31:0] code_base;
+  logic [31:0] code_step;
+  logic [33:0] frac_sum [1:4];
+  logic [10:0] chip_extension;
+  logic [10:0] prompt_base;
+  logic [1:0]  prompt_step;
+  logic [11:0] prompt_length;
+  logic [11:0] prompt_sum;
+  logic        epoch_close;
+  logic [31:0] carrier_base;
+  logic [31:0] carrier_step;
+  logic [15:0] phase_high;
+  logic [15:0] inc_high;
+  logic [15:0] carrier_sum [SAMPLES];
+
+  // Input stage with carrier wipe-off
+  logic signed [4:0] wiped_i [SAMPLES];
+  logic signed [4:0] wiped_q [SAMPLES];
+  logic [SAMPLES-1:0] tap_chips [TAPS];
+  logic               input_valid;
+  logic               input_first;
+  logic               input_last;
+  logic               input_close;
+  logic               input_enable;
+  logic signed [4:0]  input_i [SAMPLES];
+  logic signed [4:0]  input_q [SAMPLES];
+  logic [SAMPLES-1:0] input_chips [TAPS];
+
+  // Tap stage
+  logic signed [6:0] tap_sum_i [TAPS];
+  logic signed [6:0] tap_sum_q [TAPS];
+  logic              tap_valid;
+  logic              tap_first;
+  logic              tap_last;
+  logic              tap_close;
+  logic              tap_enable;
+  logic signed [6:0] tap_i [TAPS];
+  logic signed [6:0] tap_q [TAPS];
+
+  // Coherent sums
+  logic               sum_restart;
+  logic               restart;
+  logic [5:0]         fragment_length;
+  logic [5:0]         length_now;
+  logic               fragment_end;
+  logic               store;
+  logic signed [17:0] sum_i [TAPS];
+  logic signed [17:0] sum_q [TAPS];
+  logic signed [17:0] next_sum_i [TAPS];
+  logic signed [17:0] next_sum_q [TAPS];
+
+  // Squarer
+  logic [4:0]         square_count;
+  logic signed [17:0] buffer [2*TAPS];
+  logic signed [8:0]  head_high;
+  logic [8:0]         head_low;
+  logic               product_valid;
+  logic               product_odd;
+  logic [16:0]        product_high;
+  logic signed [17:0] product_cross;
+  logic [17:0]        product_low;
+  logic [34:0]        square_full;
+  logic               square_valid;
+  logic               square_odd;
+  logic [34:0]        square;
+  logic [34:0]        square_held;
+  logic [35:0]        pair_sum;
+  logic               increment_valid;
+  logic [29:0]        increment;
+  logic [32:0]        power_sum;
+  logic [31:0]        power [TAPS];
+  logic               squarer_idle;
+
+  // Dump
+  logic        dump_pending;
+  logic        dump_now;
+  logic [31:0] dump_bank [TAPS];
+  logic [2:0]  read_tap;
+  logic [31:0] read_value;
+
+  // Decode a sample and the wipe-off table
+  function automatic logic signed [2:0] sample_value(input logic [1:0] code);
+    case (code)
+      2'd0:    return 3'sd1;
+      2'd1:    return 3'sd3;
+      2'd2:    return -3'sd1;
+      default: return -3'sd3;
+    endcase
+  endfunction
+
+  function automatic logic signed [2:0] cosine(input logic [2:0] index);
+    case (index)
+      3'd0:    return 3'sd2;
+      3'd1:    return 3'sd1;
+      3'd2:    return -3'sd1;
+      3'd3:    return -3'sd2;
+      3'd4:    return -3'sd2;
+      3'd5:    return -3'sd1;
+      3'd6:    return 3'sd1;
+      default: return 3'sd2;
+    endcase
+  endfunction
+
+  function automatic logic signed [2:0] sine(input logic [2:0] index);
+    case (index)
+      3'd0:    return 3'sd1;
+      3'd1:    return 3'sd2;
+      3'd2:    return 3'sd2;
+      3'd3:    return 3'sd1;
+      3'd4:    return -3'sd1;
+      3'd5:    return -3'sd2;
+      3'd6:    return -3'sd2;
+      default: return -3'sd1;
+    endcase
+  endfunction
+
+  // Invert a term for chip 1
+  // The inversion gives -x - 1, so the number of inverted terms is added to
+  // the tap sum once instead of negating each term.
+  function automatic logic signed [6:0] flipped_term(input logic chip, input logic signed [4:0] value);
+    return 7'($signed(value ^ {5{chip}}));
+  endfunction
+
+  // Clamp a sum to 18 bits
+  function automatic logic signed [17:0] saturate18(input logic signed [18:0] value);
+    if (value[18] != value[17]) begin
+      return value[18] ? -18'sd131072 : 18'sd131071;
+    end
+    return value[17:0];
+  endfunction
+
+  // Gate the channel clock
+  crepe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst | smp_valid | sh_we | rd_en | busy | dump_done),
+    .test_enable (test_enable),
+    .gated_clk   (channel_clk)
+  );
+
+  // Write the shadow registers
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      code_frac_shadow <= '0;
+      code_inc_shadow  <= '0;
+      car_inc_shadow   <= '0;
+      enable_shadow    <= 1'b0;
+      system_shadow    <= 1'b0;
+      slot_shadow      <= '0;
+      k0_shadow        <= '0;
+      g1_shadow        <= '0;
+      g2_shadow        <= '0;
+      g2_init_shadow   <= '0;
+      hist_shadow      <= '0;
+    end else if (sh_we) begin
+      case (sh_addr)
+        3'd0: begin
+          code_frac_shadow <= sh_wdata;
+        end
+        3'd1: begin
+          code_inc_shadow <= sh_wdata;
+        end
+        3'd2: begin
+          car_inc_shadow <= sh_wdata;
+        end
+        3'd3: begin
+          enable_shadow <= sh_wdata[31];
+          system_shadow <= sh_wdata[30];
+          slot_shadow   <= sh_wdata[22:16];
+          k0_shadow     <= sh_wdata[10:0];
+        end
+        3'd4: begin
+          g2_shadow <= sh_wdata[26:16];
+          g1_shadow <= sh_wdata[10:0];
+        end
+        3'd5: begin
+          g2_init_shadow <= sh_wdata[26:16];
+          hist_shadow    <= sh_wdata[7:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Keep the clock for one idle load after a write
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      shadow_fresh <= 1'b0;
+    end else begin
+      shadow_fresh <= sh_we;
+    end
+  end
+
+  // Place the generator at chip k0 + 8
+  assign start_code_length = system_shadow ? 12'd2046 : 12'd1023;
+  assign start_gen_sum     = {1'b0, k0_shadow} + 12'd8;
+  assign start_gen_index   = (start_gen_sum >= start_code_length) ? 11'(start_gen_sum - start_code_length) : start_gen_sum[10:0];
+
+  // Load between passes, step during a pass
+  // The state is loaded in every idle cycle and in the last cycle of a pass,
+  // so the first sample of the next pass already sees the committed shadow.
+  // A load runs the shadow words through the same adders as a step, with the
+  // carrier phase at 0 and the prompt two chips after k0.
+  assign load = rst | !smp_valid | smp_last;
+  assign step = smp_valid & !smp_last & channel_enable;
+
+  // Advance the code NCO
+  assign code_base = load ? code_frac_shadow : frac_next;
+  assign code_step = load ? code_inc_shadow : code_inc;
+
+  assign frac_sum[1] = {2'b00, code_base} + {2'b00, code_step};
+  assign frac_sum[2] = {2'b00, code_base} + {1'b0, code_step, 1'b0};
+  assign frac_sum[3] = {2'b00, code_base} + {2'b00, code_step} + {1'b0, code_step, 1'b0};
+  assign frac_sum[4] = {2'b00, code_base} + {code_step, 2'b00};
+
+  // Shift the chip history
+  assign chip_extension = {chips, history};
+
+  // Detect the prompt epoch
+  assign code_length   = system ? 12'd2046 : 12'd1023;
+  assign prompt_base   = load ? k0_shadow : prompt_index;
+  assign prompt_step   = load ? 2'd2 : advance;
+  assign prompt_length = load ? start_code_length : code_length;
+  assign prompt_sum    = {1'b0, prompt_base} + {10'd0, prompt_step};
+  assign epoch_close   = (prompt_sum >= prompt_length);
+
+  // Advance the carrier NCO
+  assign carrier_base   = load ? 32'd0 : carrier_phase;
+  assign carrier_step   = load ? car_inc_shadow : car_inc;
+  assign phase_high     = carrier_base[31:16];
+  assign inc_high       = carrier_step[31:16];
+  assign carrier_sum[0] = phase_high;
+  assign carrier_sum[1] = phase_high + inc_high;
+  assign carrier_sum[2] = phase_high + {inc_high[14:0], 1'b0};
+  assign carrier_sum[3] = phase_high + inc_high + {inc_high[14:0], 1'b0};
+
+  // Commit the configuration
+  always_ff @(posedge channel_clk) begin
+    if (load) begin
+      code_inc       <= code_inc_shadow;
+      car_inc        <= car_inc_shadow;
+      channel_enable <= enable_shadow;
+      system         <= system_shadow;
+      g2_init        <= g2_init_shadow;
+      history        <= hist_shadow;
+    end else if (step) begin
+      history <= chip_extension[{2'b00, advance} +: 8];
+    end
+  end
+
+  // Update the NCO state
+  always_ff @(posedge channel_clk) begin
+    if (load || step) begin
+      frac_next        <= frac_sum[4][31:0];
+      advance          <= frac_sum[4][33:32];
+      code_position[0] <= {2'b00, code_base[31:30]};
+      code_position[1] <= frac_sum[1][33:30];
+      code_position[2] <= frac_sum[2][33:30];
+      code_position[3] <= frac_sum[3][33:30];
+      prompt_index     <= epoch_close ? 11'(prompt_sum - prompt_length) : prompt_sum[10:0];
+      carrier_phase    <= carrier_base + {carrier_step[29:0], 2'b00};
+      for (int j = 0; j < SAMPLES; j++) begin
+        carrier_index[j] <= carrier_sum[j][15:13];
+      end
+    end
+  end
+
+  // Generate the code chips
+  crepe_gold u_gold (
+    .clk         (channel_clk),
+    .load        (load),
+    .enable      (step),
+    .advance     (advance),
+    .system      (system),
+    .g2_init     (g2_init),
+    .start_g1    (g1_shadow),
+    .start_g2    (g2_shadow),
+    .start_index (start_gen_index),
+    .chips       (chips)
+  );
+
+  // Wipe off the carrier
+  for (genvar j = 0; j < SAMPLES; j++) begin : g_wipe
+    logic signed [2:0] value_i;
+    logic signed [2:0] value_q;
+    logic signed [2:0] cos_value;
+    logic signed [2:0] sin_value;
+
+    assign value_i    = sample_value(smp[4*j +: 2]);
+    assign value_q    = sample_value(smp[4*j+2 +: 2]);
+    assign cos_value  = cosine(carrier_index[j]);
+    assign sin_value  = sine(carrier_index[j]);
+    assign wiped_i[j] = 5'(value_i * cos_value) + 5'(value_q * sin_value);
+    assign wiped_q[j] = 5'(value_q * cos_value) - 5'(value_i * sin_value);
+  end
+
+  // Pick each tap's chip from the history
+  for (genvar m = 0; m < TAPS; m++) begin : g_pick
+    for (genvar j = 0; j < SAMPLES; j++) begin : g_sample
+      logic [2:0] chip_index;
+
+      assign chip_index      = 3'(({1'b0, code_position[j]} + 5'(2 * m + 1)) >> 2);
+      assign tap_chips[m][j] = history[chip_index];
+    end
+  end
+
+  // Register the input stage
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (smp_valid) begin
+      input_first  <= smp_first;
+      input_last   <= smp_last;
+      input_close  <= channel_enable & epoch_close;
+      input_enable <= channel_enable;
+      for (int m = 0; m < TAPS; m++) begin
+        input_chips[m] <= tap_chips[m];
+      end
+      for (int j = 0; j < SAMPLES; j++) begin
+        input_i[j] <= channel_enable ? wiped_i[j] : 5'sd0;
+        input_q[j] <= channel_enable ? wiped_q[j] : 5'sd0;
+      end
+    end
+  end
+
+  // Sum each tap over the four samples
+  for (genvar m = 0; m < TAPS; m++) begin : g_tap
+    logic [6:0] flips;
+
+    assign flips        = 7'(input_chips[m][0]) + 7'(input_chips[m][1]) + 7'(input_chips[m][2]) + 7'(input_chips[m][3]);
+    assign tap_sum_i[m] = flipped_term(input_chips[m][0], input_i[0])
+                        + flipped_term(input_chips[m][1], input_i[1])
+                        + flipped_term(input_chips[m][2], input_i[2])
+                        + flipped_term(input_chips[m][3], input_i[3])
+                        + $signed(flips);
+    assign tap_sum_q[m] = flipped_term(input_chips[m][0], input_q[0])
+                        + flipped_term(input_chips[m][1], input_q[1])
+                        + flipped_term(input_chips[m][2], input_q[2])
+                        + flipped_term(input_chips[m][3], input_q[3])
+                        + $signed(flips);
+  end
+
+  // Register the taps
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      tap_valid <= 1'b0;
+    end else begin
+      tap_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (input_valid) begin
+      tap_first  <= input_first;
+      tap_last   <= input_last;
+      tap_close  <= input_close;
+      tap_enable <= input_enable;
+      for (int m = 0; m < TAPS; m++) begin
+        tap_i[m] <= tap_sum_i[m];
+        tap_q[m] <= tap_sum_q[m];
+      end
+    end
+  end
+
+  // Accumulate the coherent sums
+  assign restart      = sum_restart | tap_first;
+  assign length_now   = (restart ? 6'd0 : fragment_length) + {5'd0, !fragment_length[5] | restart};
+  assign fragment_end = tap_valid & (tap_close | tap_last);
+  assign store        = fragment_end & tap_enable & length_now[5];
+
+  for (genvar m = 0; m < TAPS; m++) begin : g_sum
+    assign next_sum_i[m] = saturate18(19'(restart ? 18'sd0 : sum_i[m]) + 19'(tap_i[m]));
+    assign next_sum_q[m] = saturate18(19'(restart ? 18'sd0 : sum_q[m]) + 19'(tap_q[m]));
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (tap_valid) begin
+      for (int m = 0; m < TAPS; m++) begin
+        sum_i[m] <= next_sum_i[m];
+        sum_q[m] <= next_sum_q[m];
+      end
+    end
+  end
+
+  // Count the fragment length
+  // A fragment shorter than 32 cycles is dropped, so the count stops at 32.
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      sum_restart     <= 1'b1;
+      fragment_length <= '0;
+    end else if (tap_valid) begin
+      sum_restart     <= fragment_end;
+      fragment_length <= fragment_end ? 6'd0 : length_now;
+    end
+  end
+
+  // Buffer the closed sums for the squarer
+  always_ff @(posedge channel_clk) begin
+    if (store) begin
+      for (int m = 0; m < TAPS; m++) begin
+        buffer[2*m]   <= next_sum_i[m];
+        buffer[2*m+1] <= next_sum_q[m];
+      end
+    end else if (square_count != 5'd0) begin
+      for (int k = 0; k < 2*TAPS - 1; k++) begin
+        buffer[k] <= buffer[k+1];
+      end
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      square_count <= '0;
+    end else if (store) begin
+      square_count <= 5'd16;
+    end else if (square_count != 5'd0) begin
+      square_count <= square_count - 5'd1;
+    end
+  end
+
+  // Multiply the halves of the buffer head
+  // The head is split into a signed high and an unsigned low half, so the
+  // square needs only three 9-bit products.
+  assign head_high = buffer[0][17:9];
+  assign head_low  = buffer[0][8:0];
+
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= (square_count != 5'd0);
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (square_count != 5'd0) begin
+      product_odd   <= square_count[0];
+      product_high  <= 17'(18'(head_high * head_high));
+      product_cross <= head_high * $signed({1'b0, head_low});
+      product_low   <= head_low * head_low;
+    end
+  end
+
+  // Add the partial products
+  assign square_full = 35'($signed({1'b0, product_high, 18'd0}) + (36'(product_cross) <<< 10) + $signed({18'd0, product_low}));
+
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      square_valid <= 1'b0;
+    end else begin
+      square_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (product_valid) begin
+      square_odd <= product_odd;
+      square     <= square_full;
+    end
+  end
+
+  // Add I squared and Q squared
+  assign pair_sum = {1'b0, square_held} + {1'b0, square};
+
+  always_ff @(posedge channel_clk) begin
+    if (square_valid & !square_odd) begin
+      square_held <= square;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      increment_valid <= 1'b0;
+    end else begin
+      increment_valid <= square_valid & square_odd;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (square_valid & square_odd) begin
+      increment <= 30'(pair_sum >> 6);
+    end
+  end
+
+  // Accumulate the tap powers
+  // The eight increments of a fragment come in tap order, so the bank rotates
+  // by one with each and is back in place when the fragment is done.
+  assign power_sum    = {1'b0, power[0]} + {3'd0, increment};
+  assign squarer_idle = (square_count == 5'd0) & !product_valid & !square_valid & !increment_valid;
+  assign dump_now     = dump_pending & squarer_idle;
+
+  always_ff @(posedge channel_clk) begin
+    if (rst || dump_now) begin
+      for (int m = 0; m < TAPS; m++) begin
+        power[m] <= '0;
+      end
+    end else if (increment_valid) begin
+      for (int m = 0; m < TAPS - 1; m++) begin
+        power[m] <= power[m+1];
+      end
+      power[TAPS-1] <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];
+    end
+  end
+
+  // Copy the powers into the dump bank
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      dump_pending <= 1'b0;
+    end else if (fragment_end & tap_last) begin
+      dump_pending <= 1'b1;
+    end else if (dump_now) begin
+      dump_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      for (int m = 0; m < TAPS; m++) begin
+        dump_bank[m] <= '0;
+      end
+      dump_done <= 1'b0;
+    end else begin
+      for (int m = 0; m < TAPS; m++) begin
+        if (dump_now) begin
+          dump_bank[m] <= power[m];
+        end
+      end
+      dump_done <= dump_now;
+    end
+  end
+
+  // Read a power or a shadow word
+  assign read_tap = rd_addr[2:0];
+
+  always_comb begin
+    case (rd_addr)
+      4'd8:    read_value = code_frac_shadow;
+      4'd9:    read_value = code_inc_shadow;
+      4'd10:   read_value = car_inc_shadow;
+      4'd11:   read_value = {enable_shadow, system_shadow, 7'd0, slot_shadow, 5'd0, k0_shadow};
+      4'd12:   read_value = {5'd0, g2_shadow, 5'd0, g1_shadow};
+      4'd13:   read_value = {5'd0, g2_init_shadow, 8'd0, hist_shadow};
+      4'd14:   read_value = '0;
+      4'd15:   read_value = '0;
+      default: read_value = dump_bank[read_tap];
+    endcase
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      rd_data <= '0;
+    end else if (rd_en) begin
+      rd_data <= read_value;
+    end
+  end
+
+  // Report work in flight
+  assign busy = input_valid | tap_valid | (square_count != 5'd0) | product_valid | square_valid
+              | increment_valid | dump_pending | shadow_fresh;
+
+endmodule
