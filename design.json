@@ -65,14 +65,14 @@
    "+test=workload",
    "+test=regs",
    "+test=memory",
-   "+test=correlator",
-   "+test=startchips",
+   "+test=correlator_beidou",
+   "+test=correlator_gps",
    "+test=search",
    "+test=failures",
-   "+test=reset_core",
-   "+test=reset_h",
-   "+test=reset_q",
-   "+test=reset_all",
+   "+test=reset_alone",
+   "+test=reset_together",
+   "+test=reset_random",
+   "+test=reset_crossing",
    "+test=capture"
   ]
  },

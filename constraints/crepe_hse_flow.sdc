@@ -78,8 +78,8 @@ set_output_delay -clock clk_q_out -min 0 [get_ports smp_ready]
 
 # Scan ports
 set scan_reference [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_reference -max 4000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$scan_reference -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$scan_reference -max 4000 [get_ports {scan_mode scan_en scan_in*}]
+set_input_delay {*}$scan_reference -min 0 [get_ports {scan_mode scan_en scan_in*}]
 set_output_delay {*}$scan_reference -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_reference -min 0 [get_ports scan_out*]
 

@@ -1,18 +1,31 @@
 # Detailed placement
 
-read_db $::env(DESIGN_DIR)/global_place.odb
+read_db $::env(DESIGN_DIR)/3_2_scan_stitch.odb
 source [file join [file dirname [info script]] setup.tcl]
-read_sdc constraints/crepe_hse_flow.sdc
+read_constraints constraints/crepe_hse_flow.sdc
+
+# Buffer slew, capacitance and the high-fanout nets
+# scan_en and the domain resets reach every flop, so they are buffered here
+# on real positions rather than left to the placer.
+puts "detail_place: repair_design"
+estimate_parasitics -placement
+repair_design
+global_connect
 
 # Legalize
+puts "detail_place: legalize"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # Repair setup on the legal placement
+puts "detail_place: repair_timing"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+global_connect
 detailed_placement
 check_placement -verbose
 
-write_db $design_dir/detail_place.odb
+check_macros
+check_supplies
+write_db $design_dir/3_place.odb

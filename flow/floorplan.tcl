@@ -14,7 +14,7 @@ read_verilog $design_dir/synth.v
 link_design crepe_hse
 set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
-read_sdc constraints/crepe_hse_flow.sdc
+read_constraints constraints/crepe_hse_flow.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -133,4 +133,5 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] pins.tcl]
 place_pins -hor_layers M4 -ver_layers M5
 
-write_db $design_dir/floorplan.odb
+check_macros
+write_db $design_dir/2_1_floorplan.odb

@@ -6,6 +6,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 DESIGN_DIR  = $(abspath $(BUILD_DIR))/crepe_hse
+SIGNATURES  = $(DESIGN_DIR)/signatures
 ORFS_WORK   = $(abspath $(BUILD_DIR))/orfs
 ORFS_RESULT = $(ORFS_WORK)/results/asap7/crepe_hse/base
 
@@ -26,43 +27,89 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 export BUILD_DIR DESIGN_DIR PLATFORM_DIR DONT_USE_CELLS
 
-.PHONY: synth floorplan place check-floorplan flow-clean
+.PHONY: synth floorplan place check-floorplan flow-clean FORCE
 
-synth: $(DESIGN_DIR)/synth.v
-floorplan: $(DESIGN_DIR)/scan.odb
+synth: $(DESIGN_DIR)/1_synth.v
+floorplan: $(DESIGN_DIR)/2_4_scan.odb
 place: $(DESIGN_DIR)/reports/place_timing.rpt
 
+# Stage signatures
+# A signature holds the hash of every script, input and setting of its stage
+# and is rewritten only when that hash changes. Each product depends on its
+# signature alone, so a stage is redone when its inputs change in content,
+# never because a file was touched or rebuilt to the same bytes.
+SETTINGS = $(DONT_USE_CELLS) $(PLATFORM_DIR) $(notdir $(FLOW_HOME))
+define signature
+	@mkdir -p $(SIGNATURES)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(SETTINGS) $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $@) changed"; fi
+endef
+
+STAGE_SCRIPTS = flow/setup.tcl constraints/crepe_hse_flow.sdc
+
+$(SIGNATURES)/synth.sha: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/crepe_hse_flow.sdc FORCE
+	$(call signature,$(shell yosys -V))
+
+$(SIGNATURES)/floorplan.sha: $(DESIGN_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature,$(shell openroad -version))
+
+$(SIGNATURES)/taps.sha: $(DESIGN_DIR)/2_1_floorplan.odb flow/taps.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/pdn.sha: $(DESIGN_DIR)/2_2_taps.odb flow/pdn.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/scan.sha: $(DESIGN_DIR)/2_3_pdn.odb flow/scan.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/global_place.sha: $(DESIGN_DIR)/2_4_scan.odb flow/global_place.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/scan_stitch.sha: $(DESIGN_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/detail_place.sha: $(DESIGN_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/report_timing.sha: $(DESIGN_DIR)/3_place.odb flow/report_timing.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+FORCE:
+
 # Synthesis by ORFS
-$(DESIGN_DIR)/synth.v: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/crepe_hse_flow.sdc
+$(DESIGN_DIR)/1_synth.v: $(SIGNATURES)/synth.sha
 	mkdir -p $(DESIGN_DIR)/logs $(DESIGN_DIR)/reports
 	$(ORFS) do-yosys-canonicalize do-yosys
 	cp $(ORFS_RESULT)/1_2_yosys.v $@
 
 # Own stages, each from the previous database
-$(DESIGN_DIR)/floorplan.odb: $(DESIGN_DIR)/synth.v flow/floorplan.tcl flow/setup.tcl constraints/crepe_hse_flow.sdc
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/floorplan.log flow/floorplan.tcl
+# A stage that fails leaves no database behind, so the next make starts it again.
+$(DESIGN_DIR)/2_1_floorplan.odb: $(SIGNATURES)/floorplan.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/2_1_floorplan.log flow/floorplan.tcl || { rm -f $@; exit 1; }
 
-$(DESIGN_DIR)/taps.odb: $(DESIGN_DIR)/floorplan.odb flow/taps.tcl
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/taps.log flow/taps.tcl
+$(DESIGN_DIR)/2_2_taps.odb: $(SIGNATURES)/taps.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/2_2_taps.log flow/taps.tcl || { rm -f $@; exit 1; }
 
-$(DESIGN_DIR)/pdn.odb: $(DESIGN_DIR)/taps.odb flow/pdn.tcl
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/pdn.log flow/pdn.tcl
+$(DESIGN_DIR)/2_3_pdn.odb: $(SIGNATURES)/pdn.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/2_3_pdn.log flow/pdn.tcl || { rm -f $@; exit 1; }
 
-$(DESIGN_DIR)/scan.odb: $(DESIGN_DIR)/pdn.odb flow/scan.tcl
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/scan.log flow/scan.tcl
+$(DESIGN_DIR)/2_4_scan.odb: $(SIGNATURES)/scan.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/2_4_scan.log flow/scan.tcl || { rm -f $@; exit 1; }
 
-$(DESIGN_DIR)/global_place.odb: $(DESIGN_DIR)/scan.odb flow/global_place.tcl
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/global_place.log flow/global_place.tcl
+$(DESIGN_DIR)/3_1_global_place.odb: $(SIGNATURES)/global_place.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/3_1_global_place.log flow/global_place.tcl || { rm -f $@; exit 1; }
 
-$(DESIGN_DIR)/detail_place.odb: $(DESIGN_DIR)/global_place.odb flow/detail_place.tcl
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/detail_place.log flow/detail_place.tcl
+$(DESIGN_DIR)/3_2_scan_stitch.odb: $(SIGNATURES)/scan_stitch.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/3_2_scan_stitch.log flow/scan_stitch.tcl || { rm -f $@; exit 1; }
 
-$(DESIGN_DIR)/reports/place_timing.rpt: $(DESIGN_DIR)/detail_place.odb flow/report_timing.tcl constraints/crepe_hse_func.sdc
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/report_timing.log flow/report_timing.tcl
-	! grep -H "not found\|unconstrained endpoints" $(DESIGN_DIR)/logs/*.log
+$(DESIGN_DIR)/3_place.odb: $(SIGNATURES)/detail_place.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/3_3_detail_place.log flow/detail_place.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/reports/place_timing.rpt: $(SIGNATURES)/report_timing.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/3_4_report_timing.log flow/report_timing.tcl || { rm -f $@; exit 1; }
 
 # Floorplan and scan targets
-check-floorplan: $(DESIGN_DIR)/global_place.odb
+check-floorplan: $(DESIGN_DIR)/3_place.odb
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 flow-clean:

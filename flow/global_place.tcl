@@ -1,8 +1,9 @@
 # Global placement
 
-read_db $::env(DESIGN_DIR)/scan.odb
+read_db $::env(DESIGN_DIR)/2_4_scan.odb
 source [file join [file dirname [info script]] setup.tcl]
-read_sdc constraints/crepe_hse_flow.sdc
+read_constraints constraints/crepe_hse_flow.sdc
+check_macros
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,19 +24,25 @@ set density [expr {min(0.85, $cell_area / $row_area + 0.10)}]
 puts [format "global_place: cells %.0f um2 in %.0f um2 of rows, density %.2f" $cell_area $row_area $density]
 
 # Spread the cells without the pins
+puts "global_place: first pass without pins"
 global_placement -skip_io -density $density
 
 # Place the pins beside their logic
 # The edge constraints of the floorplan are kept in the database.
 place_pins -hor_layers M4 -ver_layers M5
 
-# Place with timing and congestion
-global_placement -timing_driven -routability_driven -density $density
+# Place with congestion, without timing
+# Timing-driven placement calls the resizer at each of its overflow steps,
+# and at this size its buffer-removal pass alone ran for over half an hour.
+# Timing is repaired once, after stitching, on the legal placement.
+puts "global_place: second pass with pins"
+global_placement -routability_driven -density $density
 
-# Repair slew, capacitance and fanout
-estimate_parasitics -placement
+# Spread the tie cells
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
-repair_design
+global_connect
 
-write_db $design_dir/global_place.odb
+check_macros
+check_supplies
+write_db $design_dir/3_1_global_place.odb

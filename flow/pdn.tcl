@@ -1,6 +1,6 @@
 # Power grid
 
-read_db $::env(DESIGN_DIR)/taps.odb
+read_db $::env(DESIGN_DIR)/2_2_taps.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Connect the supplies
@@ -47,5 +47,6 @@ pdngen
 # Check every supply net
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
-write_db $design_dir/pdn.odb
+write_db $design_dir/2_3_pdn.odb

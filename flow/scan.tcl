@@ -1,6 +1,6 @@
 # Scan flop swap
 
-read_db $::env(DESIGN_DIR)/pdn.odb
+read_db $::env(DESIGN_DIR)/2_3_pdn.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set db [ord::get_db]
@@ -67,5 +67,6 @@ foreach inst [$block getInsts] {
 
 # Connect the new cells' supplies
 global_connect
+check_supplies
 
-write_db $design_dir/scan.odb
+write_db $design_dir/2_4_scan.odb

@@ -18,3 +18,94 @@ if {[ord::get_db_block] ne "NULL"} {
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# Read an SDC and stop on a name that matches nothing or an unconstrained endpoint
+# STA only warns about both, so its messages are caught and counted.
+proc read_constraints {file} {
+  tee -quiet -variable messages [list read_sdc $file]
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $messages]
+  if {$unmatched} {
+    puts $messages
+    error "$file: $unmatched names match nothing"
+  }
+
+  # Sort the unconstrained endpoints
+  # A forwarded clock's port is that clock's source, and a scan input that is
+  # not stitched yet has no driver, so neither counts as a fault.
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
+  set unconstrained {}
+  set floating 0
+  foreach {- name} [regexp -all -inline -line {^ +(\S+)$} $messages] {
+    if {$name in $clock_ports} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      incr floating
+      continue
+    }
+    lappend unconstrained $name
+  }
+  if {[llength $unconstrained]} {
+    error "$file: [llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 19]"
+  }
+  puts "constraints: $file read, every name matched, every endpoint constrained ($floating pins not connected yet)"
+}
+
+# Stop on a supply pin without a net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected: [lrange $open 0 9]"
+  }
+  puts "supplies: every supply pin connected"
+}
+
+# Stop on a macro that is unplaced, loose, outside the core, turned or overlapping
+# The SRAM pins lie on the west edge in M4, so only R0 and MY keep them on tracks.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+        [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin] &&
+          [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $faults]} {
+    error "illegal macros: [join $faults {, }]"
+  }
+  puts "macros: [llength $macros] placed, fixed, inside the core and apart"
+}

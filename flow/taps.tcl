@@ -1,6 +1,6 @@
 # Taps
 
-read_db $::env(DESIGN_DIR)/floorplan.odb
+read_db $::env(DESIGN_DIR)/2_1_floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Cut the rows around the SRAMs and place taps and end caps
@@ -12,4 +12,4 @@ tapcell -distance 25 \
   -halo_width_x 1.08 \
   -halo_width_y 1.08
 
-write_db $design_dir/taps.odb
+write_db $design_dir/2_2_taps.odb

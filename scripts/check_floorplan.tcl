@@ -1,8 +1,8 @@
 # Floorplan and scan check
 
 set design_dir [expr {[info exists ::env(DESIGN_DIR)] ? $::env(DESIGN_DIR) : "build/crepe_hse"}]
-set start_file [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$design_dir/scan.odb"}]
-set placed_file [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$design_dir/global_place.odb"}]
+set start_file [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$design_dir/2_4_scan.odb"}]
+set placed_file [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$design_dir/3_place.odb"}]
 
 set failures 0
 
@@ -279,6 +279,8 @@ proc clock_domain {iterm} {
 # Eight chains from scan_in to scan_out, balanced within 10%, with a lockup
 # latch wherever a chain changes clock domain.
 set lengths {}
+set open_ends {}
+set synchronizer_ends {}
 set missing_latches 0
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -294,10 +296,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set previous $domain
     incr length
+    set last $flop
     set loads [scan_loads [[$flop findITerm QN] getNet]]
   }
   lappend lengths $length
   incr chained $length
+  if {$length == 0} continue
+
+  # Follow the last flop to its scan output
+  set net [[$last findITerm QN] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} break
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  if {$net eq "NULL" || $depth == 16} {
+    lappend open_ends $chain
+  }
+  if {[regexp {/u_rst_[a-z]+/stage1} [$last getName]]} {
+    lappend synchronizer_ends $chain
+  }
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -306,6 +329,8 @@ check chains [expr {$shortest > 0 && $chained == [llength $scan_flops]}] \
 check chain_balance [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
   "longest $longest, shortest $shortest"
 check lockup_latches [expr {$missing_latches == 0}] "$missing_latches domain changes without a latch"
+check chain_outputs [expr {[llength $open_ends] == 0}] "chains not ending on their scan_out: [llength $open_ends] $open_ends"
+check chain_ends [expr {[llength $synchronizer_ends] == 0}] "chains ending on a synchronizer first stage: [llength $synchronizer_ends] $synchronizer_ends"
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow or the bench that decided something. Slack
+figures are at the slow corner (SS, 0.63 V, 100 C) in ps, hold at the fast
+corner. A dash means that the stage was not reached or the figure was not
+measured. The records below the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_core / clk_h / clk_q
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - trial-synth-12
+     - scratch, before the first commit
+     - global placement, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0.98, not converging
+     - not measured
+     - 35,587 (with 5,850 of SRAM)
+
+Records
+-------
+
+- ``trial-synthesis.rst``: first synthesis at 12 channels and the choice of
+  ``NUM_CHANNELS``
