@@ -135,10 +135,16 @@ independent, and when both complete in one clk_h cycle on the same register
 the read returns the value from before the write. ``s_axi_wstrb`` is honoured
 on RW registers, byte by byte. Every response is OKAY (0), except an access to
 an unmapped address or a write to a read-only register, which returns SLVERR
-(2) and changes nothing. ``awready``, ``wready``, ``arready``, ``bvalid``,
+(2) and changes nothing. Unmapped are all addresses that the register table
+does not list, among them channel words 6 and 7 and every channel index from
+``NUM_CHANNELS`` on. ``awready``, ``wready``, ``arready``, ``bvalid``,
 ``rvalid`` and ``irq`` are 0 from the assertion of ``rst_h_n`` or
 ``rst_core_n`` until the first clk_h edge after the clk_h domain is released.
 A transfer that was in flight when the reset came is lost.
+
+After ``rst_core_n`` rises between two ``clk_in`` edges, ``clk_h_out`` first
+rises on the 5th rising edge of ``clk_in`` and ``clk_q_out`` on the 7th (three
+edges for the core reset synchronizer, then the restart of the divider).
 
 Sample ingest
 -------------
@@ -303,7 +309,9 @@ no bit set, and ABORT while idle, do nothing. CMD_ERROR tells whether the last
 CMD write with a bit set, or the last channel shadow write, was refused.
 STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends.
 IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises. A reset of the clk_h
-domain alone clears SNAPSHOT_VALID, so the snapshot must be captured again.
+domain alone clears SNAPSHOT_VALID, so the snapshot must be captured again. A
+capture in progress in the clk_q domain is not affected by it: when that
+capture ends it sets SNAPSHOT_VALID and IRQ_STATUS.CAPTURE as usual.
 
 START and PREDICT clear PASS_COUNT, ITERATIONS, SEARCH_RESULT, FAIL_CODE,
 CONVERGED and VERIFIED. FAIL_CODE and CONVERGED take their final values when

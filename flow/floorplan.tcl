@@ -10,11 +10,17 @@ read_lef $platform/lef/fakeram7_128x64.lef
 source [file join [file dirname [info script]] setup.tcl]
 
 # Read the netlist
-read_verilog $design_dir/synth.v
+read_verilog $design_dir/1_synth.v
 link_design crepe_hse
 set_dont_use $::env(DONT_USE_CELLS)
 source $platform/setRC.tcl
 read_constraints constraints/crepe_hse_flow.sdc
+
+# Remove the synthesis buffers
+# Synthesis drives a wide select through a daisy chain of buffers, fourteen
+# deep in each channel, which placement cannot repair. The resizer builds
+# proper trees after placement instead.
+remove_buffers
 
 set db [ord::get_db]
 set block [ord::get_db_block]

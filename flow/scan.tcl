@@ -53,6 +53,34 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $handed inferred clock gates take scan_en"
 
+# Bypass clock gates whose enable is tied high
+# Synthesis folds a few enables to a constant and keeps their gates. Such a
+# gate gates nothing, and STA passes no edge through an ICG with ENA held
+# high, so its registers would go untimed.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL"} continue
+  set tied 0
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$gated getITerms] {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "scan: $bypassed clock gates with a constant enable bypassed"
+
 # Remove tie cells left without a load
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue

@@ -83,6 +83,7 @@ module crepe_seq #(
     APPLY,
     SOLVE,
     FINISH,
+    WAKE,
     PASS,
     TAIL
   } state_t;
@@ -108,6 +109,7 @@ module crepe_seq #(
   logic [2:0]  dumps;
   logic [4:0]  settle;
   logic [2:0]  tail;
+  logic [1:0]  wake;
   logic        search_hit;
   logic        drain_abort;
   logic [3:0]  end_code;
@@ -298,8 +300,19 @@ module crepe_seq #(
             sol_busy <= 1'b1;
             end_done <= 1'b1;
           end else if (cmd_pass) begin
-            state <= PASS;
+            state <= WAKE;
             busy <= 1'b1;
+            wake <= 2'd0;
+          end
+        end
+
+        // Wait for the core clock
+        // Busy opens the core gate a few root cycles later, and a request sent
+        // before that would reach a stopped pass control and be lost.
+        WAKE: begin
+          wake <= wake + 2'd1;
+          if (wake == 2'd3) begin
+            state <= PASS;
             pass_req <= 1'b1;
             outstanding <= 2'd1;
             settle <= 5'd0;

@@ -193,10 +193,40 @@ set max_layer [$block getMaxRoutingLayer]
 set max_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
 check routing_layers [expr {$max_name eq "M7"}] "signals up to $max_name, M8 and M9 for the grid"
 
+# Collect the nets and ports that a net reaches through buffers
+proc buffered_nets {net} {
+  set found [list $net]
+  for {set i 0} {$i < [llength $found]} {incr i} {
+    foreach iterm [[lindex $found $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc buffered_ports {net} {
+  set ports {}
+  if {$net eq "NULL"} {
+    return $ports
+  }
+  foreach each [buffered_nets $net] {
+    foreach bterm [$each getBTerms] {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
 # Scan flops
 # Only the reset synchronizers keep plain flops, because no ASAP7 scan flop
 # has an asynchronous clear.
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [buffered_nets [[$block findBTerm scan_en] getNet]]
 set scan_flops {}
 set plain_flops {}
 set loose_enable 0
@@ -204,7 +234,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     lappend scan_flops $inst
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $scan_enable} {
       incr loose_enable
     }
   } elseif {[string match DFF* $master] && ![string match DFFASR* $master]} {
@@ -304,18 +334,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$length == 0} continue
 
   # Follow the last flop to its scan output
-  set net [[$last findITerm QN] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} break
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-  if {$net eq "NULL" || $depth == 16} {
+  if {"scan_out\[$chain\]" ni [buffered_ports [[$last findITerm QN] getNet]]} {
     lappend open_ends $chain
   }
   if {[regexp {/u_rst_[a-z]+/stage1} [$last getName]]} {
