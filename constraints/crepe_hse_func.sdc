@@ -80,13 +80,12 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_h_n rst_q_n
 set_false_path -hold -from [get_ports {rst_core_n rst_h_n rst_q_n}]
 
 # Scan ports
-# The chains carry data only while shifting, which the shift mode times. In
-# operation scan_en deselects every SI and the scan outputs are not read, so
-# the ports take a nominal delay on the core clock and their paths are cut.
-set_input_delay -clock clk_core 0 [get_ports scan_in*]
-set_false_path -from [get_ports scan_in*]
-set_output_delay -clock clk_core 0 [get_ports scan_out*]
-set_false_path -to [get_ports scan_out*]
+# The chains are idle in operation, so the scan ports take only a nominal
+# delay on the core clock, which keeps the chain ends timed.
+set_input_delay -clock clk_core -max 0 [get_ports scan_in*]
+set_input_delay -clock clk_core -min 0 [get_ports scan_in*]
+set_output_delay -clock clk_core -max 0 [get_ports scan_out*]
+set_output_delay -clock clk_core -min 0 [get_ports scan_out*]
 
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

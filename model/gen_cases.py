@@ -197,10 +197,18 @@ def pass_saturate(seed):
     case.snapshot = np.full(1024, 0x5555555555555555, dtype=np.uint64)
     still = []
     for c in range(NUM_CHANNELS):
-        system = channel.BEIDOU if c % 2 else channel.GPS
+        system = channel.BEIDOU if c % 2 or c == 6 else channel.GPS
         g2_init = channel.g2_init_of(system, c + 1)
         car_inc = [0, 0x20000000, -0x20000000, 0x00010000][c % 4]
-        code_inc = 0 if c < 8 else 0x40000000 >> (c - 8)
+        code_inc = 0
+
+        # Turn channel 0's carrier to the last sector, so that its Q sums saturate
+        if c == 0:
+            car_inc = -1
+
+        # Step channel 6 by three chips in most cycles
+        if c == 6:
+            code_inc = 0xBF000000
         still.append(channel.shadow_words(system, g2_init, (37 * c) << 32, code_inc, car_inc, slot=c))
     case.set_pass_words(0, still)
     powers = channel.run_pass(case.snapshot, still)
@@ -474,7 +482,7 @@ def main():
         ('search_offset', 22, Scene(gps, 12, search_index=search_index), 0, limits(8, 6, 40), 0),
         ('search_exhausted', 23, Scene(gps, 12, search_index=6), 0, limits(8, 6, 40), 4),
         ('fail_few', 24, Scene(gps, 8, absent=(1, 3, 4, 6)), skip, limits(8, 4, 40), 0),
-        ('fail_converge', 25, Scene(gps, 12), skip, limits(1, 6, 0), 0),
+        ('fail_converge', 25, Scene(gps, 12), skip, limits(2, 6, 0), 0),
     ]
     for name, seed, scene, ctrl, limit_word, window in engine_runs:
         case, _ = engine_case(name, seed, scene, ctrl, threshold, limit_word, window)
@@ -484,7 +492,7 @@ def main():
     scene = Scene(gps, 12, start_chips={0: 0, 5: 1, 7: 1022})
     cases.append(engine_case('predict_gps', 26, scene, 0, threshold, DEFAULT_LIMITS,
                              run=RUN_PREDICT_PASS)[0])
-    scene = Scene(channel.BEIDOU, 12, start_chips={4: 2045}, freq_offset_hz=-200.0, drift=-150.0)
+    scene = Scene(channel.BEIDOU, 5, start_chips={4: 2045}, freq_offset_hz=-200.0, drift=-150.0)
     cases.append(engine_case('predict_beidou', 27, scene, 1, threshold, DEFAULT_LIMITS,
                              run=RUN_PREDICT_PASS)[0])
 

@@ -36,6 +36,7 @@ module crepe_hse_tb;
   localparam logic [31:0] CMD_START       = 32'h02;
   localparam logic [31:0] CMD_PREDICT     = 32'h04;
   localparam logic [31:0] CMD_PASS        = 32'h08;
+  localparam logic [31:0] CMD_ABORT       = 32'h10;
   localparam logic [31:0] MEM_CMD_READ    = 32'h1;
   localparam logic [31:0] MEM_CMD_WRITE   = 32'h2;
   localparam logic [31:0] IRQ_DONE        = 32'h1;
@@ -756,6 +757,11 @@ module crepe_hse_tb;
 
     // Start-up reset
     static task automatic reset_all();
+
+      // Assert after the first root edge, so that the resets fall at a real edge
+      // and the port copy process is already waiting for drive_changed.
+      @(posedge clk_in);
+      #(period_ns * 0.3);
       rst_core_n = 1'b0;
       rst_h_n = 1'b0;
       rst_q_n = 1'b0;
@@ -1031,6 +1037,56 @@ module crepe_hse_tb;
       run_pass(0);
       compare_powers(0);
       step("engine works");
+    endtask
+
+    // Abort a START in its first pass, on the loaded case
+    static task automatic test_abort();
+      logic [31:0] status;
+      logic [31:0] causes;
+      longint rise;
+
+      // Commands that do nothing or are refused
+      step("check ABORT while idle and CMD writes with no bit and with two bits");
+      write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
+      read_register(STATUS_ADDRESS, status);
+      write_register(CMD_ADDRESS, CMD_ABORT);
+      write_register(CMD_ADDRESS, 32'h0);
+      h_ticks(16);
+      check_register("IRQ_STATUS after ABORT while idle", IRQ_STATUS_ADDRESS, 32'h0, 32'hF);
+      check_register("STATUS after ABORT while idle", STATUS_ADDRESS, status, 32'hFFFFFFFF);
+      expect_refusal("CMD with START and PASS", CMD_ADDRESS, CMD_START | CMD_PASS);
+      read_register(STATUS_ADDRESS, status);
+      expect_equal("STATUS.BUSY after a refused two-bit CMD", status[STATUS_BUSY], 1'b0);
+
+      // Abort after the first pass event
+      step("START, then ABORT after the first pass");
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      write_register(CMD_ADDRESS, CMD_START);
+      wait_for_cause(IRQ_PASS, 20000);
+      write_register(CMD_ADDRESS, CMD_ABORT);
+      wait_interrupt(20000, causes, rise);
+      if ((causes & IRQ_PASS) != 0 && (causes & IRQ_DONE) == 0)
+        wait_interrupt(20000, causes, rise);
+      expect_equal("DONE after ABORT", causes & IRQ_DONE, IRQ_DONE);
+      read_register(STATUS_ADDRESS, status);
+      expect_equal("STATUS.BUSY after ABORT", status[STATUS_BUSY], 1'b0);
+      expect_equal("STATUS.CONVERGED after ABORT", status[STATUS_CONVERGED], 1'b0);
+      expect_equal("STATUS.FAIL_CODE after ABORT", status[7:4], 4'd7);
+      expect_equal("STATUS.CMD_ERROR after ABORT", status[STATUS_CMD_ERROR], 1'b0);
+      step($sformatf("ABORT ended the run, STATUS 0x%08h", status));
+      check_rows_untouched();
+    endtask
+
+    // START with an empty visibility list, on the loaded case
+    // The reference model ends such a run at once with FAIL_CODE 2.
+    static task automatic test_no_visible();
+      step("START with no visible satellite");
+      memory_write(1024 + 3, 64'h0);
+      run_start(20000);
+      check_register("STATUS with no visible satellite", STATUS_ADDRESS, 32'h00000024, 32'h03FFFFFF);
+      check_register("PASS_COUNT with no visible satellite", PASS_COUNT_ADDRESS, 32'h0, 32'hFFFF);
+      memory_write(1024 + 3, fix_words[3]);
+      check_rows_untouched();
     endtask
 
     // Run: workload
@@ -1410,12 +1466,15 @@ module crepe_hse_tb;
     // Run: memory
 
     static task automatic test_memory();
+      int out_of_range [3];
       logic [63:0] data;
       logic [63:0] words [40];
       int addresses [12];
       int host_words_while_busy;
       bit engine_idle;
       logic [31:0] status;
+
+      out_of_range = '{1152, 1535, 2047};
 
       // Single words across every SRAM
       step("write and read single orbit and fix words");
@@ -1443,6 +1502,37 @@ module crepe_hse_tb;
         expect_equal($sformatf("orbit word %0d read with the auto increment", i), data, orbit_words[i]);
       end
       check_register("MEM_ADDR after a block read", MEM_ADDR_ADDRESS, 264, 32'h7FF);
+
+      // Both command bits write
+      step("check MEM_CMD with both bits and addresses above the fix memory");
+      data = {$urandom, $urandom};
+      write_register(MEM_ADDR_ADDRESS, 1100);
+      write_register(MEM_WDATA_LO_ADDRESS, data[31:0]);
+      write_register(MEM_WDATA_HI_ADDRESS, data[63:32]);
+      write_register(MEM_CMD_ADDRESS, MEM_CMD_READ | MEM_CMD_WRITE);
+      wait_memory(status);
+      expect_equal("MEM_STATUS.ERROR after MEM_CMD with both bits", status[1], 1'b0);
+      memory_read(1100, words[0]);
+      expect_equal("word written by MEM_CMD with both bits", words[0], data);
+
+      // Out of range, then in range again
+      foreach (out_of_range[i]) begin
+        memory_write(1101, ~data);
+        write_register(MEM_ADDR_ADDRESS, out_of_range[i]);
+        write_register(MEM_CMD_ADDRESS, MEM_CMD_WRITE);
+        wait_memory(status);
+        expect_equal($sformatf("MEM_STATUS.ERROR after writing address %0d", out_of_range[i]), status[1], 1'b1);
+        check_register($sformatf("MEM_ADDR after writing address %0d", out_of_range[i]), MEM_ADDR_ADDRESS,
+                       32'(out_of_range[i] + 1), 32'h7FF);
+        memory_read(1101, words[0]);
+        expect_equal("word read after an out-of-range write", words[0], ~data);
+        write_register(MEM_ADDR_ADDRESS, out_of_range[i]);
+        write_register(MEM_CMD_ADDRESS, MEM_CMD_READ);
+        wait_memory(status);
+        expect_equal($sformatf("MEM_STATUS.ERROR after reading address %0d", out_of_range[i]), status[1], 1'b1);
+        check_register($sformatf("MEM_RDATA_LO after reading address %0d", out_of_range[i]), MEM_RDATA_LO_ADDRESS, 32'h0, 32'hFFFFFFFF);
+        check_register($sformatf("MEM_RDATA_HI after reading address %0d", out_of_range[i]), MEM_RDATA_HI_ADDRESS, 32'h0, 32'hFFFFFFFF);
+      end
 
       // Host traffic while the predictor runs
       load_case("predict_gps");
@@ -1690,6 +1780,29 @@ module crepe_hse_tb;
       end
     endtask
 
+    // Reset q while the predictor of a START reads the orbit memory
+    static task automatic reset_q_during_start();
+      logic [31:0] status;
+      step("q reset in a START");
+      write_register(CTRL_ADDRESS, config_words[0] | 32'h2);
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      fork
+        run_start(600000);
+        begin
+          h_ticks(300);
+          pulse_resets(1'b0, 1'b0, 1'b1, $urandom_range(3), 1'b0, 32'h0);
+        end
+      join
+      read_register(STATUS_ADDRESS, status);
+      if (status[7:4] == 4'd5) begin
+        step("START ended with FAIL_CODE 5");
+        check_rows_untouched();
+      end else begin
+        step($sformatf("START ended with STATUS 0x%08h, no request was waiting", status));
+      end
+      write_register(CTRL_ADDRESS, config_words[0]);
+    endtask
+
     static task automatic test_reset_alone();
       load_case("pass_gps");
       write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
@@ -1705,6 +1818,7 @@ module crepe_hse_tb;
       reset_during_pass(1'b1, 1'b0, 1'b0);
       check_engine();
       reset_q_during_predict();
+      reset_q_during_start();
     endtask
 
     static task automatic test_reset_together();
@@ -2025,6 +2139,8 @@ module crepe_hse_tb;
         "failures": begin
           run_case("fail_few");
           run_case("fail_converge");
+          test_abort();
+          test_no_visible();
         end
         "reset_alone":       test_reset_alone();
         "reset_together":    test_reset_together();
