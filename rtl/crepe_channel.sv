@@ -61,20 +61,22 @@ module crepe_channel (
   logic [2:0]  chips;
 
   // Next pass state
-  logic [31:0] code_base;
-  logic [31:0] code_step;
+  logic [33:0] start_frac [1:4];
+  logic [33:0] step_frac [1:4];
   logic [33:0] frac_sum [1:4];
   logic [10:0] chip_extension;
-  logic [10:0] prompt_base;
-  logic [1:0]  prompt_step;
-  logic [11:0] prompt_length;
-  logic [11:0] prompt_sum;
+  logic [11:0] start_prompt;
+  logic        start_close;
+  logic [11:0] step_prompt;
+  logic        step_close;
+  logic [10:0] prompt_next;
   logic        epoch_close;
-  logic [31:0] carrier_base;
-  logic [31:0] carrier_step;
-  logic [15:0] phase_high;
-  logic [15:0] inc_high;
+  logic [15:0] start_inc_high;
+  logic [15:0] start_carrier [SAMPLES];
+  logic [15:0] step_inc_high;
+  logic [15:0] step_carrier [SAMPLES];
   logic [15:0] carrier_sum [SAMPLES];
+  logic [31:0] phase_next;
 
   // Input stage with carrier wipe-off
   logic signed [4:0] wiped_i [SAMPLES];
@@ -103,6 +105,7 @@ module crepe_channel (
   // Coherent sums
   logic               sum_restart;
   logic               restart;
+  logic               buffer_load;
   logic [5:0]         fragment_length;
   logic [5:0]         length_now;
   logic               fragment_end;
@@ -136,6 +139,7 @@ module crepe_channel (
 
   // Dump
   logic        dump_pending;
+  logic        dump_start;
   logic        dump_now;
   logic [31:0] dump_bank [TAPS];
   logic [2:0]  read_tap;
@@ -268,34 +272,64 @@ module crepe_channel (
   assign step = smp_valid & !smp_last & channel_enable;
 
   // Advance the code NCO
-  assign code_base = load ? code_frac_shadow : frac_next;
-  assign code_step = load ? code_inc_shadow : code_inc;
+  assign start_frac[1] = {2'b00, code_frac_shadow} + {2'b00, code_inc_shadow};
+  assign start_frac[2] = {2'b00, code_frac_shadow} + {1'b0, code_inc_shadow, 1'b0};
+  assign start_frac[3] = {2'b00, code_frac_shadow} + {2'b00, code_inc_shadow} + {1'b0, code_inc_shadow, 1'b0};
+  assign start_frac[4] = {2'b00, code_frac_shadow} + {code_inc_shadow, 2'b00};
 
-  assign frac_sum[1] = {2'b00, code_base} + {2'b00, code_step};
-  assign frac_sum[2] = {2'b00, code_base} + {1'b0, code_step, 1'b0};
-  assign frac_sum[3] = {2'b00, code_base} + {2'b00, code_step} + {1'b0, code_step, 1'b0};
-  assign frac_sum[4] = {2'b00, code_base} + {code_step, 2'b00};
+  assign step_frac[1] = {2'b00, frac_next} + {2'b00, code_inc};
+  assign step_frac[2] = {2'b00, frac_next} + {1'b0, code_inc, 1'b0};
+  assign step_frac[3] = {2'b00, frac_next} + {2'b00, code_inc} + {1'b0, code_inc, 1'b0};
+  assign step_frac[4] = {2'b00, frac_next} + {code_inc, 2'b00};
+
+  // Select the load or step sums
+  // The load and step cases have their own adders, and load selects only the
+  // results, because load comes late from reset and the sample strobes. The
+  // selects are written as gates, because Yosys would share two adders that
+  // feed one mux and put load back in front of the carry chain.
+  for (genvar k = 1; k <= SAMPLES; k++) begin : g_frac
+    assign frac_sum[k] = ({34{load}} & start_frac[k]) | ({34{!load}} & step_frac[k]);
+  end
 
   // Shift the chip history
   assign chip_extension = {chips, history};
 
   // Detect the prompt epoch
-  assign code_length   = system ? 12'd2046 : 12'd1023;
-  assign prompt_base   = load ? k0_shadow : prompt_index;
-  assign prompt_step   = load ? 2'd2 : advance;
-  assign prompt_length = load ? start_code_length : code_length;
-  assign prompt_sum    = {1'b0, prompt_base} + {10'd0, prompt_step};
-  assign epoch_close   = (prompt_sum >= prompt_length);
+  assign code_length  = system ? 12'd2046 : 12'd1023;
+  assign start_prompt = {1'b0, k0_shadow} + 12'd2;
+  assign start_close  = (start_prompt >= start_code_length);
+  assign step_prompt  = {1'b0, prompt_index} + {10'd0, advance};
+  assign step_close   = (step_prompt >= code_length);
+
+  always_comb begin
+    logic [10:0] start_wrapped;
+    logic [10:0] step_wrapped;
+
+    start_wrapped = start_close ? 11'(start_prompt - start_code_length) : start_prompt[10:0];
+    step_wrapped  = step_close ? 11'(step_prompt - code_length) : step_prompt[10:0];
+    prompt_next   = ({11{load}} & start_wrapped) | ({11{!load}} & step_wrapped);
+    epoch_close   = (load & start_close) | (!load & step_close);
+  end
 
   // Advance the carrier NCO
-  assign carrier_base   = load ? 32'd0 : carrier_phase;
-  assign carrier_step   = load ? car_inc_shadow : car_inc;
-  assign phase_high     = carrier_base[31:16];
-  assign inc_high       = carrier_step[31:16];
-  assign carrier_sum[0] = phase_high;
-  assign carrier_sum[1] = phase_high + inc_high;
-  assign carrier_sum[2] = phase_high + {inc_high[14:0], 1'b0};
-  assign carrier_sum[3] = phase_high + inc_high + {inc_high[14:0], 1'b0};
+  assign start_inc_high   = car_inc_shadow[31:16];
+  assign start_carrier[0] = 16'd0;
+  assign start_carrier[1] = start_inc_high;
+  assign start_carrier[2] = {start_inc_high[14:0], 1'b0};
+  assign start_carrier[3] = start_inc_high + {start_inc_high[14:0], 1'b0};
+
+  assign step_inc_high   = car_inc[31:16];
+  assign step_carrier[0] = carrier_phase[31:16];
+  assign step_carrier[1] = carrier_phase[31:16] + step_inc_high;
+  assign step_carrier[2] = carrier_phase[31:16] + {step_inc_high[14:0], 1'b0};
+  assign step_carrier[3] = carrier_phase[31:16] + step_inc_high + {step_inc_high[14:0], 1'b0};
+
+  for (genvar j = 0; j < SAMPLES; j++) begin : g_carrier
+    assign carrier_sum[j] = ({16{load}} & start_carrier[j]) | ({16{!load}} & step_carrier[j]);
+  end
+
+  assign phase_next = ({32{load}} & {car_inc_shadow[29:0], 2'b00})
+                    | ({32{!load}} & (carrier_phase + {car_inc[29:0], 2'b00}));
 
   // Commit the configuration
   always_ff @(posedge channel_clk) begin
@@ -316,12 +350,12 @@ module crepe_channel (
     if (load || step) begin
       frac_next        <= frac_sum[4][31:0];
       advance          <= frac_sum[4][33:32];
-      code_position[0] <= {2'b00, code_base[31:30]};
+      code_position[0] <= {2'b00, load ? code_frac_shadow[31:30] : frac_next[31:30]};
       code_position[1] <= frac_sum[1][33:30];
       code_position[2] <= frac_sum[2][33:30];
       code_position[3] <= frac_sum[3][33:30];
-      prompt_index     <= epoch_close ? 11'(prompt_sum - prompt_length) : prompt_sum[10:0];
-      carrier_phase    <= carrier_base + {carrier_step[29:0], 2'b00};
+      prompt_index     <= prompt_next;
+      carrier_phase    <= phase_next;
       for (int j = 0; j < SAMPLES; j++) begin
         carrier_index[j] <= carrier_sum[j][15:13];
       end
@@ -432,7 +466,6 @@ module crepe_channel (
   end
 
   // Accumulate the coherent sums
-  assign restart      = sum_restart | tap_first;
   assign length_now   = (restart ? 6'd0 : fragment_length) + {5'd0, !fragment_length[5] | restart};
   assign fragment_end = tap_valid & (tap_close | tap_last);
   assign store        = fragment_end & tap_enable & length_now[5];
@@ -463,12 +496,34 @@ module crepe_channel (
     end
   end
 
-  // Buffer the closed sums for the squarer
+  // Register the restart of the sums
+  // Restart is the registered form of sum_restart or tap_first, so the clear
+  // of all sixteen sums starts from a flop and not from a gate in front of
+  // the adders.
   always_ff @(posedge channel_clk) begin
-    if (store) begin
+    if (rst) begin
+      restart <= 1'b1;
+    end else begin
+      restart <= (tap_valid ? fragment_end : sum_restart) | (input_valid ? input_first : tap_first);
+    end
+  end
+
+  // Buffer the closed sums for the squarer
+  // The buffer takes the registered sums in the cycle after the close, while
+  // the sums already restart from that cycle's taps.
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      buffer_load <= 1'b0;
+    end else begin
+      buffer_load <= store;
+    end
+  end
+
+  always_ff @(posedge channel_clk) begin
+    if (buffer_load) begin
       for (int m = 0; m < TAPS; m++) begin
-        buffer[2*m]   <= next_sum_i[m];
-        buffer[2*m+1] <= next_sum_q[m];
+        buffer[2*m]   <= sum_i[m];
+        buffer[2*m+1] <= sum_q[m];
       end
     end else if (square_count != 5'd0) begin
       for (int k = 0; k < 2*TAPS - 1; k++) begin
@@ -480,7 +535,7 @@ module crepe_channel (
   always_ff @(posedge channel_clk) begin
     if (rst) begin
       square_count <= '0;
-    end else if (store) begin
+    end else if (buffer_load) begin
       square_count <= 5'd16;
     end else if (square_count != 5'd0) begin
       square_count <= square_count - 5'd1;
@@ -555,8 +610,7 @@ module crepe_channel (
   // The eight increments of a fragment come in tap order, so the bank rotates
   // by one with each and is back in place when the fragment is done.
   assign power_sum    = {1'b0, power[0]} + {3'd0, increment};
-  assign squarer_idle = (square_count == 5'd0) & !product_valid & !square_valid & !increment_valid;
-  assign dump_now     = dump_pending & squarer_idle;
+  assign squarer_idle = !buffer_load & (square_count == 5'd0) & !product_valid & !square_valid & !increment_valid;
 
   always_ff @(posedge channel_clk) begin
     if (rst || dump_now) begin
@@ -572,13 +626,21 @@ module crepe_channel (
   end
 
   // Copy the powers into the dump bank
+  // The copy runs one cycle after the squarer is seen idle, so the flag that
+  // loads and clears all the powers comes straight from a flop.
+  assign dump_start = dump_pending & squarer_idle & !dump_now;
+
   always_ff @(posedge channel_clk) begin
     if (rst) begin
       dump_pending <= 1'b0;
-    end else if (fragment_end & tap_last) begin
-      dump_pending <= 1'b1;
-    end else if (dump_now) begin
-      dump_pending <= 1'b0;
+      dump_now     <= 1'b0;
+    end else begin
+      dump_now <= dump_start;
+      if (fragment_end & tap_last) begin
+        dump_pending <= 1'b1;
+      end else if (dump_now) begin
+        dump_pending <= 1'b0;
+      end
     end
   end
 
@@ -624,7 +686,7 @@ module crepe_channel (
   end
 
   // Report work in flight
-  assign busy = input_valid | tap_valid | (square_count != 5'd0) | product_valid | square_valid
+  assign busy = input_valid | tap_valid | buffer_load | (square_count != 5'd0) | product_valid | square_valid
               | increment_valid | dump_pending | shadow_fresh;
 
 endmodule

@@ -20,9 +20,9 @@ module crepe_divider #(
 
   localparam int STEPS       = QUOTIENT_WIDTH / BITS_PER_CYCLE;
   localparam int COUNT_WIDTH = $clog2(STEPS + 1);
-  localparam int WIDE_WIDTH  = DIVIDEND_WIDTH > DIVISOR_WIDTH ? DIVIDEND_WIDTH : DIVISOR_WIDTH;
 
   logic [DIVISOR_WIDTH-1:0]  divisor_held;
+  logic                      first_step;
   logic [COUNT_WIDTH-1:0]    count;
   logic [DIVIDEND_WIDTH-1:0] dividend_high;
   logic [DIVISOR_WIDTH-1:0]  partial [BITS_PER_CYCLE+1];
@@ -34,6 +34,9 @@ module crepe_divider #(
     end
     if (QUOTIENT_WIDTH > DIVIDEND_WIDTH) begin : g_bad_quotient
       $error("crepe_divider needs QUOTIENT_WIDTH <= DIVIDEND_WIDTH");
+    end
+    if (DIVIDEND_WIDTH - QUOTIENT_WIDTH > DIVISOR_WIDTH) begin : g_bad_remainder
+      $error("crepe_divider needs the dividend above the quotient to fit the remainder");
     end
   endgenerate
 
@@ -55,11 +58,15 @@ module crepe_divider #(
   end
 
   // Run the steps
+  // Overflow is decided in the first step from the held operands, so the
+  // compare is not in series with the logic that forms the dividend. It is
+  // valid from the second busy cycle, well before done.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy         <= 1'b0;
       done         <= 1'b0;
       overflow     <= 1'b0;
+      first_step   <= 1'b0;
       count        <= '0;
       divisor_held <= '0;
       quotient     <= '0;
@@ -68,12 +75,16 @@ module crepe_divider #(
       done <= 1'b0;
       if (start) begin
         busy         <= 1'b1;
+        first_step   <= 1'b1;
         count        <= COUNT_WIDTH'(STEPS);
         divisor_held <= divisor;
-        overflow     <= WIDE_WIDTH'(dividend_high) >= WIDE_WIDTH'(divisor);
         quotient     <= dividend[QUOTIENT_WIDTH-1:0];
         remainder    <= DIVISOR_WIDTH'(dividend_high);
       end else if (busy) begin
+        first_step <= 1'b0;
+        if (first_step) begin
+          overflow <= (remainder >= divisor_held);
+        end
         quotient  <= shifted[BITS_PER_CYCLE];
         remainder <= partial[BITS_PER_CYCLE];
         count     <= count - 1'b1;
