@@ -6,7 +6,7 @@ BUILD ?= build/$(TOP)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all test ci lint bench mutants cases signoff early clean
+.PHONY: all test ci lint bench mutants cases signoff early image clean
 
 all: place
 
@@ -38,3 +38,10 @@ include flow/flow.mk
 
 clean:
 	rm -rf $(BUILD) build/signoff
+
+# Draw the placement picture that the README shows
+image: $(BUILD)/3_place.odb
+	IMAGE_DB=$(BUILD)/3_place.odb IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt \
+	  openroad -exit -no_init -no_splash scripts/placement_boxes.tcl
+	IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt IMAGE_PNG=runs/placement.png \
+	  $(PYTHON_EXE) scripts/placement_image.py

@@ -80,12 +80,17 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_h_n rst_q_n
 set_false_path -hold -from [get_ports {rst_core_n rst_h_n rst_q_n}]
 
 # Scan ports
-# The chains are idle in operation, so the scan ports take only a nominal
-# delay on the core clock, which keeps the chain ends timed.
-set_input_delay -clock clk_core -max 0 [get_ports scan_in*]
-set_input_delay -clock clk_core -min 0 [get_ports scan_in*]
-set_output_delay -clock clk_core -max 0 [get_ports scan_out*]
-set_output_delay -clock clk_core -min 0 [get_ports scan_out*]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay -clock clk_core -max 4000 $scan_inputs
+set_input_delay -clock clk_core -min 0 $scan_inputs
+set_output_delay -clock clk_core -max 4000 $scan_outputs
+set_output_delay -clock clk_core -min 0 $scan_outputs
+# The scan ports carry data only while shifting, which the shift mode times
+# at the same 4 ns budget, so in operation they are cut from the core clock.
+set_false_path -from $scan_inputs
+# The chain ends reach the scan outputs only while shifting, as above.
+set_false_path -to $scan_outputs
 
 # Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -359,4 +359,53 @@ signalled once every channel has copied its dump bank.
 Floorplan
 ---------
 
-To be derived at the first synthesis.
+The outline follows from the first synthesis at eight channels: 22,104 um2 of
+standard cells (with flops at their scan-flop area), 5,979 um2 of SRAMs (eight
+16.72 x 42 um and one 16.72 x 21.6 um) and 267 um2 of taps. At the starting
+utilization of 56%, that needs a core of about 50,700 um2, which a 1.4:1
+landscape rectangle gives as 266.49 x 190.35 um. With a 1.08 um margin the die
+is 268.65 x 192.51 um. The outline was derived before RTL freeze and is not
+frozen yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Reason
+   * - snapshot SRAMs ``u_snapshot/u_ram0`` to ``u_ram3``
+     - north edge, centre, two facing pairs (MY and R0), flush with the core
+       edge
+     - the ``smp_`` pins are above them, and the replay fans out south into
+       the channels
+   * - orbit and fix SRAMs
+     - south-west corner, facing pairs, flush with the south edge, pins
+       toward the predictor
+     - they serve the predictor, the solver and the host
+   * - channels
+     - the east and centre of the core, below the snapshot bank
+     - each takes its samples from the broadcast register of its row
+   * - host interface, sequencer, solver, predictor
+     - west half, between their pins and the channel array
+     - the AXI pins are on the west edge
+   * - clock generator
+     - core centre
+     - the three gates start their trees at one point
+
+The pin channels between facing SRAMs are 10.8 um wide, room for about five
+hold buffers per input on each side. The macros are never rotated, because
+their pins are on one side edge in M4 and they block M1 to M4.
+
+Power: M1 and M2 followpin rails, M5 and M6 straps over the whole core (the M5
+straps also reach the SRAMs' M4 supply pins), sparse M7 straps that join M6 to
+the M8 and M9 mesh (M6 and M8 run in the same direction, so a direct stack left
+the supply disconnected), and the block's supply pins on M9. Signals and
+clocks use M2 to M7.
+
+Scan: every functional flop is an SDFH scan flop. Eight chains are stitched
+after global placement, ordered by location within each clock domain and cut
+into equal lengths (2,581 or 2,582 flops). A DLLx1 lockup latch, clocked by
+the earlier domain, sits at each change of domain. The reset synchronizers'
+asynchronous first two stages are left out of the chains. SDFH has only an
+inverting output, so the inversion parity of each chain is written with the
+chain order for the scan shift simulation.

@@ -42,8 +42,15 @@ proc read_constraints {file} {
   tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
   set unconstrained {}
   set floating 0
+  set scan_ends 0
   foreach {- name} [regexp -all -inline -line {^ +(\S+)$} $messages] {
     if {$name in $clock_ports} continue
+
+    # Pass the chain ends that the SDC cuts with a written false path
+    if {[scan_end $name]} {
+      incr scan_ends
+      continue
+    }
     set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
     if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
@@ -55,7 +62,39 @@ proc read_constraints {file} {
   if {[llength $unconstrained]} {
     error "$file: [llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 19]"
   }
-  puts "constraints: $file read, every name matched, every endpoint constrained ($floating pins not connected yet)"
+  puts "constraints: $file read, every name matched, every endpoint constrained ($floating pins not connected yet, $scan_ends scan chain ends cut by the SDC)"
+}
+
+# Tell whether an endpoint is a scan output port or a chain's first scan input
+# Buffers between a scan_in port and the first flop are followed back.
+proc scan_end {name} {
+  if {[string match {scan_out*} $name] && [get_ports -quiet $name] ne ""} {
+    return 1
+  }
+  if {[file tail $name] ne "SI"} {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[string match {scan_in*} [get_full_name $port]]} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_cells -of_objects $driver_pin]
+    }
+    if {$driver eq "" || ![string match {BUF*} [get_property $driver ref_name]]} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+  return 0
 }
 
 # Stop on a supply pin without a net

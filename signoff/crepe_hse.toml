@@ -7,6 +7,14 @@ synth = "build/crepe_hse/1_synth.v"
 odb = "build/crepe_hse/6_final.odb"
 gds = "build/crepe_hse/6_final.gds"
 
+# The requirements give the scan ports 4 ns without naming a mode, and the
+# functional SDC must give every port a delay.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/crepe_hse_func.sdc"]
