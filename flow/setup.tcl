@@ -45,16 +45,16 @@ proc read_constraints {file} {
   set scan_ends 0
   foreach {- name} [regexp -all -inline -line {^ +(\S+)$} $messages] {
     if {$name in $clock_ports} continue
-
-    # Pass the chain ends that the SDC cuts with a written false path
-    if {[scan_end $name]} {
-      incr scan_ends
-      continue
-    }
     set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
     if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
       incr floating
+      continue
+    }
+
+    # Pass the chain ends that the SDC cuts with a written false path
+    if {[scan_end $name $iterm]} {
+      incr scan_ends
       continue
     }
     lappend unconstrained $name
@@ -67,32 +67,35 @@ proc read_constraints {file} {
 
 # Tell whether an endpoint is a scan output port or a chain's first scan input
 # Buffers between a scan_in port and the first flop are followed back.
-proc scan_end {name} {
-  if {[string match {scan_out*} $name] && [get_ports -quiet $name] ne ""} {
-    return 1
+proc scan_end {name iterm} {
+  if {[string match {scan_out*} $name]} {
+    return [expr {[[ord::get_db_block] findBTerm $name] ne "NULL"}]
   }
-  if {[file tail $name] ne "SI"} {
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI"} {
     return 0
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    return 0
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
-    foreach port [get_ports -quiet -of_objects $net] {
-      if {[string match {scan_in*} [get_full_name $port]]} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_in*} [$bterm getName]]} {
         return 1
       }
     }
-    set driver ""
-    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set driver [get_cells -of_objects $driver_pin]
+    set buffer "NULL"
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set buffer [$net_iterm getInst]
+      }
     }
-    if {$driver eq "" || ![string match {BUF*} [get_property $driver ref_name]]} {
+    if {$buffer eq "NULL" || ![string match {BUF*} [[$buffer getMaster] getName]]} {
       return 0
     }
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set net "NULL"
+    foreach buffer_iterm [$buffer getITerms] {
+      if {[$buffer_iterm isInputSignal]} {
+        set net [$buffer_iterm getNet]
+      }
+    }
   }
   return 0
 }
