@@ -359,13 +359,13 @@ signalled once every channel has copied its dump bank.
 Floorplan
 ---------
 
-The outline follows from the first synthesis at eight channels: 22,104 um2 of
-standard cells (with flops at their scan-flop area), 5,979 um2 of SRAMs (eight
-16.72 x 42 um and one 16.72 x 21.6 um) and 267 um2 of taps. At the starting
-utilization of 56%, that needs a core of about 50,700 um2, which a 1.4:1
-landscape rectangle gives as 266.49 x 190.35 um. With a 1.08 um margin the die
-is 268.65 x 192.51 um. The outline was derived before RTL freeze and is not
-frozen yet.
+The outline follows from the synthesis at eight channels (run ci-fd41a09):
+22,817 um2 of standard cells (with flops at their scan-flop area), 5,979 um2
+of SRAMs (eight 16.72 x 42 um and one 16.72 x 21.6 um) and 271 um2 of taps.
+At the starting utilization of 56%, that needs a core of about 52,000 um2,
+which a 1.4:1 landscape rectangle gives as 269.89 x 192.78 um. With a 1.08 um
+margin the die is 272.05 x 194.94 um. The flow derives the outline from each
+synthesis in this way until RTL freeze, when it is frozen.
 
 .. list-table::
    :header-rows: 1

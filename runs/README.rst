@@ -36,8 +36,8 @@ measured. The records below the table give the cause and the fix.
      - 0.0999 (placement), routing estimate 0
      - not run
      - 29,842 (59%)
-   * - place-2037e79
-     - 2037e79
+   * - ci-fd41a09 (same figures as place-2037e79)
+     - fd41a09
      - detailed placement, scan stitched
      - -51.1 / -36.6 / met
      - -5,805 / -354 / 0

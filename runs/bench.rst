@@ -31,8 +31,8 @@ saturates channel 0's Q sums and steps a BeiDou channel by three chips,
 ``fail_converge`` runs two iterations, and ``predict_beidou`` leaves three
 channels unused. Then 28 of 30 and 16 of 20 in control logic were caught.
 
-After the channel and divider changes of 2037e79, the clean-clone CI run
-ci-ea62e6c caught 27 of 30 and 17 of 20. These survivors have no better test
+After the channel and divider changes of 2037e79, the clean-clone CI runs
+ci-ea62e6c and ci-fd41a09 caught 27 of 30 and 17 of 20. These survivors have no better test
 yet:
 
 .. list-table::

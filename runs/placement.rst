@@ -46,7 +46,7 @@ Run ci-65300d1 (a clean clone, as CI runs it) gave these slacks at SS:
      - 0
      - -188
 
-"Before" is ci-65300d1 and "after" is place-2037e79. Both worst paths were in
+"Before" is ci-65300d1 and "after" is place-2037e79, which the clean-clone run ci-fd41a09 repeated exactly at 8 threads. Both worst paths were in
 the RTL:
 
 - clk_core, in every channel: the fragment close (``sum_restart``) drove the

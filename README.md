@@ -18,24 +18,25 @@ beyond those in the table below has a verdict.
 
 ## Targets and results
 
-Run names are in `runs/README.rst`. Slack is at SS before the clock tree, with
+Run names are in `runs/README.rst`; a ci- run is `.ci/run` on a clean clone of that commit. Slack is at SS before the clock tree, with
 ideal clocks and estimated parasitics.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| bench on RTL, 12 runs | all pass | all pass, 3.5 s together | ci-ea62e6c, ea62e6c |
-| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | ci-ea62e6c, ea62e6c |
-| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | ci-ea62e6c, ea62e6c |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | ci-ea62e6c, ea62e6c |
-| cells (specification ceiling) | 100,000 | 170,364 after synthesis, 164,077 placed | ci-65300d1, 65300d1 |
+| bench on RTL, 12 runs | all pass | all pass, 3.5 s together | ci-fd41a09, fd41a09 |
+| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | ci-fd41a09, fd41a09 |
+| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | ci-fd41a09, fd41a09 |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 | ci-fd41a09, fd41a09 |
+| cells (specification ceiling) | 100,000 | 176,602 after synthesis | ci-fd41a09, fd41a09 |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| starting utilization, aspect | 56%, 1.4:1 | 55.8%, 1.400 (die 268.65 x 192.51 um) | ci-65300d1, 65300d1 |
-| placed utilization | none | 59% | place-2037e79, 2037e79 |
-| placed WNS clk_core | no worse than -47 ps at placement | -51.1 ps (TNS -5,805 ps) | place-2037e79, 2037e79 |
-| placed WNS clk_h | no worse than -94 ps at placement | -36.6 ps | place-2037e79, 2037e79 |
-| placed WNS clk_q | no worse than -188 ps at placement | met | place-2037e79, 2037e79 |
-| scan chains | 8, balanced within 10% | 8 of 2,581 or 2,582 flops, 3 lockup latches | ci-65300d1, 65300d1 |
-| constraints and taps (`signoff run --early`) | pass | PARTIAL with every judged check passed | early-ea62e6c, ea62e6c |
+| starting utilization, aspect | 56%, 1.4:1 | 55.7%, 1.400 (die 272.05 x 194.94 um) | ci-fd41a09, fd41a09 |
+| placed cell area, utilization | none | 30,554 um2, 59% | ci-fd41a09, fd41a09 |
+| placed WNS clk_core | no worse than -47 ps at placement | -51.1 ps (TNS -5,805 ps) | ci-fd41a09, fd41a09 |
+| placed WNS clk_h | no worse than -94 ps at placement | -36.6 ps | ci-fd41a09, fd41a09 |
+| placed WNS clk_q | no worse than -188 ps at placement | met | ci-fd41a09, fd41a09 |
+| scan chains | 8, balanced within 10% | 8 of 2,584 or 2,585 flops, 3 lockup latches | ci-fd41a09, fd41a09 |
+| constraints and taps (`signoff run --early`) | pass | PARTIAL with every judged check passed | ci-fd41a09, fd41a09 |
+| floorplan and scan targets (own check) | pass | all passed | ci-fd41a09, fd41a09 |
 | setup and hold at both corners, extracted | 0 ps | not run | |
 | skew within a domain | 80 ps | not run (no clock tree) | |
 | insertion delay | 350 ps core, 420 ps divided | not run (no clock tree) | |
@@ -44,7 +45,7 @@ ideal clocks and estimated parasitics.
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run (not routed) | |
 
-Open: the cell count is 1.7 times the specification's ceiling, because each
+Open: the cell count is 1.8 times the specification's ceiling, because each
 channel takes four samples a core cycle into 16 saturating sums (about 14,500
 cells a channel), and clk_core misses the placement target by 4 ps on the
 channel read mux that pass control addresses. Both are recorded in `runs/`.
@@ -70,7 +71,7 @@ Python 3 with NumPy runs the reference model.
 lock,design,bench,mutants`, the flow through placement (which stops on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an unconnected supply pin), `signoff run --early` on the placed database, and
-the floorplan and scan check. It takes about 35 minutes on 8 threads. Each
+the floorplan and scan check. It took 28 minutes on 8 threads in run ci-fd41a09. Each
 flow stage is redone only when the content of its inputs changes.
 
 `build/` is a local folder, or a link to one, and is never committed. The
