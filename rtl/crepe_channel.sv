@@ -57,7 +57,7 @@ module crepe_channel (
   logic [7:0]  history;
   logic [10:0] prompt_index;
   logic [31:0] carrier_phase;
-  logic [2:0]  carrier_index [SAMPLES];
+  logic [2:0]  carrier_row [SAMPLES];
   logic [2:0]  chips;
 
   // Next pass state
@@ -75,7 +75,8 @@ module crepe_channel (
   logic [15:0] start_carrier [SAMPLES];
   logic [15:0] step_inc_high;
   logic [15:0] step_carrier [SAMPLES];
-  logic [15:0] carrier_sum [SAMPLES];
+  logic [2:0]  start_row [SAMPLES];
+  logic [2:0]  step_row [SAMPLES];
   logic [31:0] phase_next;
 
   // Input stage with carrier wipe-off
@@ -87,8 +88,8 @@ module crepe_channel (
   logic               input_last;
   logic               input_close;
   logic               input_enable;
-  logic signed [4:0]  input_i [SAMPLES];
-  logic signed [4:0]  input_q [SAMPLES];
+  logic [1:0][SAMPLES-1:0][4:0] input_i;
+  logic [1:0][SAMPLES-1:0][4:0] input_q;
   logic [SAMPLES-1:0] input_chips [TAPS];
 
   // Tap stage
@@ -117,6 +118,7 @@ module crepe_channel (
 
   // Squarer
   logic [4:0]         square_count;
+  logic               squaring;
   logic signed [17:0] buffer [2*TAPS];
   logic signed [8:0]  head_high;
   logic [8:0]         head_low;
@@ -155,29 +157,19 @@ module crepe_channel (
     endcase
   endfunction
 
-  function automatic logic signed [2:0] cosine(input logic [2:0] index);
-    case (index)
-      3'd0:    return 3'sd2;
-      3'd1:    return 3'sd1;
-      3'd2:    return -3'sd1;
-      3'd3:    return -3'sd2;
-      3'd4:    return -3'sd2;
-      3'd5:    return -3'sd1;
-      3'd6:    return 3'sd1;
-      default: return 3'sd2;
-    endcase
+  // Split a table index into its row
+  // Bit 0 is set where the cosine is 1 or -1 and the sine 2 or -2, bit 1 where
+  // the cosine is negative and bit 2 where the sine is negative.
+  function automatic logic [2:0] table_row(input logic [2:0] index);
+    return {index[2], index[2] ^ index[1], index[1] ^ index[0]};
   endfunction
 
-  function automatic logic signed [2:0] sine(input logic [2:0] index);
-    case (index)
-      3'd0:    return 3'sd1;
-      3'd1:    return 3'sd2;
-      3'd2:    return 3'sd2;
-      3'd3:    return 3'sd1;
-      3'd4:    return -3'sd1;
-      3'd5:    return -3'sd2;
-      3'd6:    return -3'sd2;
-      default: return -3'sd1;
+  function automatic logic signed [2:0] coefficient(input logic two, input logic negative);
+    case ({two, negative})
+      2'b00:   return 3'sd1;
+      2'b01:   return -3'sd1;
+      2'b10:   return 3'sd2;
+      default: return -3'sd2;
     endcase
   endfunction
 
@@ -324,8 +316,12 @@ module crepe_channel (
   assign step_carrier[2] = carrier_phase[31:16] + {step_inc_high[14:0], 1'b0};
   assign step_carrier[3] = carrier_phase[31:16] + step_inc_high + {step_inc_high[14:0], 1'b0};
 
+  // Look up the wipe-off rows ahead of the load select
+  // The table row is registered instead of the index, so the wipe-off reads
+  // its coefficients without a decode in front of the products.
   for (genvar j = 0; j < SAMPLES; j++) begin : g_carrier
-    assign carrier_sum[j] = ({16{load}} & start_carrier[j]) | ({16{!load}} & step_carrier[j]);
+    assign start_row[j] = table_row(start_carrier[j][15:13]);
+    assign step_row[j]  = table_row(step_carrier[j][15:13]);
   end
 
   assign phase_next = ({32{load}} & {car_inc_shadow[29:0], 2'b00})
@@ -357,7 +353,7 @@ module crepe_channel (
       prompt_index     <= prompt_next;
       carrier_phase    <= phase_next;
       for (int j = 0; j < SAMPLES; j++) begin
-        carrier_index[j] <= carrier_sum[j][15:13];
+        carrier_row[j] <= ({3{load}} & start_row[j]) | ({3{!load}} & step_row[j]);
       end
     end
   end
@@ -385,8 +381,8 @@ module crepe_channel (
 
     assign value_i    = sample_value(smp[4*j +: 2]);
     assign value_q    = sample_value(smp[4*j+2 +: 2]);
-    assign cos_value  = cosine(carrier_index[j]);
-    assign sin_value  = sine(carrier_index[j]);
+    assign cos_value  = coefficient(!carrier_row[j][0], carrier_row[j][1]);
+    assign sin_value  = coefficient(carrier_row[j][0], carrier_row[j][2]);
     assign wiped_i[j] = 5'(value_i * cos_value) + 5'(value_q * sin_value);
     assign wiped_q[j] = 5'(value_q * cos_value) - 5'(value_i * sin_value);
   end
@@ -419,27 +415,42 @@ module crepe_channel (
       for (int m = 0; m < TAPS; m++) begin
         input_chips[m] <= tap_chips[m];
       end
-      for (int j = 0; j < SAMPLES; j++) begin
-        input_i[j] <= channel_enable ? wiped_i[j] : 5'sd0;
-        input_q[j] <= channel_enable ? wiped_q[j] : 5'sd0;
+    end
+  end
+
+  // Copy the wiped samples for each half of the taps
+  // Each half has its own copy, kept apart in synthesis, so that a sample
+  // register drives the adders of four taps and not eight. The copies are
+  // packed arrays, because Yosys maps an unpacked array to a memory and then
+  // merges the copies despite the keep.
+  for (genvar h = 0; h < 2; h++) begin : g_input
+    (* keep *)
+    always_ff @(posedge channel_clk) begin
+      if (smp_valid) begin
+        for (int j = 0; j < SAMPLES; j++) begin
+          input_i[h][j] <= channel_enable ? wiped_i[j] : 5'sd0;
+          input_q[h][j] <= channel_enable ? wiped_q[j] : 5'sd0;
+        end
       end
     end
   end
 
   // Sum each tap over the four samples
   for (genvar m = 0; m < TAPS; m++) begin : g_tap
+    localparam int HALF = m / (TAPS / 2);
+
     logic [6:0] flips;
 
     assign flips        = 7'(input_chips[m][0]) + 7'(input_chips[m][1]) + 7'(input_chips[m][2]) + 7'(input_chips[m][3]);
-    assign tap_sum_i[m] = flipped_term(input_chips[m][0], input_i[0])
-                        + flipped_term(input_chips[m][1], input_i[1])
-                        + flipped_term(input_chips[m][2], input_i[2])
-                        + flipped_term(input_chips[m][3], input_i[3])
+    assign tap_sum_i[m] = flipped_term(input_chips[m][0], input_i[HALF][0])
+                        + flipped_term(input_chips[m][1], input_i[HALF][1])
+                        + flipped_term(input_chips[m][2], input_i[HALF][2])
+                        + flipped_term(input_chips[m][3], input_i[HALF][3])
                         + $signed(flips);
-    assign tap_sum_q[m] = flipped_term(input_chips[m][0], input_q[0])
-                        + flipped_term(input_chips[m][1], input_q[1])
-                        + flipped_term(input_chips[m][2], input_q[2])
-                        + flipped_term(input_chips[m][3], input_q[3])
+    assign tap_sum_q[m] = flipped_term(input_chips[m][0], input_q[HALF][0])
+                        + flipped_term(input_chips[m][1], input_q[HALF][1])
+                        + flipped_term(input_chips[m][2], input_q[HALF][2])
+                        + flipped_term(input_chips[m][3], input_q[HALF][3])
                         + $signed(flips);
   end
 
@@ -470,9 +481,12 @@ module crepe_channel (
   assign fragment_end = tap_valid & (tap_close | tap_last);
   assign store        = fragment_end & tap_enable & length_now[5];
 
+  // Select the restart after the adders
+  // Restart fans out to all sixteen sums, so its buffer tree runs beside the
+  // carry chains and not in front of them. A tap alone never saturates.
   for (genvar m = 0; m < TAPS; m++) begin : g_sum
-    assign next_sum_i[m] = saturate18(19'(restart ? 18'sd0 : sum_i[m]) + 19'(tap_i[m]));
-    assign next_sum_q[m] = saturate18(19'(restart ? 18'sd0 : sum_q[m]) + 19'(tap_q[m]));
+    assign next_sum_i[m] = ({18{restart}} & 18'(tap_i[m])) | ({18{!restart}} & saturate18(19'(sum_i[m]) + 19'(tap_i[m])));
+    assign next_sum_q[m] = ({18{restart}} & 18'(tap_q[m])) | ({18{!restart}} & saturate18(19'(sum_q[m]) + 19'(tap_q[m])));
   end
 
   always_ff @(posedge channel_clk) begin
@@ -498,8 +512,7 @@ module crepe_channel (
 
   // Register the restart of the sums
   // Restart is the registered form of sum_restart or tap_first, so the clear
-  // of all sixteen sums starts from a flop and not from a gate in front of
-  // the adders.
+  // of all sixteen sums starts from a flop.
   always_ff @(posedge channel_clk) begin
     if (rst) begin
       restart <= 1'b1;
@@ -525,7 +538,7 @@ module crepe_channel (
         buffer[2*m]   <= sum_i[m];
         buffer[2*m+1] <= sum_q[m];
       end
-    end else if (square_count != 5'd0) begin
+    end else if (squaring) begin
       for (int k = 0; k < 2*TAPS - 1; k++) begin
         buffer[k] <= buffer[k+1];
       end
@@ -537,8 +550,19 @@ module crepe_channel (
       square_count <= '0;
     end else if (buffer_load) begin
       square_count <= 5'd16;
-    end else if (square_count != 5'd0) begin
+    end else if (squaring) begin
       square_count <= square_count - 5'd1;
+    end
+  end
+
+  // Flag a count above zero
+  // The flag enables the shift of all sixteen buffer words and the products,
+  // so it comes from a flop and not from a compare on the count.
+  always_ff @(posedge channel_clk) begin
+    if (rst) begin
+      squaring <= 1'b0;
+    end else begin
+      squaring <= buffer_load | (square_count > 5'd1);
     end
   end
 
@@ -552,12 +576,12 @@ module crepe_channel (
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= (square_count != 5'd0);
+      product_valid <= squaring;
     end
   end
 
   always_ff @(posedge channel_clk) begin
-    if (square_count != 5'd0) begin
+    if (squaring) begin
       product_odd   <= square_count[0];
       product_high  <= 17'(18'(head_high * head_high));
       product_cross <= head_high * $signed({1'b0, head_low});
@@ -610,7 +634,7 @@ module crepe_channel (
   // The eight increments of a fragment come in tap order, so the bank rotates
   // by one with each and is back in place when the fragment is done.
   assign power_sum    = {1'b0, power[0]} + {3'd0, increment};
-  assign squarer_idle = !buffer_load & (square_count == 5'd0) & !product_valid & !square_valid & !increment_valid;
+  assign squarer_idle = !buffer_load & !squaring & !product_valid & !square_valid & !increment_valid;
 
   always_ff @(posedge channel_clk) begin
     if (rst || dump_now) begin
@@ -686,7 +710,7 @@ module crepe_channel (
   end
 
   // Report work in flight
-  assign busy = input_valid | tap_valid | buffer_load | (square_count != 5'd0) | product_valid | square_valid
+  assign busy = input_valid | tap_valid | buffer_load | squaring | product_valid | square_valid
               | increment_valid | dump_pending | shadow_fresh;
 
 endmodule

@@ -81,7 +81,7 @@ module crepe_hse #(
   logic [2:0]              ch_sh_addr;
   logic [31:0]             ch_sh_wdata;
   logic [NUM_CHANNELS-1:0] ch_rd_en;
-  logic [3:0]              ch_rd_addr;
+  logic [3:0]              ch_rd_addr [NUM_CHANNELS];
   logic [31:0]             ch_rd_data [NUM_CHANNELS];
   logic [NUM_CHANNELS-1:0] ch_busy;
   logic [NUM_CHANNELS-1:0] ch_dump_done;
@@ -303,7 +303,7 @@ module crepe_hse #(
       .sh_addr     (ch_sh_addr),
       .sh_wdata    (ch_sh_wdata),
       .rd_en       (ch_rd_en[i]),
-      .rd_addr     (ch_rd_addr),
+      .rd_addr     (ch_rd_addr[i]),
       .rd_data     (ch_rd_data[i]),
       .busy        (ch_busy[i]),
       .dump_done   (ch_dump_done[i])

@@ -36,7 +36,7 @@ module crepe_pass_ctrl #(
   output logic [2:0]              ch_sh_addr,
   output logic [31:0]             ch_sh_wdata,
   output logic [NUM_CHANNELS-1:0] ch_rd_en,
-  output logic [3:0]              ch_rd_addr,
+  output logic [3:0]              ch_rd_addr [NUM_CHANNELS],
   input  logic [31:0]             ch_rd_data [NUM_CHANNELS],
   input  logic [NUM_CHANNELS-1:0] ch_busy,
   input  logic [NUM_CHANNELS-1:0] ch_dump_done,
@@ -283,9 +283,21 @@ module crepe_pass_ctrl #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      ch_rd_addr    <= issue_word;
       read_chan     <= issue_chan;
       read_for_host <= issue_host;
+    end
+  end
+
+  // Copy the read address for each channel
+  // Each channel has its own copy, kept apart in synthesis, so that the
+  // channel's read mux is driven from a register beside it and not from one
+  // register across the whole channel array.
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_read_addr
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        ch_rd_addr[c] <= issue_word;
+      end
     end
   end
 
