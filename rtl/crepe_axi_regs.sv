@@ -264,12 +264,16 @@ module crepe_axi_regs #(
   end
 
   // Sample the ingest levels
+  // The q domain's outputs are unknown after power-up until its own reset has
+  // taken two q edges, so they are held while rst_q is asserted.
   always_ff @(posedge clk) begin
     if (rst) begin
       capturing_h <= 1'b0;
       capture_count_h <= 11'd0;
       capture_aborted_h <= 1'b0;
       capture_aborted_seen <= 1'b0;
+    end else if (rst_q) begin
+      capturing_h <= 1'b0;
     end else begin
       capturing_h <= capturing;
       capture_count_h <= capture_count;
