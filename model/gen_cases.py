@@ -132,7 +132,10 @@ def manual_pass_case(case, satellites, assignments, silent=()):
                 words.append(channel.disabled_words())
             else:
                 index, options = entry
-                words.append(signal.nominal_words(satellites[index], slot=index, **options))
+                if options.get('creep'):
+                    words.append(creep_words(satellites[index], slot=index))
+                else:
+                    words.append(signal.nominal_words(satellites[index], slot=index, **options))
         words += [channel.disabled_words()] * (NUM_CHANNELS - len(words))
         case.set_pass_words(p, words)
         powers = channel.run_pass(case.snapshot, words)
@@ -186,7 +189,26 @@ def pass_gps(seed):
              None, (9, {})]
     second = [(4, {}), (5, {}), (6, {'phase_error': 1.0}), (7, {'phase_error': -0.5}),
               (8, {}), (2, {'frequency_error': 500.0}), (6, {}), (8, {'phase_error': 0.25})]
-    return manual_pass_case(Case('pass_gps', seed), satellites, [first, second], silent={9})
+    third = [(c, {'creep': True}) for c in range(NUM_CHANNELS)]
+    return manual_pass_case(Case('pass_gps', seed), satellites, [first, second, third], silent={9})
+
+
+def creep_words(satellite, slot=0):
+    """Shadow words that start just below a quarter chip and creep toward it.
+
+    The fraction starts 24,576 units of 2^-32 chip below the quarter chip
+    nearest the satellite's phase, with bit 2 clear, and code_inc is 2^30 + 1,
+    so the fraction grows by 4 units a cycle and ends 8,192 units short of the
+    quarter. An error of a few units a cycle in the code NCO add moves the
+    quarter crossing into the pass and shifts every later tap.
+    """
+    length = channel.CODE_LENGTH[satellite.system]
+    quarter = 1 << 30
+    phase = int(round(satellite.code_phase % length * 2.0 ** 32))
+    code_phase = (phase + quarter // 2) // quarter * quarter - 24576
+    car_inc = int(round(satellite.doppler / signal.SAMPLE_RATE * 2.0 ** 32))
+    return channel.shadow_words(satellite.system, channel.g2_init_of(satellite.system, satellite.prn),
+                                code_phase, quarter + 1, car_inc, slot)
 
 
 def pass_saturate(seed):
@@ -363,6 +385,8 @@ class Scene:
     freq_offset_hz: float = 350.0
     weak_cn0: float = 30.0
     start_chips: dict = field(default_factory=dict)
+    one_slot: bool = False
+    code_errors: dict = field(default_factory=dict)
 
 
 def build_scene(case, rng, scene):
@@ -384,9 +408,12 @@ def build_scene(case, rng, scene):
     prior_bias = bias + 3.5 * scene.search_index * chip_metres
     prior_time = time + scene.time_error
     slots = [satellite.slot for satellite in satellites]
+
+    # List the first slot for every entry, so that all rows of the normal equations agree
+    listed = [slots[0]] * scene.visible if scene.one_slot else slots
     case.fix = pack_fix(int(round(prior[0])), int(round(prior[1])), int(round(prior[2])),
                         int(round(prior_bias)), int(round(prior_time / TIME_UNIT)),
-                        scene.visible, slots)
+                        scene.visible, listed)
 
     # Move chosen satellites to a start chip by their clock correction
     for index, chip in scene.start_chips.items():
@@ -404,6 +431,10 @@ def build_scene(case, rng, scene):
         words = quantize_orbit(satellite)
         case.orbit[10 * satellite.slot:10 * satellite.slot + 10] = words
     case.config[7] = 10 * (max(slots) + 1)
+
+    # Move chosen satellites' signals off their stored clock, in chips
+    for index, chips in scene.code_errors.items():
+        satellites[index].clock += chips * chip_metres
 
     # Synthesize the snapshot from the truth
     signals = truth_signals(satellites, receiver, bias, time, scene.drift)
@@ -483,10 +514,22 @@ def main():
         ('search_exhausted', 23, Scene(gps, 12, search_index=6), 0, limits(8, 6, 40), 4),
         ('fail_few', 24, Scene(gps, 8, absent=(1, 3, 4, 6)), skip, limits(8, 4, 40), 0),
         ('fail_converge', 25, Scene(gps, 12), skip, limits(2, 6, 0), 0),
+        ('fail_singular', 28, Scene(gps, 6, one_slot=True), skip, limits(8, 4, 40), 0),
+        ('verified_saturate', 30, Scene(gps, 32), skip, limits(1, 4, 40), 0),
     ]
     for name, seed, scene, ctrl, limit_word, window in engine_runs:
         case, _ = engine_case(name, seed, scene, ctrl, threshold, limit_word, window)
         cases.append(case)
+
+    # Split a GPS sky into two sets of three satellites 3.5 chips apart, with
+    # the clock bias at search step 292. Only that last offset of the window,
+    # one chip short of a whole code, verifies more than three.
+    errors = {i: -1.75 if i < 3 else 1.75 for i in range(6)}
+    scene = Scene(gps, 6, search_index=292, position_error=2.0, time_error=0.0005,
+                  drift=100.0, freq_offset_hz=0.0, code_errors=errors)
+    cases.append(engine_case('search_last', 29, scene, 0, 150000, limits(1, 4, 40), 0)[0])
+    scene = Scene(channel.BEIDOU, 8, search_index=2, freq_offset_hz=-200.0, drift=-150.0)
+    cases.append(engine_case('search_beidou', 31, scene, 1, threshold, limits(4, 5, 40), 0)[0])
 
     # Write the predictor cases
     scene = Scene(gps, 12, start_chips={0: 0, 5: 1, 7: 1022})

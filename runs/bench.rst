@@ -32,29 +32,181 @@ saturates channel 0's Q sums and steps a BeiDou channel by three chips,
 channels unused. Then 28 of 30 and 16 of 20 in control logic were caught.
 
 After the channel and divider changes of 2037e79, the clean-clone CI runs
-ci-ea62e6c and ci-fd41a09 caught 27 of 30 and 17 of 20. These survivors have no better test
-yet:
+ci-ea62e6c and ci-fd41a09 caught 27 of 30 and 17 of 20, and so did run
+bench-survivors-before on the working tree (641 s), with the same six
+survivors.
+
+Survivors
+---------
+
+Two survivors now have a test, each added to a case from the reference
+model:
+
+- ``crepe_channel.sv:291`` holds bit 2 of channel 3's fraction sum at the
+  shadow value, so the code fraction gains 4 units of 2^-32 chip a cycle when
+  ``code_frac[2]`` and ``code_inc[0]`` differ. ``pass_gps`` has a third pass
+  in which every channel starts 24,576 units below a quarter chip with
+  ``code_inc`` 2^30 + 1. The fraction then ends 8,192 units short of the
+  quarter, and with the fault it crosses it near cycle 3,070 and moves every
+  later tap.
+- ``crepe_seq.sv:147`` is bit 1 of the GPS code length in half chips (Yosys
+  keeps only the two bits in which 4,092 and 2,046 differ, so "bit 0" of the
+  mutant is bit 1 of 2,046), which wraps the search at 2,044 and turns the
+  last offset of the window, 2,044 half chips, into 0. ``search_last`` puts
+  the clock bias at search step 292 and splits six satellites into two sets
+  that are 1.75 chips early and late against their stored clocks. Only the
+  last offset then holds both sets in the tap window, and the design reports
+  SEARCH_RESULT 292. The case takes 294 passes, about 11 s of the bench.
+  A first version searched BeiDou past offset 584 (587 passes, 18 s) and
+  missed this mutant, because the drawn bit lies in the GPS constant.
+
+The other four change no port, so they stay as survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Mutant
-   * - ``crepe_channel.sv:291``
-     - channel 3's load select stuck at 1 in the code fraction adder
+     - Why no test can catch it
    * - ``crepe_clkgen.sv:65``
-     - a bit of the core-release settle count inverted (the bench does not
-       pin the cycle in which the core logic is released)
-   * - ``crepe_seq.sv:147``
-     - bit 0 of the BeiDou code length in half chips inverted (needs a
-       BeiDou search past offset 292)
+     - bit 3 of the settle count inverted at the adder input
+     - The count runs 0, 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, 3, 12, 5, 14, 7,
+       16 and still sets bit 4 after 16 steps, so ``rst_core_logic`` falls in
+       the same root cycle. Bits 0 and 4 would release the core early.
    * - ``crepe_predictor.sv:319``
-     - the start condition stuck at 1 for ``group_first``
+     - ``group_first`` loaded in every cycle
+     - It is read only while the predictor is busy, and the sequencer
+       changes ``pred_first`` only when the predictor is idle.
    * - ``crepe_axi_regs.sv:560``
-     - ``mem_issue`` stuck at 1 for the write enable
+     - ``mem_req_we`` loaded in every cycle
+     - ``mem_write`` changes only on a MEM_CMD write, which cannot execute
+       until the last request has been answered, and the orbit memory reads
+       ``req_we`` only while a request is waiting. What changes is the SRAM
+       write enable while its chip enable is low.
    * - ``crepe_axi_regs.sv:609``
-     - the idle state's case match inverted for ``host_sh_chan``
+     - ``host_sh_chan`` loaded in the wake cycles instead of the idle cycle
+     - Pass control reads it only with ``host_sh_valid``, which rises after
+       the second wake cycle, when both load the same address.
 
-The bench accepts either outcome for an h reset during a capture (whether the
-capture's end sets SNAPSHOT_VALID again). The interface document now states
-that it does, and the bench does not yet check that exactly.
+The last three were also written into copies of the RTL, and all twelve runs
+passed on each copy.
+
+Exact checks and new cases
+--------------------------
+
+The bench now checks the interface's rule for an h reset during a capture:
+STATUS.CAPTURING stays 1 after the reset, and the end of the capture sets
+SNAPSHOT_VALID and IRQ_STATUS.CAPTURE. The design passes. It also checks that
+SNAPSHOT_VALID reads 0 after an h or core reset in a pass and after every h
+reset of the pass-request sweep.
+
+``fail_singular`` lists one slot six times, so all rows of the normal
+equations agree and the second pivot falls below 1,024 (FAIL_CODE 3).
+``verified_saturate`` has 32 visible satellites in four groups, all of which
+verify, and VERIFIED reads 31. ``search_beidou`` is the first BeiDou START,
+so the solver's BeiDou constants and the BeiDou offset are now compared with
+the model. The regs run writes CTRL and IRQ_ENABLE without byte 0 and checks
+that they keep their values.
+
+Every new check was seen to fail on a copy of the RTL with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change in the copy
+     - Result
+   * - third pass of ``pass_gps``
+     - bit 2 of the fraction sum's load select stuck at 1, every channel
+     - ``pass_gps pass 2 channel 0 power 0 is 0x3bca, expected 0x2f60``
+   * - ``search_last``
+     - GPS code length 2,044 half chips
+     - STATUS 0x00030014 (FAIL_CODE 1), expected 0x00060144
+   * - capture through an h reset
+     - a capture end sets SNAPSHOT_VALID only after an ARM_CAPTURE since the
+       reset
+     - ``STATUS.SNAPSHOT_VALID after a capture that ran through an h reset
+       is 0x0, expected 0x1``
+   * - ``fail_singular``
+     - pivot check removed
+     - the solver hangs and the watchdog ends the failures run
+   * - strobes of CTRL
+     - CTRL written whatever the strobe
+     - ``CTRL after strobe 1110 is 0x2, expected 0x1``
+
+Results
+-------
+
+Both runs used ``signoff run signoff/crepe_hse.toml`` with ``-j 4`` on the
+working tree, in which other uncommitted changes to ``crepe_channel.sv``,
+``crepe_pass_ctrl.sv``, ``crepe_axi_regs.sv`` and ``crepe_hse.sv`` were
+under way, so the line and branch totals moved between the runs.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 698 s
+   all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   control  85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   lines    98.629 % (at least 90), 2086 of 2115 covered
+   branches 97.242 % (at least 90), 952 of 979 covered
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (bench-survivors-before, bench-coverage-before)
+     - After (bench-survivors, bench-coverage)
+   * - mutants caught, all modules
+     - 27 of 30
+     - 28 of 30
+   * - mutants caught, control
+     - 17 of 20
+     - 17 of 20
+   * - lines
+     - 98.382 % (2,068 of 2,102)
+     - 98.629 % (2,086 of 2,115)
+   * - branches
+     - 96.399 % (937 of 972)
+     - 97.242 % (952 of 979)
+   * - bench check, build and 12 runs
+     - 20 s
+     - 34 s
+   * - ``bench_pass_cycles``, ``bench_iteration_cycles``
+     - 4,096, 8,496
+     - 4,096, 8,496
+
+The twelve runs take about 15 s one after another, 11 s of it in the search
+run. The gate-level runs of that case have not been timed.
+
+The survivors of bench-survivors are ``crepe_clkgen.sv:65``,
+``crepe_predictor.sv:319``, ``crepe_axi_regs.sv:560`` and ``:609`` from the
+table above, and a new draw in the uncommitted channel change,
+``crepe_channel.sv:713``, where ``dump_pending`` is stuck at 1 in channel 0's
+``busy``. That signal feeds the channel's clock gate and pass control's
+``core_busy``, and this mutant has not been analysed further.
+
+Coverage stays short of 100 % in these places. No exclusion was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``default`` arms of the state cases in ``crepe_axi_regs``,
+       ``crepe_seq``, ``crepe_predictor`` and ``crepe_solver``
+     - every state code is listed, so no input reaches them
+   * - ``crepe_channel`` shadow word 6 and 7 write and read arms
+     - the channel window refuses words 6 and 7, and the predictor writes
+       words 0 to 5
+   * - ``crepe_channel`` power saturation
+     - a pass adds at most about 7 x 10^8 (one saturated fragment of 18-bit
+       sums and the rest of the pass), below 2^32
+   * - group count limits in ``crepe_predictor`` and ``crepe_solver``
+     - the sequencer never sends more than ``NUM_CHANNELS``
+   * - memory errors in the solver and the sequencer's branches for a solver
+       failure in INIT, the search and APPLY
+     - reachable with a q reset during a solver access, which no run times
+   * - visibility count above 96, BeiDou offsets above 2,047 half chips,
+       saturation of the solver's working sum, invalid geometry rows
+     - reachable, but no case reaches them yet. The BeiDou offset needs a
+       search of at least 294 passes.

@@ -998,7 +998,9 @@ module crepe_hse_tb;
       passes = int'(config_words[6]);
       case (run)
         1: begin
-          run_start(600000);
+          longint window;
+          window = config_words[4] != 0 ? longint'(config_words[4]) : config_words[0][0] ? 585 : 293;
+          run_start(100000 + 2500 * window);
         end
         2: begin
           run_predict();
@@ -1321,6 +1323,17 @@ module crepe_hse_tb;
       check_register("THRESHOLD after strobe 0000", THRESHOLD_ADDRESS, 32'h55FF7744, 32'hFFFFFFFF);
       axi_write(LIMITS_ADDRESS, 32'hABCD1F0F, 4'b1100, response);
       check_register("LIMITS after strobe 1100", LIMITS_ADDRESS, 32'hABCD0408, 32'hFFFF1F0F);
+
+      // Write the byte-0 registers without byte 0
+      write_register(CTRL_ADDRESS, 32'h1);
+      write_register(IRQ_ENABLE_ADDRESS, 32'h5);
+      axi_write(CTRL_ADDRESS, 32'hFFFFFFFE, 4'b1110, response);
+      expect_equal("strobe write response", response, OKAY);
+      check_register("CTRL after strobe 1110", CTRL_ADDRESS, 32'h1, 32'h3);
+      axi_write(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFA, 4'b1110, response);
+      check_register("IRQ_ENABLE after strobe 1110", IRQ_ENABLE_ADDRESS, 32'h5, 32'hF);
+      write_register(CTRL_ADDRESS, 32'h0);
+      write_register(IRQ_ENABLE_ADDRESS, 32'h0);
       write_register(LIMITS_ADDRESS, 32'h00000408);
       write_register(THRESHOLD_ADDRESS, 32'h00010000);
 
@@ -1703,13 +1716,21 @@ module crepe_hse_tb;
           expect_equal("STATUS.CAPTURE_ERROR after a q reset in a capture", status[STATUS_CAPTURE_ERROR], 1'b1);
         write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
       end else begin
-        // The ingest is not reset, so the capture runs on
+        // Check that the capture runs on and ends as usual
+        if (words_taken >= SNAPSHOT_WORDS)
+          fail("the capture ended before its state after the h reset was read");
+        read_register(STATUS_ADDRESS, status);
+        expect_equal("STATUS.CAPTURING in a capture after an h reset", status[STATUS_CAPTURING], 1'b1);
+        expect_equal("STATUS.SNAPSHOT_VALID in a capture after an h reset", status[STATUS_SNAPSHOT_VALID], 1'b0);
         wait_words(SNAPSHOT_WORDS);
         h_ticks(16);
         check_register("CAPTURE_COUNT after an h reset in a capture", CAPTURE_COUNT_ADDRESS, SNAPSHOT_WORDS, 32'h7FF);
         read_register(STATUS_ADDRESS, status);
         expect_equal("STATUS.CAPTURING after an h reset in a capture", status[STATUS_CAPTURING], 1'b0);
-        step($sformatf("capture ended after the h reset, SNAPSHOT_VALID %b", status[STATUS_SNAPSHOT_VALID]));
+        expect_equal("STATUS.SNAPSHOT_VALID after a capture that ran through an h reset",
+                     status[STATUS_SNAPSHOT_VALID], 1'b1);
+        check_register("IRQ_STATUS after a capture that ran through an h reset", IRQ_STATUS_ADDRESS, IRQ_CAPTURE, 32'hF);
+        step("capture ended after the h reset and set SNAPSHOT_VALID and IRQ_STATUS.CAPTURE");
         write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
       end
       if (core || h)
@@ -1747,6 +1768,7 @@ module crepe_hse_tb;
         expect_equal("IRQ_STATUS after a pass cut by reset", causes & IRQ_ALL, 32'h0);
         read_register(STATUS_ADDRESS, status);
         expect_equal("STATUS.BUSY after a pass cut by reset", status[STATUS_BUSY], 1'b0);
+        expect_equal("STATUS.SNAPSHOT_VALID after a pass cut by reset", status[STATUS_SNAPSHOT_VALID], 1'b0);
         check_register("PASS_COUNT after reset", PASS_COUNT_ADDRESS, 32'h0, 32'hFFFF);
       end
       write_register(THRESHOLD_ADDRESS, config_words[1]);
@@ -2007,8 +2029,8 @@ module crepe_hse_tb;
                        IRQ_STATUS_ADDRESS, 32'h0, 32'hF);
         read_register(STATUS_ADDRESS, status);
         expect_equal("STATUS.BUSY after an h reset after PASS", status[STATUS_BUSY], 1'b0);
-        if (status[STATUS_SNAPSHOT_VALID] !== 1'b1)
-          capture_snapshot(0);
+        expect_equal("STATUS.SNAPSHOT_VALID after an h reset after PASS", status[STATUS_SNAPSHOT_VALID], 1'b0);
+        capture_snapshot(0);
         write_register(THRESHOLD_ADDRESS, config_words[1]);
       end
       step("h reset sweep over the pass request");
@@ -2097,9 +2119,10 @@ module crepe_hse_tb;
       settle_ns = period_ns * 0.25;
 
       // Watchdog
-      // The longest run takes about 120 us, and a hung mutant should end
-      // within a few seconds of wall time.
-      watchdog_ns = 400000;
+      // The search run takes about 1.3 ms for the 294 passes of its last
+      // case, and every other run under 160 us, so a hung mutant ends within
+      // seconds.
+      watchdog_ns = test_name == "search" ? 2000000 : 400000;
       fork
         begin
           #(watchdog_ns * 1.0);
@@ -2135,9 +2158,13 @@ module crepe_hse_tb;
         "search": begin
           run_case("search_offset");
           run_case("search_exhausted");
+          run_case("search_beidou");
+          run_case("search_last");
         end
         "failures": begin
           run_case("fail_few");
+          run_case("fail_singular");
+          run_case("verified_saturate");
           run_case("fail_converge");
           test_abort();
           test_no_visible();
