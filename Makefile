@@ -34,6 +34,27 @@ cases:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb
 
+# Flush a pattern through every scan chain of a netlist
+SCAN_SIM_NETLIST ?= $(BUILD)/6_final.v
+SCAN_SIM_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+
+.PHONY: scan-sim reset-sim
+
+scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS)
+	bash scripts/scan_shift_sim.sh --netlist $(SCAN_SIM_NETLIST) --chains $(SCAN_SIM_CHAINS) --out $(BUILD)/scan_shift_sim
+
+# Check the control outputs after each reset from an unknown start
+RESET_SIM_NETLIST ?= $(BUILD)/1_synth.v
+
+reset-sim: $(RESET_SIM_NETLIST)
+	bash scripts/reset_sim.sh --netlist $(RESET_SIM_NETLIST) --out $(BUILD)/reset_sim
+
+# Check insertion delay, skew, cross-ratio alignment and SLVT share on the routed database
+.PHONY: targets
+
+targets:
+	DESIGN_DIR=$(BUILD) bash scripts/targets.sh
+
 include flow/flow.mk
 
 clean:
