@@ -27,11 +27,14 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 export BUILD_DIR DESIGN_DIR PLATFORM_DIR DONT_USE_CELLS
 
-.PHONY: synth floorplan place check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan flow-clean FORCE
 
 synth: $(DESIGN_DIR)/1_synth.v
 floorplan: $(DESIGN_DIR)/2_4_scan.odb
 place: $(DESIGN_DIR)/reports/place_timing.rpt
+cts: $(DESIGN_DIR)/4_cts.odb
+route: $(DESIGN_DIR)/5_2_route.odb
+final: $(DESIGN_DIR)/6_final.gds
 
 # Stage signatures
 # A signature holds the hash of every script, input and setting of its stage
@@ -62,7 +65,7 @@ $(SIGNATURES)/pdn.sha: $(DESIGN_DIR)/2_2_taps.odb flow/pdn.tcl $(STAGE_SCRIPTS) 
 $(SIGNATURES)/scan.sha: $(DESIGN_DIR)/2_3_pdn.odb flow/scan.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/global_place.sha: $(DESIGN_DIR)/2_4_scan.odb flow/global_place.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/global_place.sha: $(DESIGN_DIR)/2_4_scan.odb flow/global_place.tcl flow/clock_generator.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/scan_stitch.sha: $(DESIGN_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
@@ -73,6 +76,27 @@ $(SIGNATURES)/detail_place.sha: $(DESIGN_DIR)/3_2_scan_stitch.odb flow/detail_pl
 
 $(SIGNATURES)/report_timing.sha: $(DESIGN_DIR)/3_place.odb flow/report_timing.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
+
+$(SIGNATURES)/cts.sha: $(DESIGN_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/clock_balance.sha: $(DESIGN_DIR)/4_1_clock_tree.odb flow/clock_balance.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/hold.sha: $(DESIGN_DIR)/4_2_clock_balance.odb flow/hold.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/detail_route.sha: $(DESIGN_DIR)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/finish.sha: $(DESIGN_DIR)/5_2_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/gds.sha: $(DESIGN_DIR)/6_final.def $(KLAYOUT_LEFS) $(CELL_GDS) FORCE
+	$(call signature,$(shell klayout -v))
 
 FORCE:
 
@@ -107,6 +131,44 @@ $(DESIGN_DIR)/3_place.odb: $(SIGNATURES)/detail_place.sha
 
 $(DESIGN_DIR)/reports/place_timing.rpt: $(SIGNATURES)/report_timing.sha
 	$(OPENROAD) -log $(DESIGN_DIR)/logs/3_4_report_timing.log flow/report_timing.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/4_1_clock_tree.odb: $(SIGNATURES)/cts.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/4_1_clock_tree.log flow/cts.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/4_2_clock_balance.odb: $(SIGNATURES)/clock_balance.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/4_2_clock_balance.log flow/clock_balance.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/4_cts.odb: $(SIGNATURES)/hold.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/4_3_hold.log flow/hold.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/5_1_global_route.odb: $(SIGNATURES)/global_route.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/5_1_global_route.log flow/global_route.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/5_2_route.odb: $(SIGNATURES)/detail_route.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/5_2_detail_route.log flow/detail_route.tcl || { rm -f $@; exit 1; }
+
+# The DEF and netlist come with the database
+$(DESIGN_DIR)/6_final.odb: $(SIGNATURES)/finish.sha
+	$(OPENROAD) -log $(DESIGN_DIR)/logs/6_1_finish.log flow/finish.tcl || { rm -f $@; exit 1; }
+
+$(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v: $(DESIGN_DIR)/6_final.odb
+
+# Stream the layout
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written there. The SRAMs have no layout in the kit, so they stay empty.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(DESIGN_DIR)/6_final.gds: $(SIGNATURES)/gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(DESIGN_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(DESIGN_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crepe_hse -rd in_def=$(DESIGN_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(DESIGN_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(DESIGN_DIR)/logs/6_2_stream.log 2>&1 \
+	  || { cat $(DESIGN_DIR)/logs/6_2_stream.log; exit 1; }
+	mv $@.new $@
 
 # Floorplan and scan targets
 check-floorplan: $(DESIGN_DIR)/3_place.odb

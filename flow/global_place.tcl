@@ -23,6 +23,11 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, $cell_area / $row_area + 0.10)}]
 puts [format "global_place: cells %.0f um2 in %.0f um2 of rows, density %.2f" $cell_area $row_area $density]
 
+# Fix the clock generator at the core centre
+# The mux and the three gates sit side by side, so the trees start at one
+# point with one cell delay between the root and each branch.
+source [file join [file dirname [info script]] clock_generator.tcl]
+
 # Spread the cells without the pins
 puts "global_place: first pass without pins"
 global_placement -skip_io -density $density

@@ -3,14 +3,25 @@
 set platform $::env(PLATFORM_DIR)
 set design_dir $::env(DESIGN_DIR)
 
-# Read the slow corner in every flavour
-foreach flavour {L R SL} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_SS_nldm_2*]] {
-    read_liberty $lib
-  }
+# Read each corner in every flavour
+# A stage sets flow_corners first to time the fast corner instead.
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+set corner_libs [dict create slow SS fast FF]
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+  set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {L R SL} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_[dict get $corner_libs $corner]_nldm_2[12]*]] {
+      read_liberty {*}$corner_option $lib
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram7_128x64.lib
+}
 
 # Apply the design settings once a database is loaded
 if {[ord::get_db_block] ne "NULL"} {

@@ -2,10 +2,41 @@ include = "signoff/crepe_hse.limits.toml"
 design = "design.json"
 patience = 3
 
+# The logic checks can be run on an earlier stage with -D stage=3_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/crepe_hse/1_synth.v"
-odb = "build/crepe_hse/6_final.odb"
+odb = "build/crepe_hse/$stage.odb"
 gds = "build/crepe_hse/6_final.gds"
+
+# Scan
+# The flow swaps every flop for a scan flop and stitches the chains after
+# placement, so the RTL's scan ports are only wired in the layout.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_h_n", "rst_q_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_h_n", "rst_q_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers while shifting"
 
 # The requirements give the scan ports 4 ns without naming a mode, and the
 # functional SDC must give every port a delay.

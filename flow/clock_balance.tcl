@@ -1,0 +1,200 @@
+# Clock tree balance and setup repair
+
+# With both corners in one session, OpenSTA gives the divided clocks the slow
+# corner's source latency at the fast corner too, so this stage times the slow
+# corner alone and hold at the fast corner is repaired in a stage of its own.
+set flow_corners {slow}
+read_db $::env(DESIGN_DIR)/4_1_clock_tree.odb
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_constraints constraints/crepe_hse_flow.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set forwarded [dict create \
+  clk_h_out [[$block findInst u_clkgen/u_gate_h/u_icg] findITerm GCLK] \
+  clk_q_out [[$block findInst u_clkgen/u_gate_q/u_icg] findITerm GCLK]]
+
+# Hold the clock mux on clk_in while the trees are balanced
+# With scan_mode free, paths from scan_mode through the mux into the trees
+# would count as clock arrivals. The case is taken off before repair.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Sort the register clock pins by clock
+set clock_pins [dict create clk_core {} clk_h {} clk_q {}]
+foreach pin [all_registers -clock_pins] {
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {[dict exists $clock_pins $name]} {
+      dict lappend clock_pins $name $pin
+    }
+  }
+}
+
+# Report the arrivals of each domain
+# Clock arrivals are taken at the register clock pins, late and early.
+proc pin_arrival {pin min_max} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc domain_arrivals {clock} {
+  global clock_pins
+  sta::find_timing
+  set late {}
+  set early {}
+  foreach pin [dict get $clock_pins $clock] {
+    lappend late [pin_arrival $pin max]
+    lappend early [pin_arrival $pin min]
+  }
+  set count [llength $late]
+  set mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+  return [list $mean [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] $count]
+}
+
+proc report_arrivals {step} {
+  foreach clock {clk_core clk_h clk_q} {
+    lassign [domain_arrivals $clock] mean late_min late_max early_min early_max count
+    puts [format "cts: %s %-8s %5d registers, late mean %6.1f ps, min %6.1f, max %6.1f, early min %6.1f, max %6.1f" \
+      $step $clock $count $mean $late_min $late_max $early_min $early_max]
+  }
+}
+report_arrivals built
+
+# Delay the divided trees at their roots
+# clk_h and clk_q reach fewer registers than clk_core, so their trees are
+# shallower. Buffers between each gate and its tree bring their mean arrival
+# to the core tree's, which keeps hold between the domains small.
+set delay_cell BUFx4_ASAP7_75t_L
+set core_mean [lindex [domain_arrivals clk_core] 0]
+foreach {clock gate} {clk_h u_clkgen/u_gate_h/u_icg clk_q u_clkgen/u_gate_q/u_icg} {
+  set gate_inst [$block findInst $gate]
+  set gate_box [$gate_inst getBBox]
+  set location [list [expr {double([$gate_box xMax]) / $dbu}] [expr {double([$gate_box yMin]) / $dbu}]]
+  set step 15.0
+  set added 0
+  set mean [lindex [domain_arrivals $clock] 0]
+  while {$mean < $core_mean - $step / 2 && $added < 24} {
+    set root_net [[$gate_inst findITerm GCLK] getNet]
+    insert_buffer -net [$root_net getName] -buffer_cell $delay_cell -location $location \
+      -buffer_name ${clock}_root_delay_$added
+    incr added
+    estimate_parasitics -placement
+    set before $mean
+    set mean [lindex [domain_arrivals $clock] 0]
+    set step [expr {max(5.0, $mean - $before)}]
+  }
+  puts [format "cts: %s delayed by %d buffers to a mean of %.1f ps (clk_core %.1f ps)" \
+    $clock $added $mean $core_mean]
+}
+report_arrivals balanced
+
+# Drive the forwarded clocks to their pins
+# Each port takes its clock from the root of its tree through a chain of
+# buffers along the way to the pin, one every 30 um, and is then delayed to
+# the mean arrival of its domain's registers, so the interface registers
+# outside see the clock that the block's own registers see.
+set chain_cell BUFx4_ASAP7_75t_L
+set db [ord::get_db]
+set chain_master [$db findMaster $chain_cell]
+dict for {port gate} $forwarded {
+  set clock [string map {_out ""} $port]
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gate_box [[$block findInst $gate] getBBox]
+  set start_x [$gate_box xMax]
+  set start_y [$gate_box yMin]
+  set length [expr {(abs($pin_x - $start_x) + abs($pin_y - $start_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / 30.0)))}]
+
+  # Tap the net that feeds the tree after the root delay
+  set source_net [[[$block findInst $gate] findITerm GCLK] getNet]
+  while {1} {
+    set loads [$source_net getITerms]
+    set next "NULL"
+    foreach iterm $loads {
+      if {[$iterm isInputSignal] && [string match *_root_delay_* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} break
+    set source_net $next
+  }
+
+  set net $source_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {($stage + 0.5) / $stages}]
+    set inst [odb::dbInst_create $block $chain_master ${port}_drive_$stage]
+    $inst setLocation [expr {int($start_x + $fraction * ($pin_x - $start_x))}] \
+      [expr {int($start_y + $fraction * ($pin_y - $start_y))}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    if {$stage == $stages - 1} {
+      set net [odb::dbNet_create $block ${port}_pin]
+      $bterm connect $net
+    } else {
+      set net [odb::dbNet_create $block ${port}_drive_$stage]
+    }
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+  }
+  global_connect
+  estimate_parasitics -placement
+
+  # Delay the port to its domain's mean
+  set mean [lindex [domain_arrivals $clock] 0]
+  set last_pin [get_pins ${port}_drive_[expr {$stages - 1}]/Y]
+  set arrival [pin_arrival $last_pin max]
+  set added 0
+  set step 15.0
+  set first_net [[[$block findInst ${port}_drive_0] findITerm A] getNet]
+  while {$arrival < $mean - $step / 2 && $added < 24} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [list ${port}_drive_0/A] \
+      -location [list [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]] \
+      -buffer_name ${port}_delay_$added
+    incr added
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [pin_arrival $last_pin max]
+    set step [expr {max(5.0, $arrival - $before)}]
+  }
+  puts [format "cts: %s driven through %d buffers and %d delay buffers, arrival %.1f ps (%s mean %.1f ps)" \
+    $port $stages $added $arrival $clock $mean]
+}
+
+# Free scan_mode and scan_en again, so shift paths are repaired too
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+
+# Repair setup, then hold at the slow corner
+puts "cts: repair_timing"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+global_connect
+detailed_placement
+check_placement -verbose
+report_arrivals repaired
+
+# Report the slack
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+check_macros
+check_supplies
+write_db $design_dir/4_2_clock_balance.odb

@@ -1,0 +1,15 @@
+# Fill and final views
+
+read_db $::env(DESIGN_DIR)/5_2_route.odb
+source [file join [file dirname [info script]] setup.tcl]
+
+# Fill the empty sites
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies
+
+# Write the database, the layout for streaming and the netlist
+write_db $design_dir/6_final.odb
+write_def $design_dir/6_final.def
+write_verilog $design_dir/6_final.v
