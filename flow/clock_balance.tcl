@@ -13,9 +13,7 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set forwarded [dict create \
-  clk_h_out [[$block findInst u_clkgen/u_gate_h/u_icg] findITerm GCLK] \
-  clk_q_out [[$block findInst u_clkgen/u_gate_q/u_icg] findITerm GCLK]]
+set forwarded [dict create clk_h_out u_clkgen/u_gate_h/u_icg clk_q_out u_clkgen/u_gate_q/u_icg]
 
 # Hold the clock mux on clk_in while the trees are balanced
 # With scan_mode free, paths from scan_mode through the mux into the trees
@@ -37,6 +35,7 @@ foreach pin [all_registers -clock_pins] {
 # Report the arrivals of each domain
 # Clock arrivals are taken at the register clock pins, late and early.
 proc pin_arrival {pin min_max} {
+  sta::find_timing
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
   if {$path eq "NULL"} {
     error "no clock arrival at [get_full_name $pin]"
@@ -96,6 +95,27 @@ foreach {clock gate} {clk_h u_clkgen/u_gate_h/u_icg clk_q u_clkgen/u_gate_q/u_ic
 }
 report_arrivals balanced
 
+# Put a clock buffer between a net and some of its loads
+# The buffer is made in the database, because cells that the tree builder
+# names after nets carry dividers and brackets that a name search misreads.
+proc insert_clock_buffer {loads master_name name location} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
 # Drive the forwarded clocks to their pins
 # Each port takes its clock from the root of its tree through a chain of
 # buffers along the way to the pin, one every 30 um, and is then delayed to
@@ -117,20 +137,17 @@ dict for {port gate} $forwarded {
   set stages [expr {max(1, int(ceil($length / 30.0)))}]
 
   # Tap the net that feeds the tree after the root delay
-  set source_net [[[$block findInst $gate] findITerm GCLK] getNet]
+  set net [[[$block findInst $gate] findITerm GCLK] getNet]
   while {1} {
-    set loads [$source_net getITerms]
     set next "NULL"
-    foreach iterm $loads {
+    foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [string match *_root_delay_* [[$iterm getInst] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
     if {$next eq "NULL"} break
-    set source_net $next
+    set net $next
   }
-
-  set net $source_net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {($stage + 0.5) / $stages}]
     set inst [odb::dbInst_create $block $chain_master ${port}_drive_$stage]
@@ -156,12 +173,11 @@ dict for {port gate} $forwarded {
   set arrival [pin_arrival $last_pin max]
   set added 0
   set step 15.0
-  set first_net [[[$block findInst ${port}_drive_0] findITerm A] getNet]
-  while {$arrival < $mean - $step / 2 && $added < 24} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [list ${port}_drive_0/A] \
-      -location [list [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]] \
-      -buffer_name ${port}_delay_$added
+  while {$arrival < $mean - $step / 2 && $added < 64} {
+    insert_clock_buffer [list [[$block findInst ${port}_drive_0] findITerm A]] $delay_cell ${port}_delay_$added \
+      [list [expr {double($start_x) / $dbu}] [expr {double($start_y) / $dbu}]]
     incr added
+    global_connect
     estimate_parasitics -placement
     set before $arrival
     set arrival [pin_arrival $last_pin max]
