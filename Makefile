@@ -55,6 +55,16 @@ reset-sim: $(RESET_SIM_NETLIST)
 targets:
 	DESIGN_DIR=$(BUILD) bash scripts/targets.sh
 
+# Sign the design off from the GDS
+# Each check runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
+
 include flow/flow.mk
 
 clean:

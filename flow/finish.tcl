@@ -13,3 +13,7 @@ check_supplies
 write_db $design_dir/6_final.odb
 write_def $design_dir/6_final.def
 write_verilog $design_dir/6_final.v
+
+# Extract the parasitics for the project's own clock report
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $design_dir/6_final.spef

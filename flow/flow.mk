@@ -27,7 +27,7 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 export BUILD_DIR DESIGN_DIR PLATFORM_DIR DONT_USE_CELLS
 
-.PHONY: synth floorplan place cts route final check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place cts route final views check-floorplan flow-clean FORCE
 
 synth: $(DESIGN_DIR)/1_synth.v
 floorplan: $(DESIGN_DIR)/2_4_scan.odb
@@ -35,6 +35,7 @@ place: $(DESIGN_DIR)/reports/place_timing.rpt
 cts: $(DESIGN_DIR)/4_cts.odb
 route: $(DESIGN_DIR)/5_2_route.odb
 final: $(DESIGN_DIR)/6_final.gds
+views: $(DESIGN_DIR)/views/crepe_hse_slow.lib $(DESIGN_DIR)/views/crepe_hse_fast.lib
 
 # Stage signatures
 # A signature holds the hash of every script, input and setting of its stage
@@ -169,6 +170,12 @@ $(DESIGN_DIR)/6_final.gds: $(SIGNATURES)/gds.sha
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(DESIGN_DIR)/logs/6_2_stream.log 2>&1 \
 	  || { cat $(DESIGN_DIR)/logs/6_2_stream.log; exit 1; }
 	mv $@.new $@
+
+# Hand-off views
+# Each corner is written in a session of its own, so that the fast model
+# does not take the slow corner's clock-to-output.
+$(DESIGN_DIR)/views/crepe_hse_%.lib: $(DESIGN_DIR)/6_final.gds flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) -log $(DESIGN_DIR)/logs/7_views_$*.log flow/views.tcl || { rm -f $@; exit 1; }
 
 # Floorplan and scan targets
 check-floorplan: $(DESIGN_DIR)/3_place.odb

@@ -4,9 +4,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 config=signoff/crepe_hse.toml
 
-# Check the lock, design description, bench and mutants
-echo "ci: signoff lock, design, bench, mutants"
-signoff run "$config" --only lock,design,bench,mutants
+# Check the lock, design description, bench, mutants and coverage
+echo "ci: signoff lock, design, bench, mutants, coverage"
+signoff run "$config" --only lock,design,bench,mutants,coverage
 
 # Take the design through global placement
 echo "ci: flow through global placement"
