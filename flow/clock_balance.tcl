@@ -67,6 +67,27 @@ proc report_arrivals {step} {
 }
 report_arrivals built
 
+# Put a clock buffer between a net and some of its loads
+# The buffer is made in the database, because cells that the tree builder
+# names after nets carry dividers and brackets that a name search misreads.
+proc insert_clock_buffer {loads master_name name location} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[lindex $loads 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
 # Delay the divided trees at their roots
 # clk_h and clk_q reach fewer registers than clk_core, so their trees are
 # shallower. Buffers between each gate and its tree bring their mean arrival
@@ -93,28 +114,94 @@ foreach {clock gate} {clk_h u_clkgen/u_gate_h/u_icg clk_q u_clkgen/u_gate_q/u_ic
   puts [format "cts: %s delayed by %d buffers to a mean of %.1f ps (clk_core %.1f ps)" \
     $clock $added $mean $core_mean]
 }
-report_arrivals balanced
-
-# Put a clock buffer between a net and some of its loads
-# The buffer is made in the database, because cells that the tree builder
-# names after nets carry dividers and brackets that a name search misreads.
-proc insert_clock_buffer {loads master_name name location} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set net [[lindex $loads 0] getNet]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
+# Delay the root registers and the core gate's own registers
+# The phase counter, the core enable and the reset synchronizers are clocked
+# by the root ahead of the gates, about 400 ps before the core registers that
+# their outputs reach, so the whole core reset took hold buffers and then
+# missed setup by 150 ps. The registers on the core gate's own tree are
+# 250 ps early for the same reason. Both are delayed to the core tree's mean.
+proc clock_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks $load]
+    } else {
+      lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
   }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $output
-  return $inst
+  return $sinks
 }
+
+# Tell whether a clock load is a gate, or buffers one
+proc reaches_gate {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return 1
+  }
+  if {![regexp {^(BUF|INV)} $master]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [reaches_gate [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the register branches of the root tree, by net
+proc register_branches {net} {
+  set branches [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![reaches_gate $load]} {
+      dict lappend branches $net $iterm
+    } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      set branches [dict merge $branches [register_branches [[$load findITerm Y] getNet]]]
+    }
+  }
+  return $branches
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin max]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set branch 0
+set root_nets [list [[[$block findInst u_clkgen/u_clock_mux] findITerm Y] getNet] \
+  [[[$block findInst u_clkgen/u_gate_core/u_icg] findITerm GCLK] getNet]]
+foreach root_net $root_nets {
+  dict for {net loads} [register_branches $root_net] {
+    set box [[[lindex $loads 0] getInst] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set group [insert_clock_buffer $loads BUFx12f_ASAP7_75t_L root_registers_$branch $location]
+    set pins [clock_sinks $group]
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+    set added 0
+    set step 15.0
+    while {$mean < $core_mean - $step / 2 && $added < 64} {
+      insert_clock_buffer [list [$group findITerm A]] $delay_cell root_registers_${branch}_delay_$added $location
+      incr added
+      global_connect
+      estimate_parasitics -placement
+      set before $mean
+      set mean [mean_arrival $pins]
+      set step [expr {max(5.0, $mean - $before)}]
+    }
+    puts [format "cts: %d registers on %s delayed by %d buffers to a mean of %.1f ps (clk_core %.1f ps)" \
+      [llength $pins] [$root_net getName] $added $mean $core_mean]
+    incr branch
+  }
+}
+report_arrivals balanced
 
 # Drive the forwarded clocks to their pins
 # Each port takes its clock from the root of its tree through a chain of
@@ -204,7 +291,11 @@ repair_timing -hold -hold_margin 0
 global_connect
 detailed_placement
 check_placement -verbose
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 report_arrivals repaired
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 
 # Report the slack
 report_worst_slack -max
