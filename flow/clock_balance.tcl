@@ -174,31 +174,51 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-set branch 0
 set root_nets [list [[[$block findInst u_clkgen/u_clock_mux] findITerm Y] getNet] \
   [[[$block findInst u_clkgen/u_gate_core/u_icg] findITerm GCLK] getNet]]
+set branches {}
 foreach root_net $root_nets {
   dict for {net loads} [register_branches $root_net] {
     set box [[[lindex $loads 0] getInst] getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    set group [insert_clock_buffer $loads BUFx12f_ASAP7_75t_L root_registers_$branch $location]
-    set pins [clock_sinks $group]
-    estimate_parasitics -placement
+    set group [insert_clock_buffer $loads BUFx12f_ASAP7_75t_L root_registers_[llength $branches] $location]
+    lappend branches [list $group $location [clock_sinks $group]]
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# Insert each branch's chain at once, then correct it once
+# A full parasitic update per buffer took minutes for each branch, so the
+# chains are sized from an estimated buffer delay and then from the measured one.
+set step 15.0
+set steps [dict create]
+set counts [dict create]
+for {set round 0} {$round < 2} {incr round} {
+  set before [dict create]
+  foreach branch $branches {
+    lassign $branch group location pins
     set mean [mean_arrival $pins]
-    set added 0
-    set step 15.0
-    while {$mean < $core_mean - $step / 2 && $added < 64} {
-      insert_clock_buffer [list [$group findITerm A]] $delay_cell root_registers_${branch}_delay_$added $location
-      incr added
-      global_connect
-      estimate_parasitics -placement
-      set before $mean
-      set mean [mean_arrival $pins]
-      set step [expr {max(5.0, $mean - $before)}]
+    dict set before $group $mean
+    set branch_step [expr {[dict exists $steps $group] ? [dict get $steps $group] : $step}]
+    set count [expr {int(round(($core_mean - $mean) / $branch_step))}]
+    dict set counts $group $count
+    for {set index 0} {$index < $count} {incr index} {
+      insert_clock_buffer [list [$group findITerm A]] $delay_cell [$group getName]_delay_${round}_$index $location
     }
-    puts [format "cts: %d registers on %s delayed by %d buffers to a mean of %.1f ps (clk_core %.1f ps)" \
-      [llength $pins] [$root_net getName] $added $mean $core_mean]
-    incr branch
+  }
+  global_connect
+  estimate_parasitics -placement
+  foreach branch $branches {
+    lassign $branch group location pins
+    set count [dict get $counts $group]
+    set mean [mean_arrival $pins]
+    set measured [expr {$count > 0 ? ($mean - [dict get $before $group]) / $count : $step}]
+    dict set steps $group [expr {max(5.0, $measured)}]
+    if {$round == 1} {
+      puts [format "cts: %d root or core-gate registers at a mean of %.1f ps (clk_core %.1f ps)" \
+        [llength $pins] $mean $core_mean]
+    }
   }
 }
 report_arrivals balanced
