@@ -32,11 +32,16 @@ from = ["rst_core_n", "rst_h_n", "rst_q_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each released through its own synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_h_n", "rst_q_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers while shifting"
+# AXI4-Lite
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
 
 # The requirements give the scan ports 4 ns without naming a mode, and the
 # functional SDC must give every port a delay.
