@@ -190,8 +190,9 @@ estimate_parasitics -placement
 
 # Insert each branch's chain at once, then correct it once
 # A full parasitic update per buffer took minutes for each branch, so the
-# chains are sized from an estimated buffer delay and then from the measured one.
-set step 15.0
+# chains are sized from the delay that one chain buffer added at the divided
+# roots (26 ps) and then from the delay measured on the branch.
+set step 26.0
 set steps [dict create]
 set counts [dict create]
 for {set round 0} {$round < 2} {incr round} {
