@@ -4,10 +4,9 @@ read_db $::env(DESIGN_DIR)/5_1_global_route.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Route signals and clocks on M2 to M7
+# The layers come from set_routing_layers in the stage setup.
 set reports $design_dir/reports
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
