@@ -15,6 +15,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set forwarded [dict create clk_h_out u_clkgen/u_gate_h/u_icg clk_q_out u_clkgen/u_gate_q/u_icg]
 
+# Rename the divider gates' output nets
+# Synthesis named each after the port that it drove, and once the ports have
+# nets of their own, a netlist would join a wire and a port of one name.
+dict for {port gate} $forwarded {
+  set gate_net [[[$block findInst $gate] findITerm GCLK] getNet]
+  if {[$gate_net getName] eq $port} {
+    $gate_net rename [string map {_out ""} $port]_gate
+  }
+}
+
 # Hold the clock mux on clk_in while the trees are balanced
 # With scan_mode free, paths from scan_mode through the mux into the trees
 # would count as clock arrivals. The case is taken off before repair.
@@ -70,6 +80,8 @@ report_arrivals built
 # Put a clock buffer between a net and some of its loads
 # The buffer is made in the database, because cells that the tree builder
 # names after nets carry dividers and brackets that a name search misreads.
+# Its output net takes another name, since a Verilog netlist cannot give an
+# instance and a wire the same name.
 proc insert_clock_buffer {loads master_name name location} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -77,7 +89,7 @@ proc insert_clock_buffer {loads master_name name location} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   $inst setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -267,7 +279,7 @@ dict for {port gate} $forwarded {
       set net [odb::dbNet_create $block ${port}_pin]
       $bterm connect $net
     } else {
-      set net [odb::dbNet_create $block ${port}_drive_$stage]
+      set net [odb::dbNet_create $block ${port}_drive_${stage}_clock]
     }
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
