@@ -70,9 +70,12 @@ include flow/flow.mk
 clean:
 	rm -rf $(BUILD) build/signoff
 
-# Draw the placement picture that the README shows
-image: $(BUILD)/3_place.odb
-	IMAGE_DB=$(BUILD)/3_place.odb IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt \
+# Draw the layout picture that the README shows
+IMAGE_DB ?= $(BUILD)/6_final.odb
+IMAGE_PNG ?= runs/layout.png
+
+image: $(IMAGE_DB)
+	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt \
 	  openroad -exit -no_init -no_splash scripts/placement_boxes.tcl
-	IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt IMAGE_PNG=runs/placement.png \
+	IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt IMAGE_PNG=$(IMAGE_PNG) \
 	  $(PYTHON_EXE) scripts/placement_image.py

@@ -15,7 +15,7 @@ for line in open(os.environ["IMAGE_BOXES"]):
         die = db.Box(*map(int, f[1:5]))
         continue
     master, name = f[0], f[1]
-    if master.startswith("TAPCELL"):
+    if master.startswith(("TAPCELL", "FILLER")):
         continue
     box = db.Box(*map(int, f[2:6]))
     if master.startswith("fakeram"):
