@@ -118,3 +118,21 @@ named by their ``+test`` argument.
        are limited, the input fix rows are never written, and every failure
        ends with DONE and a FAIL_CODE.
      - ``failures``, ``search``
+   * - R5
+     - After a core reset the h domain leaves reset two root edges before the
+       q domain has taken its second reset edge, and sampled the q domain's
+       capture-aborted flag while it was still unknown, so IRQ_STATUS.ERROR
+       could be set at power-up.
+     - medium
+     - The h domain holds its samples of the ingest levels while the q domain
+       is in reset, as it already did for the capture-done event.
+     - four-state reset simulation of the synthesized netlist
+   * - R6
+     - A channel register is clocked through three levels of gating (the core
+       gate, the channel gate and the enable gates inside the channel), each
+       with its own tree, so clk_core's insertion is about twice the 350 ps
+       target and its skew several times the 80 ps target.
+     - high
+     - None yet. Fewer gating levels, or gates placed at the roots of their
+       channel's tree, is the planned change, and it needs the same review.
+     - clock report (``make targets``)

@@ -356,6 +356,47 @@ Hand-off by pass control: a pass starts in the core cycle after the previous
 one when the sequencer has requested it, else the channels stop. Pass-done is
 signalled once every channel has copied its dump bank.
 
+Clock trees
+-----------
+
+The clock mux and the three divider gates sit side by side at the core
+centre, fixed before placement. ``clk_in`` and ``scan_clk`` each have a
+BUFx12f at their pin that drives the trunk to the mux. Every clock gate is
+sized to ICGx3 (the divider gates to ICGx4), because each one drives the root
+of a tree.
+
+The trees are built from the gate outputs with BUFx4, BUFx8 and BUFx12f cells
+in LVT, the clock wires estimated at M5's resistance, and a non-default rule
+of double spacing on the upper half of each tree. The SRAM clock pins are
+taken off their gates while the trees are built and hung back on them after,
+so that each SRAM is clocked from a gate whose clock pin is a leaf of the
+register tree. The tool's own latency balancing is turned off, because it
+delayed the half-rate tree by about 700 ps.
+
+After the trees are built, the flow balances them in four steps:
+
+1. The half-rate and quarter-rate trees are delayed at their roots, one
+   buffer at a time, until their mean arrival at the registers is within half
+   a buffer of the core tree's mean. The crossings between the ratios are then
+   aligned on average, which keeps hold between the domains small.
+2. The registers on the ungated root (phase counter, core enable, settle count
+   and reset synchronizers) and the registers on the core gate's own tree get
+   a root buffer and a delay chain up to the same mean.
+3. The forwarded clocks are driven from the gate outputs to their pins
+   through a chain of buffers, one every 30 um, and delayed to the mean
+   arrival of their domain's registers. The fabric's and the front end's
+   interface registers then see the clock that the block's own registers see.
+4. Setup and hold are repaired at the slow corner, and then hold alone at
+   the fast corner in a session of its own, because with both corners loaded
+   the timer gives the divided clocks the slow corner's source latency at the
+   fast corner too.
+
+Inside the core domain a channel register is reached through three levels
+of gating (the core gate, the channel gate and the enable gates inside the
+channel), each with its own tree. This sets the insertion delay of clk_core
+and its skew, which are recorded in the run records against the
+specification's 350 ps and 80 ps.
+
 Floorplan
 ---------
 

@@ -45,6 +45,41 @@ measured. The records below the table give the cause and the fix.
      - not recorded
      - not run
      - 30,554 (59%)
+   * - ci-e5a96b9
+     - e5a96b9
+     - detailed placement, scan stitched
+     - -46.7 / met / met
+     - -105.7 / 0 / 0
+     - not run
+     - not recorded
+     - not run
+     - 30,020 (59%)
+   * - pass1-54a6a7d
+     - 54a6a7d
+     - global route; detailed route stopped on DRT-0509
+     - -150.6 after global route (functional SDC, placement estimate)
+     - -46,276
+     - +6.6 (flow SDC, slow corner)
+     - 0
+     - not run
+     - not recorded
+   * - pass2-e5a96b9
+     - e5a96b9
+     - global route
+     - -4.0 after global route (functional SDC, placement estimate)
+     - -5.8
+     - +6.6 (flow SDC, slow corner)
+     - 0
+     - see below
+     - see below
+
+Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
+database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
+96 runs pass on the synthesized and placed netlists, 24 minutes on 4 cores),
+equiv-pass2 (pass, 104 s), size-pass2 (fails at 157,254 logic cells against
+150,000), and logic-pass2 at e842b04 (structure and crossings pass, once
+the AXI response and address bits were listed and the shift-mode reset entry
+was dropped).
 
 Records
 -------
@@ -55,3 +90,7 @@ Records
   that set placed timing
 - ``bench.rst``: the bench's build time, the lost PASS command, and the
   mutants
+- ``clock-tree.rst``: the tool's latency balancer, the weak gates and the
+  early root registers, from the first two routed passes
+- ``first-routed-pass.rst``: global and detailed routing of pass2-e5a96b9,
+  and the project's own checks on its netlist
