@@ -76,7 +76,8 @@ measured. The records below the table give the cause and the fix.
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
 96 runs pass on the synthesized and placed netlists, 24 minutes on 4 cores),
-equiv-pass2 (pass, 104 s), size-pass2 (fails at 157,254 logic cells against
+equiv-pass2 (pass, 104 s), rtl-pass2 (fails on register correspondence,
+3,151 s, see ``rtl-check.rst``), size-pass2 (fails at 157,254 logic cells against
 150,000), and logic-pass2 at e842b04 (structure and crossings pass, once
 the AXI response and address bits were listed and the shift-mode reset entry
 was dropped).
@@ -94,3 +95,5 @@ Records
   early root registers, from the first two routed passes
 - ``first-routed-pass.rst``: global and detailed routing of pass2-e5a96b9,
   and the project's own checks on its netlist
+- ``rtl-check.rst``: why signoff's RTL-against-netlist check fails, and the
+  planned RTL and synthesis change

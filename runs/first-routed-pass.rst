@@ -39,9 +39,9 @@ and left 49,423 violations, most of them on M2::
 
 Its memory reached 47.8 GB, the whole of the machine, and a swap file was
 added so that it would not be stopped. The global router had put nearly all
-wiring on M2 to M4 with one layer adjustment of 0.25 for all layers. A larger
-adjustment on M2 and M3, so that more wiring goes to M5 and M6, is the fix
-planned for the next pass.
+wiring on M2 to M4 with one layer adjustment of 0.25 for all layers. 49f047b
+reserves 0.45 of M2, 0.35 of M3 and 0.15 of M4 to M7, so that the longer
+wires move up. It has not been run yet.
 
 The first pass (pass1-54a6a7d) never reached the router: detailed routing
 stopped at once on ``-bottom_routing_layer`` (DRT-0509), which e5a96b9

@@ -36,6 +36,7 @@ placement, not extracted ones.
 | coverage, lines / branches | 90% / 90% | 98.6% / 97.2% | ci-e5a96b9, e5a96b9 |
 | bench on the synthesized and placed netlists (gatesim) | all pass | 96 of 96 runs pass | gatesim-pass2 (`--only gatesim` on the placed database) |
 | equivalence, synthesized against placed netlist | pass | pass (functional mode) | equiv-pass2 (`--only equiv` on the placed database) |
+| RTL against placed netlist (`rtl` check) | pass | fails on register correspondence (3,711 of 20,327), no functional difference found | rtl-pass2, `runs/rtl-check.rst` |
 | cells (specification ceiling, 1.5 times allowed) | 150,000 logic cells | 157,254 (171,360 after synthesis) | size-pass2, missed |
 | channels | 8 to 16 | 8 | trial-synth-12 |
 | starting utilization, aspect | 56%, 1.4:1 | 55.8%, 1.400 (core 267.68 x 191.16 um) | ci-e5a96b9, e5a96b9 |
