@@ -65,13 +65,13 @@ measured. The records below the table give the cause and the fix.
      - not recorded
    * - pass2-e5a96b9
      - e5a96b9
-     - global route
+     - detailed route, stopped after two iterations
      - -4.0 after global route (functional SDC, placement estimate)
      - -5.8
      - +6.6 (flow SDC, slow corner)
      - 0
-     - see below
-     - see below
+     - 6,292 router markers
+     - not recorded
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of

@@ -3,9 +3,10 @@ First routed pass: global route clean, detailed route not converged
 
 Run pass2-e5a96b9 took the full-size design from synthesis through the
 clock trees and global routing to detailed routing, with the RTL of 09cceb0
-and the flow of e5a96b9. Detailed routing was still in its second iteration
-when the work had to be landed, so no GDS was streamed and the whole
-sign-off run was not made. This record gives what was measured.
+and the flow of e5a96b9. Detailed routing was stopped after its second
+iteration, with 6,292 violations left, because each iteration took about
+35 minutes and the work had to be landed. So no GDS was streamed and the
+whole sign-off run was not made. This record gives what was measured.
 
 Global route
 ------------
@@ -37,8 +38,10 @@ and left 49,423 violations, most of them on M2::
   Short                0      1   4166     75    692     15    329
   eolKeepOut           0      0  16749      0   1243      0    543
 
-Its memory reached 47.8 GB, the whole of the machine, and a swap file was
-added so that it would not be stopped. The global router had put nearly all
+The second iteration took 36 minutes and left 6,292 violations (M2 eolKeepOut
+2,463, M3 metal spacing 847, M2 shorts 229). The router's memory reached
+47.8 GB, the whole of the machine, and a swap file was added so that it would
+not be stopped. The global router had put nearly all
 wiring on M2 to M4 with one layer adjustment of 0.25 for all layers. 49f047b
 reserves 0.45 of M2, 0.35 of M3 and 0.15 of M4 to M7, so that the longer
 wires move up. It has not been run yet.

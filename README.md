@@ -15,9 +15,9 @@ The picture shows the cells by unit after clock trees and global routing
 orange, host interface magenta, sequencer yellow, orbit memory teal.
 
 The design is not signed off. The flow runs from synthesis through clock
-trees and global routing with no overflow. Detailed routing did not converge
-in the first routed pass (49,423 violations after its first iteration), so no
-GDS exists yet and the whole `signoff run` has not been made. RTL freeze is
+trees and global routing with no overflow. Detailed routing was stopped in
+the first routed pass after two iterations (49,423 and then 6,292
+violations, about 35 minutes each), so no GDS exists yet and the whole `signoff run` has not been made. RTL freeze is
 not declared, because the clock-gating structure is the next RTL change that
 the clock report calls for (see `runs/clock-tree.rst`).
 
@@ -50,7 +50,7 @@ placement, not extracted ones.
 | cross-ratio alignment, worst pair at SS | 80 ps | -305 ps (clk_q to clk_core), estimate, missed | pass2-e5a96b9 |
 | scan shift simulation, 8 chains | every bit after the chain length | pass on the global-routed netlist (renamed copy) | pass2-e5a96b9 |
 | four-state reset simulation | no unknown control output | pass on RTL and synthesized netlist | pass2-e5a96b9 |
-| detailed route DRC | 0 | not converged (49,423 after iteration 1) | pass2-e5a96b9 |
+| detailed route DRC | 0 | stopped at 6,292 violations after two iterations | pass2-e5a96b9 |
 | setup and hold at both corners, extracted | 0 ps | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run (no GDS) | |
