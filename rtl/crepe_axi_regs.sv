@@ -179,6 +179,10 @@ module crepe_axi_regs #(
   logic        snapshot_valid;
 
   // Write channel
+  // The state encodings are kept as written, because Yosys would recode the
+  // registers one-hot and the netlist's state bits would then no longer match
+  // the RTL's.
+  (* fsm_encoding = "none" *)
   write_state_t write_state;
   logic        aw_full;
   logic        w_full;
@@ -198,6 +202,7 @@ module crepe_axi_regs #(
   logic        refused;
 
   // Read channel
+  (* fsm_encoding = "none" *)
   read_state_t read_state;
   logic        ar_full;
   logic [9:0]  read_addr;
@@ -237,6 +242,7 @@ module crepe_axi_regs #(
   logic        mem_answer;
 
   // Channel window
+  (* fsm_encoding = "none" *)
   channel_state_t channel_state;
   logic [1:0]  wake_count;
   logic [2:0]  tail_count;

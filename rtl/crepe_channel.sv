@@ -21,6 +21,11 @@ module crepe_channel (
   localparam int SAMPLES = 4;
   localparam int TAPS    = 8;
 
+  // Register arrays whose words are selected only by constants are packed.
+  // Yosys maps an unpacked array to a memory and joins its words into wider
+  // ones, so the netlist registers would no longer match the RTL's. A packed
+  // word reads as unsigned, so the signed ones are read through $signed.
+
   logic channel_clk;
 
   // Shadow registers
@@ -53,11 +58,11 @@ module crepe_channel (
   logic [11:0] code_length;
   logic [31:0] frac_next;
   logic [1:0]  advance;
-  logic [3:0]  code_position [SAMPLES];
+  logic [SAMPLES-1:0][3:0] code_position;
   logic [7:0]  history;
   logic [10:0] prompt_index;
   logic [31:0] carrier_phase;
-  logic [2:0]  carrier_row [SAMPLES];
+  logic [SAMPLES-1:0][2:0] carrier_row;
   logic [2:0]  chips;
 
   // Next pass state
@@ -90,7 +95,7 @@ module crepe_channel (
   logic               input_enable;
   logic [1:0][SAMPLES-1:0][4:0] input_i;
   logic [1:0][SAMPLES-1:0][4:0] input_q;
-  logic [SAMPLES-1:0] input_chips [TAPS];
+  logic [TAPS-1:0][SAMPLES-1:0] input_chips;
 
   // Tap stage
   logic signed [6:0] tap_sum_i [TAPS];
@@ -100,8 +105,8 @@ module crepe_channel (
   logic              tap_last;
   logic              tap_close;
   logic              tap_enable;
-  logic signed [6:0] tap_i [TAPS];
-  logic signed [6:0] tap_q [TAPS];
+  logic [TAPS-1:0][6:0] tap_i;
+  logic [TAPS-1:0][6:0] tap_q;
 
   // Coherent sums
   logic               sum_restart;
@@ -111,15 +116,15 @@ module crepe_channel (
   logic [5:0]         length_now;
   logic               fragment_end;
   logic               store;
-  logic signed [17:0] sum_i [TAPS];
-  logic signed [17:0] sum_q [TAPS];
+  logic [TAPS-1:0][17:0] sum_i;
+  logic [TAPS-1:0][17:0] sum_q;
   logic signed [17:0] next_sum_i [TAPS];
   logic signed [17:0] next_sum_q [TAPS];
 
   // Squarer
   logic [4:0]         square_count;
   logic               squaring;
-  logic signed [17:0] buffer [2*TAPS];
+  logic [2*TAPS-1:0][17:0] buffer;
   logic signed [8:0]  head_high;
   logic [8:0]         head_low;
   logic               product_valid;
@@ -136,7 +141,7 @@ module crepe_channel (
   logic               increment_valid;
   logic [29:0]        increment;
   logic [32:0]        power_sum;
-  logic [31:0]        power [TAPS];
+  logic [TAPS-1:0][31:0] power;
   logic               squarer_idle;
 
   // Dump
@@ -485,8 +490,10 @@ module crepe_channel (
   // Restart fans out to all sixteen sums, so its buffer tree runs beside the
   // carry chains and not in front of them. A tap alone never saturates.
   for (genvar m = 0; m < TAPS; m++) begin : g_sum
-    assign next_sum_i[m] = ({18{restart}} & 18'(tap_i[m])) | ({18{!restart}} & saturate18(19'(sum_i[m]) + 19'(tap_i[m])));
-    assign next_sum_q[m] = ({18{restart}} & 18'(tap_q[m])) | ({18{!restart}} & saturate18(19'(sum_q[m]) + 19'(tap_q[m])));
+    assign next_sum_i[m] = ({18{restart}} & 18'($signed(tap_i[m])))
+                         | ({18{!restart}} & saturate18(19'($signed(sum_i[m])) + 19'($signed(tap_i[m]))));
+    assign next_sum_q[m] = ({18{restart}} & 18'($signed(tap_q[m])))
+                         | ({18{!restart}} & saturate18(19'($signed(sum_q[m])) + 19'($signed(tap_q[m]))));
   end
 
   always_ff @(posedge channel_clk) begin
@@ -636,16 +643,15 @@ module crepe_channel (
   assign power_sum    = {1'b0, power[0]} + {3'd0, increment};
   assign squarer_idle = !buffer_load & !squaring & !product_valid & !square_valid & !increment_valid;
 
+  // Clear or rotate the bank under one enable
+  // The clear is written inside the enable, because Yosys gates the clock of
+  // a register only where no reset acts without the enable.
   always_ff @(posedge channel_clk) begin
-    if (rst || dump_now) begin
-      for (int m = 0; m < TAPS; m++) begin
-        power[m] <= '0;
-      end
-    end else if (increment_valid) begin
+    if (rst || dump_now || increment_valid) begin
       for (int m = 0; m < TAPS - 1; m++) begin
-        power[m] <= power[m+1];
+        power[m] <= (rst || dump_now) ? '0 : power[m+1];
       end
-      power[TAPS-1] <= power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0];
+      power[TAPS-1] <= (rst || dump_now) ? '0 : (power_sum[32] ? 32'hFFFF_FFFF : power_sum[31:0]);
     end
   end
 

@@ -113,6 +113,18 @@ module crepe_predictor #(
     return table_bits;
   endfunction
 
+  // Pick one power from a jump table
+  // The select is written as gates and not as an indexed part-select, which
+  // Yosys turns into a ROM that takes in the jump_bit register.
+  function automatic logic [120:0] table_matrix(input logic [1330:0] table_bits, input logic [3:0] index);
+    logic [120:0] matrix;
+    matrix = '0;
+    for (int i = 0; i < 11; i++) begin
+      matrix = matrix | ({121{index == 4'(i)}} & table_bits[121*i +: 121]);
+    end
+    return matrix;
+  endfunction
+
   function automatic logic [10:0] apply_matrix(input logic [120:0] matrix, input logic [10:0] state);
     logic [10:0] result;
     for (int row = 0; row < 11; row++) begin
@@ -179,7 +191,9 @@ module crepe_predictor #(
   logic [7:0]         slot_number;
   logic signed [31:0] slot_a0 [3];
   logic signed [31:0] slot_a1 [3];
-  logic signed [31:0] slot_a2 [3];
+  // The third coefficients are read only at constant indices, so they are
+  // packed to keep Yosys from merging them into one memory word.
+  logic [2:0][31:0]   slot_a2;
   logic signed [31:0] slot_clock;
   logic [63:0]        slot_time;
   logic [10:0]        slot_g2_init;
@@ -200,6 +214,8 @@ module crepe_predictor #(
   // Memory requester
   logic        mem_waiting;
   operation_t  mem_operation;
+  // Keep the operation's encoding, which Yosys would otherwise recode one-hot
+  (* fsm_encoding = "none" *)
   operation_t  mem_operation_held;
   logic        mem_issue;
   logic        mem_answer;
@@ -239,7 +255,7 @@ module crepe_predictor #(
   destination_t          multiply_to;
   logic                  product_valid;
   logic signed [63:0]    product;
-  destination_t          product_to [MULTIPLY_STAGES];
+  destination_t [MULTIPLY_STAGES-1:0] product_to;
   destination_t          product_tag;
   logic [1:0]            product_axis;
   logic signed [57:0]    phase_sum;
@@ -620,7 +636,7 @@ module crepe_predictor #(
   end
 
   // Decode the product's destination
-  assign product_tag = product_to[MULTIPLY_STAGES-1];
+  assign product_tag = destination_t'(product_to[MULTIPLY_STAGES-1]);
   assign phase_sum   = 58'(product + (64'(group_offset) <<< 31));
 
   always_comb begin
@@ -787,8 +803,8 @@ module crepe_predictor #(
   );
 
   // Jump the generators to chip k0, then step through the history
-  assign g1_matrix = sat_system ? JUMP_G1_BEIDOU[121*jump_bit +: 121] : JUMP_G1_GPS[121*jump_bit +: 121];
-  assign g2_matrix = sat_system ? JUMP_G2_BEIDOU[121*jump_bit +: 121] : JUMP_G2_GPS[121*jump_bit +: 121];
+  assign g1_matrix = table_matrix(sat_system ? JUMP_G1_BEIDOU : JUMP_G1_GPS, jump_bit);
+  assign g2_matrix = table_matrix(sat_system ? JUMP_G2_BEIDOU : JUMP_G2_GPS, jump_bit);
   assign g1_out    = sat_system ? g1[10] : g1[9];
   assign g2_out    = sat_system ? g2[10] : g2[9];
   assign g1_next   = apply_matrix(sat_system ? JUMP_G1_BEIDOU[120:0] : JUMP_G1_GPS[120:0], g1);

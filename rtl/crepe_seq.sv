@@ -88,6 +88,10 @@ module crepe_seq #(
     TAIL
   } state_t;
 
+  // Keep the state encoding as written
+  // Yosys would recode the register one-hot, and the netlist's state bits
+  // would then no longer match the RTL's.
+  (* fsm_encoding = "none" *)
   state_t state;
 
   // Run bookkeeping

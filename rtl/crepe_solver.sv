@@ -144,8 +144,14 @@ module crepe_solver #(
     endcase
   endfunction
 
+  // Keep the state encodings as written
+  // Yosys would recode these registers one-hot, and the netlist's state bits
+  // would then no longer match the RTL's.
+  (* fsm_encoding = "none" *)
   state_t     state;
+  (* fsm_encoding = "none" *)
   operation_t operation;
+  (* fsm_encoding = "none" *)
   pass_t      pass;
 
   logic       q_last;
@@ -165,7 +171,9 @@ module crepe_solver #(
   logic       negative;
   logic       steps_small;
 
-  logic signed [MATRIX_WIDTH-1:0] entries [ENTRIES];
+  // The entries are a packed array, because Yosys maps an unpacked one to a
+  // memory and pads it to 32 words. A packed word reads as unsigned.
+  logic [ENTRIES-1:0][MATRIX_WIDTH-1:0] entries;
   logic signed [WORK_WIDTH-1:0]   work;
   logic signed [SCALED_WIDTH-1:0] scaled;
   logic [63:0] line_word;
@@ -333,7 +341,7 @@ module crepe_solver #(
       end
       ISSUE: begin
         issue_kind = KIND_WORK;
-        operand_a  = entries[operand_a_index][FACTOR_WIDTH-1:0];
+        operand_a  = FACTOR_WIDTH'(entries[operand_a_index]);
         operand_b  = entries[operand_b_index];
       end
       default: begin
@@ -352,8 +360,8 @@ module crepe_solver #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [PRODUCT_WIDTH-1:0]  product;
   /* verilator lint_on UNUSEDSIGNAL */
-  kind_t                            kind_pipe [MULTIPLY_STAGES];
-  logic [4:0]                       dest_pipe [MULTIPLY_STAGES];
+  kind_t [MULTIPLY_STAGES-1:0]      kind_pipe;
+  logic [MULTIPLY_STAGES-1:0][4:0]  dest_pipe;
   logic                             products_pending;
 
   crepe_multiplier #(
@@ -406,7 +414,7 @@ module crepe_solver #(
   logic signed [MATRIX_WIDTH-1:0] entry_increment;
   logic signed [WORK_WIDTH-1:0]   work_decrement;
 
-  assign product_kind    = kind_pipe[MULTIPLY_STAGES-1];
+  assign product_kind    = kind_t'(kind_pipe[MULTIPLY_STAGES-1]);
   assign product_dest    = dest_pipe[MULTIPLY_STAGES-1];
   assign entry_increment = (product_dest >= VECTOR_BASE) ? MATRIX_WIDTH'($signed(product[PRODUCT_WIDTH-1:FRACTION+8]))
                                                          : product[FRACTION+MATRIX_WIDTH-1:FRACTION];
@@ -517,7 +525,7 @@ module crepe_solver #(
   assign low_magnitude      = low_step[24] ? -low_step : low_step;
   assign high_magnitude     = high_step[24] ? -high_step : high_step;
   assign word_small         = (low_magnitude <= 25'(conv_limit)) && (high_magnitude <= 25'(conv_limit));
-  assign time_rounded       = (MATRIX_WIDTH+1)'(entries[VECTOR_BASE + 5'd4]) + 33'sd2;
+  assign time_rounded       = (MATRIX_WIDTH+1)'($signed(entries[VECTOR_BASE + 5'd4])) + 33'sd2;
   assign time_step          = time_rounded[MATRIX_WIDTH:2];
   assign correction_rounded = (SCALED_WIDTH+1)'(scaled) + 29'sd128;
   assign correction         = correction_rounded[SCALED_WIDTH:8];
@@ -944,17 +952,34 @@ module crepe_solver #(
   end
 
   // Normal equations and their factor
-  always_ff @(posedge clk) begin
-    if (clear_equations) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        entries[e] <= '0;
-      end
-    end else if (product_valid && product_kind == KIND_ENTRY) begin
-      entries[product_dest] <= entry_sum;
+  logic                           entry_write;
+  logic [4:0]                     write_index;
+  logic signed [MATRIX_WIDTH-1:0] write_value;
+
+  always_comb begin
+    entry_write = 1'b0;
+    write_index = target;
+    write_value = quotient_signed;
+    if (product_valid && product_kind == KIND_ENTRY) begin
+      entry_write = 1'b1;
+      write_index = product_dest;
+      write_value = entry_sum;
     end else if (state == ROOT && root_done) begin
-      entries[target] <= MATRIX_WIDTH'(root);
+      entry_write = 1'b1;
+      write_value = MATRIX_WIDTH'(root);
     end else if (state == QUOTIENT && divider_done) begin
-      entries[target] <= quotient_signed;
+      entry_write = 1'b1;
+    end
+  end
+
+  // Write one entry or clear them all
+  // The clear is written inside each entry's enable, because Yosys gates the
+  // clock of a register only where no reset acts without the enable.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (clear_equations || (entry_write && write_index == 5'(e))) begin
+        entries[e] <= clear_equations ? '0 : write_value;
+      end
     end
   end
 
