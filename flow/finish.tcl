@@ -1,6 +1,6 @@
 # Fill and final views
 
-read_db $::env(DESIGN_DIR)/5_2_route.odb
+read_db $::env(DESIGN_DIR)/5_3_eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Fill the empty sites

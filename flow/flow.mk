@@ -27,13 +27,14 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 export BUILD_DIR DESIGN_DIR PLATFORM_DIR DONT_USE_CELLS
 
-.PHONY: synth floorplan place cts route final views check-floorplan flow-clean FORCE
+.PHONY: synth floorplan place cts route eco final views check-floorplan flow-clean FORCE
 
 synth: $(DESIGN_DIR)/1_synth.v
 floorplan: $(DESIGN_DIR)/2_4_scan.odb
 place: $(DESIGN_DIR)/reports/place_timing.rpt
 cts: $(DESIGN_DIR)/4_cts.odb
 route: $(DESIGN_DIR)/5_2_route.odb
+eco: $(DESIGN_DIR)/5_3_eco.odb
 final: $(DESIGN_DIR)/6_final.gds
 views: $(DESIGN_DIR)/views/crepe_hse_slow.lib $(DESIGN_DIR)/views/crepe_hse_fast.lib
 
@@ -93,7 +94,10 @@ $(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl $(
 $(SIGNATURES)/detail_route.sha: $(DESIGN_DIR)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/finish.sha: $(DESIGN_DIR)/5_2_route.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/eco.sha: $(DESIGN_DIR)/5_2_route.odb flow/eco.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/finish.sha: $(DESIGN_DIR)/5_3_eco.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/gds.sha: $(DESIGN_DIR)/6_final.def $(KLAYOUT_LEFS) $(CELL_GDS) FORCE
@@ -147,6 +151,15 @@ $(DESIGN_DIR)/5_1_global_route.odb: $(SIGNATURES)/global_route.sha
 
 $(DESIGN_DIR)/5_2_route.odb: $(SIGNATURES)/detail_route.sha
 	$(OPENROAD) -log $(DESIGN_DIR)/logs/5_2_detail_route.log flow/detail_route.tcl || { rm -f $@; exit 1; }
+
+# ECO on the routed database
+# Each step is a session of its own with one corner loaded, and writes a
+# database for the next.
+ECO_STEPS = design hold shift setup route
+$(DESIGN_DIR)/5_3_eco.odb: $(SIGNATURES)/eco.sha
+	for step in $(ECO_STEPS); do \
+	  ECO_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/5_3_eco_$$step.log flow/eco.tcl || { rm -f $@; exit 1; }; \
+	done
 
 # The DEF and netlist come with the database
 $(DESIGN_DIR)/6_final.odb: $(SIGNATURES)/finish.sha

@@ -1,0 +1,269 @@
+# ECO on the routed database
+
+# Pick the step
+# Make runs the steps in this order, each in a session of its own with one
+# corner loaded. With both corners in one session the timer gives the divided
+# clocks the slow corner's source latency at the fast corner too, so the
+# repairs would chase hold misses that sign-off, one corner at a time, does
+# not see. Setup, slew and capacitance are repaired at the slow corner, hold
+# at the fast corner in each mode. Hold repair at the fast corner alone does
+# not see setup at the slow one, and on the global-routed database its
+# buffers on shared drivers cost up to 80 ps of setup in the channels, so
+# setup is repaired once more after it, with the hold buffers kept.
+set step $::env(ECO_STEP)
+set steps {
+  design {slow crepe_hse_func.sdc 5_2_route.odb 5_3_eco_design.odb}
+  hold   {fast crepe_hse_func.sdc 5_3_eco_design.odb 5_3_eco_hold.odb}
+  shift  {fast crepe_hse_shift.sdc 5_3_eco_hold.odb 5_3_eco_shift.odb}
+  setup  {slow crepe_hse_func.sdc 5_3_eco_shift.odb 5_3_eco_setup.odb}
+  route  {slow crepe_hse_func.sdc 5_3_eco_setup.odb 5_3_eco.odb}
+}
+if {![dict exists $steps $step]} {
+  error "ECO_STEP is $step, not one of [dict keys $steps]"
+}
+lassign [dict get $steps $step] flow_corners sdc input output
+
+# A dry run stands global-route parasitics in for extraction and stops ahead
+# of detailed routing, so that the repairs can be tried on a database that
+# is only routed globally.
+set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) eq "1"}]
+
+set step_start [clock seconds]
+set last_time $step_start
+proc progress {message} {
+  global last_time step_start
+  set now [clock seconds]
+  puts [format "eco: %s (%d s, %d s into the step)" $message [expr {$now - $last_time}] [expr {$now - $step_start}]]
+  set last_time $now
+}
+
+read_db $::env(DESIGN_DIR)/$input
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+
+# Read the mode's constraints
+# Shift mode holds most of the functional logic constant by case analysis,
+# which leaves its endpoints unconstrained, so that SDC skips the flow's
+# endpoint check.
+if {$step eq "shift"} {
+  read_sdc constraints/$sdc
+} else {
+  read_constraints constraints/$sdc
+}
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set reports $design_dir/reports
+progress "step $step, $input read at the $flow_corners corner with $sdc[expr {$dry_run ? ", dry run" : ""}]"
+
+# Stop on a net that the detailed router could not route
+# The detailed router follows the guides of the global route that are kept
+# in the database, so every signal net with two pins or more needs them.
+proc check_guides {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] nets have no global route guides: [lrange $missing 0 9]"
+  }
+  puts "guides: every signal net of two pins or more has global route guides"
+}
+check_guides
+
+# Print the slack and the violation counts
+proc report_eco {label} {
+  puts [format "eco: %-7s setup WNS %8.2f ps, TNS %10.2f ps, %5d endpoints | hold WNS %8.2f ps, TNS %10.2f ps, %5d endpoints | max slew %d pins, max capacitance %d pins" \
+    $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Detailed routing and the final checks
+if {$step eq "route"} {
+  if {$dry_run} {
+    estimate_parasitics -global_routing
+    report_eco final
+    report_check_types -max_slew -max_capacitance -violators
+    error "dry run stopped ahead of detailed_route, $output not written"
+  }
+
+  # Route the nets whose wires were taken off
+  # The layers come from set_routing_layers in the stage setup, as in the
+  # main detailed routing.
+  detailed_route \
+    -output_drc $reports/eco_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  progress "detailed_route"
+
+  check_antennas -report_file $reports/antenna_eco.rpt
+  progress "check_antennas"
+
+  # Report the slow corner on the new wires
+  set spef $design_dir/5_3_eco_$step.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  report_eco routed
+  report_check_types -max_slew -max_capacitance -violators
+  progress "extraction and report"
+
+  check_macros
+  check_supplies
+  write_db $design_dir/$output
+  progress "$output written"
+  exit
+}
+
+# Annotate the wires
+# Outside a dry run the extracted parasitics are read back from a SPEF, as
+# sign-off reads them. The source is then set to the global routes, so that
+# only the nets that the repairs change are estimated again, from their new
+# global routes, and every other net keeps its extracted values.
+if {$dry_run} {
+  estimate_parasitics -global_routing
+} else {
+  set spef $design_dir/5_3_eco_$step.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  est::set_parasitics_src global_routing
+}
+progress "parasitics"
+report_eco before
+report_check_types -max_slew -max_capacitance -violators
+
+# Repair in two rounds
+# Legalizing the new cells and routing their nets again can undo part of a
+# repair (17 ps of setup on the reset fan-out of the global-routed database),
+# so the second round repairs what the first left.
+for {set round 1} {$round <= 2} {incr round} {
+
+  # Record the placement and the connections
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getId]
+    }
+    dict set connections [$net getName] [lsort -integer $pins]
+  }
+  progress "round $round, placement and connections recorded"
+
+  # Repair
+  # The global router follows every change from here on and routes the
+  # changed nets again at the end.
+  global_route -start_incremental
+  switch $step {
+    design {
+      repair_design
+      progress "round $round, repair_design"
+      repair_timing -setup -setup_margin 0
+      progress "round $round, repair_timing -setup"
+    }
+    hold - shift {
+      repair_design
+      progress "round $round, repair_design"
+      repair_timing -hold -hold_margin 5
+      progress "round $round, repair_timing -hold"
+    }
+    setup {
+      repair_timing -setup -setup_margin 0 -skip_buffer_removal
+      progress "round $round, repair_timing -setup"
+    }
+  }
+  global_connect
+
+  # Legalize the new and resized cells alone
+  # Every other cell is locked while the legalizer runs, so that the routed
+  # wires around it stay valid.
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      incr added
+      continue
+    }
+    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  progress "round $round, $added cells added and $resized resized, legalized with [llength $locked] cells locked"
+
+  # Take the wires off every net whose pins changed or moved
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getId]
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort -integer $pins]} {
+      dict set changed_nets $name $net
+    }
+  }
+  set unwired 0
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  progress "round $round, [dict size $changed_nets] nets changed, wires taken off $unwired of them"
+
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_${step}_$round.rpt
+  check_guides
+  progress "round $round, global_route -end_incremental"
+
+  # Report the round
+  # Outside a dry run the changed nets keep the estimate that the repair
+  # made, until they are routed and extracted in the last step.
+  if {$dry_run} {
+    estimate_parasitics -global_routing
+  }
+  report_eco "round $round"
+  if {[dict size $changed_nets] == 0} break
+}
+report_check_types -max_slew -max_capacitance -violators
+
+check_macros
+check_supplies
+write_db $design_dir/$output
+progress "$output written"
