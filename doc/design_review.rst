@@ -133,6 +133,27 @@ named by their ``+test`` argument.
        with its own tree, so clk_core's insertion is about twice the 350 ps
        target and its skew several times the 80 ps target.
      - high
-     - None yet. Fewer gating levels, or gates placed at the roots of their
-       channel's tree, is the planned change, and it needs the same review.
-     - clock report (``make targets``)
+     - The channel gate is removed. Its idle condition is part of the enable
+       of every register group in the channel, so a channel register has two
+       levels of gating, the core gate and its group's enable gate.
+     - clock report (``make targets``), not yet run on this structure;
+       bench, ``rtl`` check
+   * - R7
+     - With the channel gate removed, an idle channel's enable gates (23,
+       and 2 in ``u_gold``) and four ungated flops (``dump_pending``,
+       ``history[1:0]``, ``tap_first``) stay on the running core tree. That
+       is about 53 fF of clock pins a channel in place of 2 fF, about 0.18 mW
+       for eight channels from pin capacitance alone.
+     - low
+     - Accepted, because the tree depth of R6 needs it. The power check
+       measures it on the next routed pass.
+     - ``power`` check
+   * - R8
+     - The enables of the channel's new clock gates are longer than the old
+       channel gate's: 13 cells and 429 ps to the ``u_gold`` gate, 9 cells to
+       the commit group's gate (channel alone at SS, ideal clocks), and the
+       launching flops are now one gate deeper than the gate they feed.
+     - medium
+     - None yet. The gating checks are read on the next placed and routed
+       databases.
+     - ``slack`` (clock gating checks)

@@ -67,7 +67,7 @@ Units
      - pass timing, shadow register writes, dump reads, pass-done
    * - Correlator channel
      - ``crepe_channel``
-     - clk_core, own gate
+     - clk_core
      - Gold code (``crepe_gold``), code and carrier NCOs, 8 taps in I and Q,
        squarer, tap powers, dump bank
    * - Orbit memory
@@ -231,13 +231,14 @@ the asynchronous resets are held off.
 
 ``rst_core_n`` resets the whole block. While ``rst_core`` is 1 the phase
 counter is held, so clk_h, clk_q and the forwarded clocks stop low, and the
-core gate and every channel gate are forced on. When ``rst_core`` falls, the
-phase counter restarts, and the core logic reset ``rst_core_logic`` stays 1
-for 16 more root cycles (four clk_q edges, during which both divided domains
-load their report and clear their registers). It then falls at the first root
-edge at which ``rst_h`` and ``rst_q`` are both 0. The reports are not read
-before the 16 cycles have passed, because they may hold stale or power-up
-values.
+core gate is forced on. In the channels, every register group that has a reset
+also has it in its enable, so those groups are clocked in reset too. When
+``rst_core`` falls, the phase counter restarts, and the core logic reset
+``rst_core_logic`` stays 1 for 16 more root cycles (four clk_q edges, during
+which both divided domains load their report and clear their registers). It
+then falls at the first root edge at which ``rst_h`` and ``rst_q`` are both 0.
+The reports are not read before the 16 cycles have passed, because they may
+hold stale or power-up values.
 
 ``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
 The dividers keep running. The core domain aborts a pass in progress (the
@@ -391,11 +392,14 @@ After the trees are built, the flow balances them in four steps:
    the timer gives the divided clocks the slow corner's source latency at the
    fast corner too.
 
-Inside the core domain a channel register is reached through three levels
-of gating (the core gate, the channel gate and the enable gates inside the
-channel), each with its own tree. This sets the insertion delay of clk_core
-and its skew, which are recorded in the run records against the
-specification's 350 ps and 80 ps.
+Inside the core domain a channel register is reached through two levels of
+gating, the core gate and the enable gate of its register group, each with its
+own tree. A channel has no gate of its own, because its idle condition is part
+of the enable of every gated group. Four registers in each channel
+(``dump_pending``, ``history[1:0]`` and ``tap_first``) have no enable gate and
+are clocked from the core gate's tree in every cycle. The depth of these trees sets the
+insertion delay of clk_core and its skew, which are recorded in the run
+records against the specification's 350 ps and 80 ps.
 
 Floorplan
 ---------

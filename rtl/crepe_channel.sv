@@ -3,7 +3,6 @@
 module crepe_channel (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_enable,
   input  logic [15:0] smp,
   input  logic        smp_valid,
   input  logic        smp_first,
@@ -26,7 +25,7 @@ module crepe_channel (
   // ones, so the netlist registers would no longer match the RTL's. A packed
   // word reads as unsigned, so the signed ones are read through $signed.
 
-  logic channel_clk;
+  logic active;
 
   // Shadow registers
   logic [31:0] code_frac_shadow;
@@ -49,6 +48,7 @@ module crepe_channel (
 
   // Active pass state
   logic        load;
+  logic        commit;
   logic        step;
   logic [31:0] code_inc;
   logic [31:0] car_inc;
@@ -193,65 +193,68 @@ module crepe_channel (
     return value[17:0];
   endfunction
 
-  // Gate the channel clock
-  crepe_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (rst | smp_valid | sh_we | rd_en | busy | dump_done),
-    .test_enable (test_enable),
-    .gated_clk   (channel_clk)
-  );
+  // Hold the channel while it is idle
+  // Each register group's enable is active or a condition that implies it,
+  // with the reset inside the enable, so that synthesis gives each group one
+  // clock gate under the core gate. A gate for the whole channel would add a
+  // level to the clock tree.
+  assign active = rst | smp_valid | sh_we | rd_en | busy | dump_done;
 
   // Write the shadow registers
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      code_frac_shadow <= '0;
-      code_inc_shadow  <= '0;
-      car_inc_shadow   <= '0;
-      enable_shadow    <= 1'b0;
-      system_shadow    <= 1'b0;
-      slot_shadow      <= '0;
-      k0_shadow        <= '0;
-      g1_shadow        <= '0;
-      g2_shadow        <= '0;
-      g2_init_shadow   <= '0;
-      hist_shadow      <= '0;
-    end else if (sh_we) begin
-      case (sh_addr)
-        3'd0: begin
-          code_frac_shadow <= sh_wdata;
-        end
-        3'd1: begin
-          code_inc_shadow <= sh_wdata;
-        end
-        3'd2: begin
-          car_inc_shadow <= sh_wdata;
-        end
-        3'd3: begin
-          enable_shadow <= sh_wdata[31];
-          system_shadow <= sh_wdata[30];
-          slot_shadow   <= sh_wdata[22:16];
-          k0_shadow     <= sh_wdata[10:0];
-        end
-        3'd4: begin
-          g2_shadow <= sh_wdata[26:16];
-          g1_shadow <= sh_wdata[10:0];
-        end
-        3'd5: begin
-          g2_init_shadow <= sh_wdata[26:16];
-          hist_shadow    <= sh_wdata[7:0];
-        end
-        default: begin
-        end
-      endcase
+  always_ff @(posedge clk) begin
+    if (rst || sh_we) begin
+      if (rst) begin
+        code_frac_shadow <= '0;
+        code_inc_shadow  <= '0;
+        car_inc_shadow   <= '0;
+        enable_shadow    <= 1'b0;
+        system_shadow    <= 1'b0;
+        slot_shadow      <= '0;
+        k0_shadow        <= '0;
+        g1_shadow        <= '0;
+        g2_shadow        <= '0;
+        g2_init_shadow   <= '0;
+        hist_shadow      <= '0;
+      end else begin
+        case (sh_addr)
+          3'd0: begin
+            code_frac_shadow <= sh_wdata;
+          end
+          3'd1: begin
+            code_inc_shadow <= sh_wdata;
+          end
+          3'd2: begin
+            car_inc_shadow <= sh_wdata;
+          end
+          3'd3: begin
+            enable_shadow <= sh_wdata[31];
+            system_shadow <= sh_wdata[30];
+            slot_shadow   <= sh_wdata[22:16];
+            k0_shadow     <= sh_wdata[10:0];
+          end
+          3'd4: begin
+            g2_shadow <= sh_wdata[26:16];
+            g1_shadow <= sh_wdata[10:0];
+          end
+          3'd5: begin
+            g2_init_shadow <= sh_wdata[26:16];
+            hist_shadow    <= sh_wdata[7:0];
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
-  // Keep the clock for one idle load after a write
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      shadow_fresh <= 1'b0;
-    end else begin
-      shadow_fresh <= sh_we;
+  // Stay active for one idle load after a write
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        shadow_fresh <= 1'b0;
+      end else begin
+        shadow_fresh <= sh_we;
+      end
     end
   end
 
@@ -261,12 +264,14 @@ module crepe_channel (
   assign start_gen_index   = (start_gen_sum >= start_code_length) ? 11'(start_gen_sum - start_code_length) : start_gen_sum[10:0];
 
   // Load between passes, step during a pass
-  // The state is loaded in every idle cycle and in the last cycle of a pass,
-  // so the first sample of the next pass already sees the committed shadow.
-  // A load runs the shadow words through the same adders as a step, with the
-  // carrier phase at 0 and the prompt two chips after k0.
-  assign load = rst | !smp_valid | smp_last;
-  assign step = smp_valid & !smp_last & channel_enable;
+  // The state is loaded in every active idle cycle and in the last cycle of a
+  // pass, so the first sample of the next pass already sees the committed
+  // shadow. A load runs the shadow words through the same adders as a step,
+  // with the carrier phase at 0 and the prompt two chips after k0. The sum
+  // selects take load alone, because they matter only in enabled cycles.
+  assign load   = rst | !smp_valid | smp_last;
+  assign commit = load & active;
+  assign step   = smp_valid & !smp_last & channel_enable;
 
   // Advance the code NCO
   assign start_frac[1] = {2'b00, code_frac_shadow} + {2'b00, code_inc_shadow};
@@ -333,8 +338,8 @@ module crepe_channel (
                     | ({32{!load}} & (carrier_phase + {car_inc[29:0], 2'b00}));
 
   // Commit the configuration
-  always_ff @(posedge channel_clk) begin
-    if (load) begin
+  always_ff @(posedge clk) begin
+    if (commit) begin
       code_inc       <= code_inc_shadow;
       car_inc        <= car_inc_shadow;
       channel_enable <= enable_shadow;
@@ -347,8 +352,8 @@ module crepe_channel (
   end
 
   // Update the NCO state
-  always_ff @(posedge channel_clk) begin
-    if (load || step) begin
+  always_ff @(posedge clk) begin
+    if (commit || step) begin
       frac_next        <= frac_sum[4][31:0];
       advance          <= frac_sum[4][33:32];
       code_position[0] <= {2'b00, load ? code_frac_shadow[31:30] : frac_next[31:30]};
@@ -365,8 +370,8 @@ module crepe_channel (
 
   // Generate the code chips
   crepe_gold u_gold (
-    .clk         (channel_clk),
-    .load        (load),
+    .clk         (clk),
+    .load        (commit),
     .enable      (step),
     .advance     (advance),
     .system      (system),
@@ -403,15 +408,17 @@ module crepe_channel (
   end
 
   // Register the input stage
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= smp_valid;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        input_valid <= 1'b0;
+      end else begin
+        input_valid <= smp_valid;
+      end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (smp_valid) begin
       input_first  <= smp_first;
       input_last   <= smp_last;
@@ -430,7 +437,7 @@ module crepe_channel (
   // merges the copies despite the keep.
   for (genvar h = 0; h < 2; h++) begin : g_input
     (* keep *)
-    always_ff @(posedge channel_clk) begin
+    always_ff @(posedge clk) begin
       if (smp_valid) begin
         for (int j = 0; j < SAMPLES; j++) begin
           input_i[h][j] <= channel_enable ? wiped_i[j] : 5'sd0;
@@ -460,15 +467,17 @@ module crepe_channel (
   end
 
   // Register the taps
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      tap_valid <= 1'b0;
-    end else begin
-      tap_valid <= input_valid;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        tap_valid <= 1'b0;
+      end else begin
+        tap_valid <= input_valid;
+      end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (input_valid) begin
       tap_first  <= input_first;
       tap_last   <= input_last;
@@ -496,7 +505,7 @@ module crepe_channel (
                          | ({18{!restart}} & saturate18(19'($signed(sum_q[m])) + 19'($signed(tap_q[m]))));
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (tap_valid) begin
       for (int m = 0; m < TAPS; m++) begin
         sum_i[m] <= next_sum_i[m];
@@ -507,39 +516,45 @@ module crepe_channel (
 
   // Count the fragment length
   // A fragment shorter than 32 cycles is dropped, so the count stops at 32.
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      sum_restart     <= 1'b1;
-      fragment_length <= '0;
-    end else if (tap_valid) begin
-      sum_restart     <= fragment_end;
-      fragment_length <= fragment_end ? 6'd0 : length_now;
+  always_ff @(posedge clk) begin
+    if (rst || tap_valid) begin
+      if (rst) begin
+        sum_restart     <= 1'b1;
+        fragment_length <= '0;
+      end else begin
+        sum_restart     <= fragment_end;
+        fragment_length <= fragment_end ? 6'd0 : length_now;
+      end
     end
   end
 
   // Register the restart of the sums
   // Restart is the registered form of sum_restart or tap_first, so the clear
   // of all sixteen sums starts from a flop.
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      restart <= 1'b1;
-    end else begin
-      restart <= (tap_valid ? fragment_end : sum_restart) | (input_valid ? input_first : tap_first);
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        restart <= 1'b1;
+      end else begin
+        restart <= (tap_valid ? fragment_end : sum_restart) | (input_valid ? input_first : tap_first);
+      end
     end
   end
 
   // Buffer the closed sums for the squarer
   // The buffer takes the registered sums in the cycle after the close, while
   // the sums already restart from that cycle's taps.
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      buffer_load <= 1'b0;
-    end else begin
-      buffer_load <= store;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        buffer_load <= 1'b0;
+      end else begin
+        buffer_load <= store;
+      end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (buffer_load) begin
       for (int m = 0; m < TAPS; m++) begin
         buffer[2*m]   <= sum_i[m];
@@ -552,24 +567,28 @@ module crepe_channel (
     end
   end
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      square_count <= '0;
-    end else if (buffer_load) begin
-      square_count <= 5'd16;
-    end else if (squaring) begin
-      square_count <= square_count - 5'd1;
+  always_ff @(posedge clk) begin
+    if (rst || buffer_load || squaring) begin
+      if (rst) begin
+        square_count <= '0;
+      end else if (buffer_load) begin
+        square_count <= 5'd16;
+      end else begin
+        square_count <= square_count - 5'd1;
+      end
     end
   end
 
   // Flag a count above zero
   // The flag enables the shift of all sixteen buffer words and the products,
   // so it comes from a flop and not from a compare on the count.
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      squaring <= 1'b0;
-    end else begin
-      squaring <= buffer_load | (square_count > 5'd1);
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        squaring <= 1'b0;
+      end else begin
+        squaring <= buffer_load | (square_count > 5'd1);
+      end
     end
   end
 
@@ -579,15 +598,17 @@ module crepe_channel (
   assign head_high = buffer[0][17:9];
   assign head_low  = buffer[0][8:0];
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= squaring;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        product_valid <= 1'b0;
+      end else begin
+        product_valid <= squaring;
+      end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (squaring) begin
       product_odd   <= square_count[0];
       product_high  <= 17'(18'(head_high * head_high));
@@ -599,15 +620,17 @@ module crepe_channel (
   // Add the partial products
   assign square_full = 35'($signed({1'b0, product_high, 18'd0}) + (36'(product_cross) <<< 10) + $signed({18'd0, product_low}));
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= product_valid;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        square_valid <= 1'b0;
+      end else begin
+        square_valid <= product_valid;
+      end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (product_valid) begin
       square_odd <= product_odd;
       square     <= square_full;
@@ -617,21 +640,23 @@ module crepe_channel (
   // Add I squared and Q squared
   assign pair_sum = {1'b0, square_held} + {1'b0, square};
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (square_valid & !square_odd) begin
       square_held <= square;
     end
   end
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      increment_valid <= 1'b0;
-    end else begin
-      increment_valid <= square_valid & square_odd;
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
+        increment_valid <= 1'b0;
+      end else begin
+        increment_valid <= square_valid & square_odd;
+      end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (square_valid & square_odd) begin
       increment <= 30'(pair_sum >> 6);
     end
@@ -646,7 +671,7 @@ module crepe_channel (
   // Clear or rotate the bank under one enable
   // The clear is written inside the enable, because Yosys gates the clock of
   // a register only where no reset acts without the enable.
-  always_ff @(posedge channel_clk) begin
+  always_ff @(posedge clk) begin
     if (rst || dump_now || increment_valid) begin
       for (int m = 0; m < TAPS - 1; m++) begin
         power[m] <= (rst || dump_now) ? '0 : power[m+1];
@@ -660,33 +685,29 @@ module crepe_channel (
   // loads and clears all the powers comes straight from a flop.
   assign dump_start = dump_pending & squarer_idle & !dump_now;
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      dump_pending <= 1'b0;
-      dump_now     <= 1'b0;
-    end else begin
-      dump_now <= dump_start;
-      if (fragment_end & tap_last) begin
-        dump_pending <= 1'b1;
-      end else if (dump_now) begin
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (rst) begin
         dump_pending <= 1'b0;
+        dump_now     <= 1'b0;
+        dump_done    <= 1'b0;
+      end else begin
+        dump_now  <= dump_start;
+        dump_done <= dump_now;
+        if (fragment_end & tap_last) begin
+          dump_pending <= 1'b1;
+        end else if (dump_now) begin
+          dump_pending <= 1'b0;
+        end
       end
     end
   end
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
+  always_ff @(posedge clk) begin
+    if (rst || dump_now) begin
       for (int m = 0; m < TAPS; m++) begin
-        dump_bank[m] <= '0;
+        dump_bank[m] <= rst ? '0 : power[m];
       end
-      dump_done <= 1'b0;
-    end else begin
-      for (int m = 0; m < TAPS; m++) begin
-        if (dump_now) begin
-          dump_bank[m] <= power[m];
-        end
-      end
-      dump_done <= dump_now;
     end
   end
 
@@ -707,11 +728,9 @@ module crepe_channel (
     endcase
   end
 
-  always_ff @(posedge channel_clk) begin
-    if (rst) begin
-      rd_data <= '0;
-    end else if (rd_en) begin
-      rd_data <= read_value;
+  always_ff @(posedge clk) begin
+    if (rst || rd_en) begin
+      rd_data <= rst ? '0 : read_value;
     end
   end
 

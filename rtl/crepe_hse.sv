@@ -294,7 +294,6 @@ module crepe_hse #(
     crepe_channel u_channel (
       .clk         (clk_core),
       .rst         (rst_core_logic),
-      .test_enable (scan_en),
       .smp         (bc_samples[i / 4]),
       .smp_valid   (bc_valid[i / 4]),
       .smp_first   (bc_first[i / 4]),
