@@ -132,14 +132,17 @@ def manual_pass_case(case, satellites, assignments, silent=()):
                 words.append(channel.disabled_words())
             else:
                 index, options = entry
-                if options.get('creep'):
-                    words.append(creep_words(satellites[index], slot=index))
+                if 'creep' in options:
+                    words.append(creep_words(satellites[index], index, options['creep']))
                 else:
                     words.append(signal.nominal_words(satellites[index], slot=index, **options))
         words += [channel.disabled_words()] * (NUM_CHANNELS - len(words))
         case.set_pass_words(p, words)
         powers = channel.run_pass(case.snapshot, words)
         checked = cross_check(case.snapshot, words, powers)
+        midpass = [c for c, entry in enumerate(assignment)
+                   if entry is not None and entry[1].get('creep') == CREEP_MIDPASS]
+        check_creep_sensitive(case.snapshot, words, powers, midpass)
         case.expect_powers(p, powers)
         print(f'  pass {p}: peak powers', ' '.join(str(int(row.max())) for row in powers),
               f'(channel {checked} stepped)')
@@ -189,26 +192,41 @@ def pass_gps(seed):
              None, (9, {})]
     second = [(4, {}), (5, {}), (6, {'phase_error': 1.0}), (7, {'phase_error': -0.5}),
               (8, {}), (2, {'frequency_error': 500.0}), (6, {}), (8, {'phase_error': 0.25})]
-    third = [(c, {'creep': True}) for c in range(NUM_CHANNELS)]
-    return manual_pass_case(Case('pass_gps', seed), satellites, [first, second, third], silent={9})
+    third = [(c, {'creep': CREEP_SHORT}) for c in range(NUM_CHANNELS)]
+    fourth = [(c, {'creep': CREEP_MIDPASS}) for c in range(NUM_CHANNELS)]
+    return manual_pass_case(Case('pass_gps', seed), satellites, [first, second, third, fourth],
+                            silent={9})
 
 
-def creep_words(satellite, slot=0):
-    """Shadow words that start just below a quarter chip and creep toward it.
+# The short creep starts 24,576 units of 2^-32 chip below a quarter chip with
+# bit 2 clear and grows 4 units a cycle, so it ends 8,192 units short and an
+# add error of a few units a cycle moves the crossing into the pass. The
+# mid-pass creep grows 1,020 units a cycle from 2,048 cycles below the quarter,
+# so any of the low eight bits of code_inc moves its crossing by 8 cycles or
+# more, and bit 7 (512 units a cycle) pushes it out of the pass.
+CREEP_SHORT = (24576, 1)
+CREEP_MIDPASS = (2048 * 4 * 255, 255)
 
-    The fraction starts 24,576 units of 2^-32 chip below the quarter chip
-    nearest the satellite's phase, with bit 2 clear, and code_inc is 2^30 + 1,
-    so the fraction grows by 4 units a cycle and ends 8,192 units short of the
-    quarter. An error of a few units a cycle in the code NCO add moves the
-    quarter crossing into the pass and shifts every later tap.
-    """
+
+def creep_words(satellite, slot, creep):
+    """Shadow words that start below the quarter chip nearest the satellite and creep toward it."""
+    below, extra = creep
     length = channel.CODE_LENGTH[satellite.system]
     quarter = 1 << 30
     phase = int(round(satellite.code_phase % length * 2.0 ** 32))
-    code_phase = (phase + quarter // 2) // quarter * quarter - 24576
+    code_phase = (phase + quarter // 2) // quarter * quarter - below
     car_inc = int(round(satellite.doppler / signal.SAMPLE_RATE * 2.0 ** 32))
     return channel.shadow_words(satellite.system, channel.g2_init_of(satellite.system, satellite.prn),
-                                code_phase, quarter + 1, car_inc, slot)
+                                code_phase, quarter + extra, car_inc, slot)
+
+
+def check_creep_sensitive(snapshot, words_by_channel, powers, channels):
+    """Fail unless clearing bit 7 of code_inc changes each listed channel's powers."""
+    for c in channels:
+        short = list(words_by_channel[c])
+        short[1] &= ~(1 << 7)
+        if np.array_equal(channel.run_pass(snapshot, [short])[0], powers[c]):
+            raise SystemExit(f'channel {c}: code_inc bit 7 does not change the powers')
 
 
 def pass_saturate(seed):

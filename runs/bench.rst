@@ -210,3 +210,76 @@ Coverage stays short of 100 % in these places. No exclusion was written.
        saturation of the solver's working sum, invalid geometry rows
      - reachable, but no case reaches them yet. The BeiDou offset needs a
        search of at least 294 passes.
+
+Code NCO increment
+------------------
+
+Once the channel clock gate was folded into the register enables, the mutant
+check drew a new survivor, bit 7 of channel 5's committed ``code_inc`` stuck
+at 0 (``crepe_channel.sv:341``, the configuration commit). The first cycle of
+a pass steps from the shadow increment, and every later cycle then falls 512
+units of 2^-32 chip short, about 4.9 x 10^-4 chip over the pass. The state is
+reloaded at every commit, so the error never grows past that. No case had a
+quarter-chip crossing that close to a sample, so every tap read the same
+chips.
+
+``pass_gps`` now has a fourth pass. Every channel starts 2,088,960 units below
+the quarter chip nearest its satellite with ``code_inc`` 2^30 + 255, so the
+fraction grows 1,020 units a cycle and crosses the quarter in cycle 2,048.
+Clearing any of the low eight bits of the increment moves that crossing by at
+least 8 cycles, and clearing bit 7 keeps it out of the pass. In the model,
+clearing bit 7 changes some tap power of each channel by 31,426 to 115,255,
+and clearing bit 0 by 758 to 2,025. The generator stops when clearing bit 7
+leaves a channel's powers unchanged. It was seen to stop with the third
+pass's parameters in place of the fourth's (``channel 0: code_inc bit 7 does
+not change the powers``). The other cases are written unchanged.
+
+The mutant's own command fails the run:
+
+.. code-block:: text
+
+   [32449000] correlator_gps: pass 3 done
+   [33221000] correlator_gps: BENCH FAIL pass_gps pass 3 channel 5 power 0 is 0x1d85, expected 0x2053
+
+With the new case, the design and bench checks pass on the working tree:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 33 s
+   PASS  mutants      2 of 2 items passed, 595 s
+   all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The runs before the case used ``signoff run signoff/crepe_hse.toml -j 4`` on
+a copy of the working tree in which the channel still had its
+``test_enable`` port, and the runs after it used the working tree. The draw
+stayed the same, with line numbers one lower in the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 27 of 30 (1 set aside)
+     - 28 of 30 (1 set aside)
+   * - mutants caught, control
+     - 17 of 20 (2 proved equivalent)
+     - 17 of 20 (2 proved equivalent)
+   * - ``correlator_gps`` run, simulated time
+     - 78 us
+     - 84 us
+   * - 12 runs, wall time added up
+     - 17.0 s
+     - 14.0 s
+   * - ``bench_pass_cycles``, ``bench_iteration_cycles``
+     - 4,096, 8,496
+     - 4,096, 8,496
+
+The wall times come from runs on a loaded machine, so only the simulated time
+shows what the extra pass costs. The survivors are now ``crepe_clkgen.sv:65``
+and ``crepe_channel.sv:738`` (``dump_pending`` in channel 0's ``busy``) over
+all modules, and ``crepe_predictor.sv:335``, ``crepe_axi_regs.sv:570`` and
+``:619`` in control logic. Coverage and the gate-level runs were not run
+again after this change.
