@@ -4,7 +4,13 @@ read_db $::env(DESIGN_DIR)/5_3_eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Fill the empty sites
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour's rows need fillers of the same implant, so every flavour's
+# fillers are offered. Decap cells are left out, because they would be placed
+# after routing against wires that were not routed around them.
+filler_placement {
+  FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
+}
 global_connect
 check_placement -verbose
 check_supplies
