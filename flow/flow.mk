@@ -169,7 +169,9 @@ $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.v: $(DESIGN_DIR)/6_final.odb
 
 # Stream the layout
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
-# is written there. The SRAMs have no layout in the kit, so they stay empty.
+# is written there. KLayout takes the format from the name's extension, so the
+# unfinished stream is named .new.gds. The SRAMs have no layout in the kit, so
+# they stay empty.
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -179,10 +181,10 @@ $(DESIGN_DIR)/6_final.gds: $(SIGNATURES)/gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(DESIGN_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(DESIGN_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crepe_hse -rd in_def=$(DESIGN_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(DESIGN_DIR)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.new.gds) -rd tech_file=$(DESIGN_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(DESIGN_DIR)/logs/6_2_stream.log 2>&1 \
 	  || { cat $(DESIGN_DIR)/logs/6_2_stream.log; exit 1; }
-	mv $@.new $@
+	mv $(@:.gds=.new.gds) $@
 
 # Hand-off views
 # Each corner is written in a session of its own, so that the fast model
