@@ -53,6 +53,12 @@ for flavour in R L SL; do
     sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
         -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.02) (\2, /' "$file"
   done > "$out/cells_$flavour.v"
+
+  # Add empty models of the physical cells
+  # A routed netlist lists fillers and taps, which have no logic and no model.
+  for cell in FILLER FILLERxp5 TAPCELL; do
+    echo "module ${cell}_ASAP7_75t_$flavour (); endmodule"
+  done >> "$out/cells_$flavour.v"
 done
 
 # Build the simulations
