@@ -447,6 +447,33 @@ the M8 and M9 mesh (M6 and M8 run in the same direction, so a direct stack left
 the supply disconnected), and the block's supply pins on M9. Signals and
 clocks use M2 to M7.
 
+The IR-drop analysis charges each SRAM with the specification's stated power,
+2.0 mW for a snapshot SRAM and 0.6 mW for an orbit or fix SRAM. The power
+check already counts each SRAM's own Liberty power in the workload, so only
+the rest is added as ``macro_mw``. The Liberty power below is from the
+workload run of pass3 at the typical corner (``power/instances.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Liberty power in the workload
+     - ``macro_mw``
+   * - ``fakeram_256x64``
+     - four snapshot SRAMs, four orbit SRAMs
+     - 0.2357 to 0.2360 mW (snapshot), 0.129 to 0.160 mW (orbit)
+     - 2.0 - 0.2357 = 1.764 mW
+   * - ``fakeram7_128x64``
+     - the fix SRAM
+     - 0.1547 mW
+     - 0.6 - 0.1547 = 0.445 mW
+
+The orbit SRAMs are the same macro as the snapshot SRAMs and take its
+figure, so each of them is charged about 1.9 mW against the 0.6 mW stated.
+This overstates their load on purpose, because ``macro_mw`` is set per macro
+and not per instance.
+
 Scan: every functional flop is an SDFH scan flop. Eight chains are stitched
 after global placement, ordered by location within each clock domain and cut
 into equal lengths (2,581 or 2,582 flops). A DLLx1 lockup latch, clocked by

@@ -67,9 +67,9 @@ name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
 # Power for the drop analysis
-# Each SRAM adds its whole stated power on top of its own Liberty power,
-# which overstates the drop until that Liberty power has been measured in the
-# workload. The orbit SRAMs share the snapshot macro and take its figure.
+# Each SRAM's stated power less its own Liberty power in the workload, as
+# the plan derives it. The orbit SRAMs share the snapshot macro and take its
+# figure.
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_128x64 = 0.6
+macro_mw.fakeram_256x64 = 1.764
+macro_mw.fakeram7_128x64 = 0.445
