@@ -72,6 +72,33 @@ measured. The records below the table give the cause and the fix.
      - 0
      - 6,292 router markers
      - not recorded
+   * - pass3
+     - 4aff1cd (0f6ca96 with 23eabe1 and baa36db)
+     - GDS and the whole sign-off run (``full-pass.rst``)
+     - -50.9 / met / met (extracted, sign-off, functional mode)
+     - -6,331 over 327 endpoints
+     - -17.2 func, -28.6 shift (FF)
+     - 0
+     - 0 router violations, 0 DRC violations
+     - 25,527 (61.9%)
+   * - power3-dc60250
+     - dc60250
+     - ``--only power,ir`` on the pass3 database with the derived ``macro_mw``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 44.1 mW, drop 0.83%
+   * - frz-42c7728
+     - 42c7728
+     - clock trees of the frozen RTL, and its size (``rtl-freeze.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 154,703 logic cells
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
