@@ -44,31 +44,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at 56% in a 1.4:1 rectangle
-# Taps follow from the row count, so the size is found twice.
-set utilization 0.56
-set aspect 1.4
-set row_height 0.27
-set site_width 0.054
+# Draw the frozen outline
+# The die and core were frozen with the RTL, so a later netlist is held to
+# them and the starting utilization follows from the netlist.
+set die_width 267.516
+set die_height 191.700
+set core_box {1.080 1.080 266.436 190.620}
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_distance 25.0
-set tap_total 0.0
-foreach pass {1 2} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-  set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
-}
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um" \
+set rows [expr {round($core_height / 0.27)}]
+set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+set utilization [expr {($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $tap_total $core_width $core_height]
-
-# Draw the die with a margin for the pins
-set margin 1.08
+puts [format "floorplan: starting utilization %.1f%%" [expr {100.0 * $utilization}]]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling, twice the planned 50,000 placed cells
-cells = 100000
+# Ceiling, twice the planned size. The first estimate of 50,000 placed cells
+# was corrected at RTL freeze to the measured 155,000 logic cells at eight
+# channels (about 14,400 a channel).
+cells = 310000
 
 [limits]
 ir_drop_pct = 3.0
@@ -81,3 +83,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 4096
+
+# Frozen outline: die 267.516 x 191.700 um (56% starting utilization, 1.4:1)
+[[goal]]
+figure = "die_area_um2"
+max = 51283
