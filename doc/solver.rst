@@ -63,11 +63,27 @@ The code phase of the peak against the prediction, in 1/256 chip, is
 
    span     = 2 p[m] + max(e, l) - 3 min(e, l)
    step     = floor(192 |l - e| / span), negated when l < e, 0 when span = 0
-   residual = 64 (2m - 7) + step
+   residual = 64 (2m - 7) + step - g
 
 The step is exact for the square of a triangular correlation peak sampled at
-taps half a chip apart, and it never exceeds 64. A later code phase means a
-shorter pseudorange, so the pseudorange residual in 2^-16 m is
+taps half a chip apart, and it never exceeds 64.
+
+The grid offset ``g`` is 0 for GPS. For BeiDou it is bits 30:24 of ``P0``
+(word 2 of the geometry row) read as a signed 7-bit number, which is the
+offset of the predicted phase from the nearest half chip in 1/256 chip
+(-64 to 63). It is needed because the sample rate is exactly twice the B1I
+chip rate. The snapshot is then the same wherever the signal lies within one
+half chip, the taps are one sample apart, and every peak has the same shape,
+so the peak tap only tells which half chip holds the signal and the step
+carries only noise. Subtracting ``g`` measures the residual from the centre of
+that half chip. Measured from the prediction instead, a BeiDou residual stays
+near an odd multiple of a quarter chip however small the error is, and the
+fix never converges. GPS has four samples a chip, so the step already places
+the peak on a tap or midway between two, and a residual of 0 can occur. The
+residual always lies within -575 to 576.
+
+A later code phase means a shorter pseudorange, so the pseudorange residual
+in 2^-16 m is
 
 .. code-block:: text
 
@@ -96,7 +112,8 @@ counted.
      - uz
    * - 2
      - bit 63 ``valid``, the rest is not read
-     - not read
+     - bits 30:24 of ``P0`` for the grid offset (BeiDou), the rest is not
+       read
 
 (ux, uy, uz) is the unit vector from the receiver to the satellite, signed
 Q1.30. rr is the range rate in 2^-16 m/s, signed, and must be smaller than

@@ -89,7 +89,7 @@ def peak_search(powers):
     return index, powers[index], early, late
 
 
-def residual_chips(index, peak, early, late):
+def residual_chips(index, peak, early, late, grid_offset=0):
     """Code phase of the peak against the prediction, in 1/256 chip."""
     # Exact for the square of a triangular correlation peak with taps half a chip apart
     span = 2 * peak + max(early, late) - 3 * min(early, late)
@@ -97,7 +97,18 @@ def residual_chips(index, peak, early, late):
     step = (abs(difference) * 192) // span if span else 0
     if difference < 0:
         step = -step
-    return (2 * index - 7) * 64 + step
+    return (2 * index - 7) * 64 + step - grid_offset
+
+
+def grid_offset(words, system):
+    """Predicted phase against the nearest half chip, in 1/256 chip, BeiDou only."""
+    # The snapshot holds exactly two samples of a BeiDou chip, so the peak tap
+    # only tells which half chip holds the signal. Measure from the centre of
+    # that half chip, because a residual taken from the prediction stays near
+    # an odd quarter chip and the fix never settles.
+    if system != BEIDOU:
+        return 0
+    return wrap(words[2] >> 24, 7)
 
 
 def residual_metres(residual, system):
@@ -160,7 +171,8 @@ class Solver:
             if not valid:
                 continue
             self.count = min(self.count + 1, COUNT_MAX)
-            residual = residual_metres(residual_chips(index, peak, early, late), system)
+            offset = grid_offset(fix[base:base + GEOMETRY_WORDS], system)
+            residual = residual_metres(residual_chips(index, peak, early, late, offset), system)
             self.accumulate(row, residual)
         self.in_iteration = not search
         self.finish_operation()

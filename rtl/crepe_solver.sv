@@ -179,6 +179,7 @@ module crepe_solver #(
   logic [63:0] line_word;
   logic [47:0] rate_word;
   logic        row_valid;
+  logic signed [10:0] tap_centre;
 
   logic [31:0] peak;
   logic [31:0] early;
@@ -239,13 +240,20 @@ module crepe_solver #(
   // Code phase of the peak in 1/256 chip
   logic [MATRIX_WIDTH-1:0] divider_quotient;
   logic signed [10:0]      tap_offset;
+  logic signed [6:0]       grid_offset;
   logic signed [10:0]      interpolation_step;
   logic signed [10:0]      residual_chips;
 
   assign tap_offset         = $signed({1'b0, peak_index, 7'd0}) - 11'sd448;
   assign interpolation_step = step_negative ? -$signed({4'b0000, divider_quotient[6:0]})
                                             : $signed({4'b0000, divider_quotient[6:0]});
-  assign residual_chips     = tap_offset + interpolation_step;
+  assign residual_chips     = tap_centre + interpolation_step;
+
+  // Offset of the predicted phase from the nearest half chip
+  // A BeiDou snapshot has exactly two samples a chip, so the peak tap only
+  // shows which half chip holds the signal. The residual is taken from that
+  // half chip's centre, because from the prediction it never settles.
+  assign grid_offset = system ? $signed(mem_rsp_data[30:24]) : 7'sd0;
 
   // Solve element addressing
   logic [4:0] target;
@@ -946,7 +954,8 @@ module crepe_solver #(
         rate_word <= {mem_rsp_data[63:38], mem_rsp_data[31:10]};
       end
       if (operation == OP_GROUP && word == 2'd2) begin
-        row_valid <= mem_rsp_data[63];
+        row_valid  <= mem_rsp_data[63];
+        tap_centre <= tap_offset - {{4{grid_offset[6]}}, grid_offset};
       end
     end
   end

@@ -283,3 +283,53 @@ and ``crepe_channel.sv:738`` (``dump_pending`` in channel 0's ``busy``) over
 all modules, and ``crepe_predictor.sv:335``, ``crepe_axi_regs.sv:570`` and
 ``:619`` in control logic. Coverage and the gate-level runs were not run
 again after this change.
+
+BeiDou convergence
+------------------
+
+``search_beidou`` first expected FAIL_CODE 4 after four iterations, because
+the model ended the same way. That outcome was the fault of review row R9,
+not a property of the case. With two samples a BeiDou chip the residual
+stayed near an odd quarter chip, so the fix never came within CONV_LIMIT.
+The solver and the model now subtract the grid offset for BeiDou, and the
+cases were generated again. The case now checks the search result 2,
+convergence after 2 iterations in 6 passes, STATUS 0x0008020C and all 48
+words of the fix memory. The model's final fix lies 48.0 m from the truth.
+
+On a copy of the committed RTL with the new case files, the old solver fails
+the ``search`` run:
+
+.. code-block:: text
+
+   [179714000] search: DONE after 8 passes
+   [179721000] search: BENCH FAIL search_beidou STATUS under mask 0xffffffff is 0x80444, expected 0x8020c
+
+With only the solver change added to that copy, all twelve runs pass:
+
+.. code-block:: text
+
+   [163818000] search: DONE after 6 passes
+   [163841000] search: STATUS 0x0008020c matches
+   [166192000] search: 48 fix words match
+   [166192000] search: case search_beidou passes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of ``search_beidou``
+     - Old solver
+     - Grid offset subtracted
+   * - STATUS
+     - 0x00080444
+     - 0x0008020C
+   * - FAIL_CODE, ITERATIONS
+     - 4, 4
+     - 0, 2
+   * - passes
+     - 8
+     - 6
+
+``signoff run --only lock,design,bench`` on the working tree, which held
+other uncommitted changes as well, passed all three checks (16 of 16 bench
+items, ``bench_pass_cycles`` 4,096). Coverage, mutants and the gate-level
+runs were not run again after the change.
