@@ -3,6 +3,7 @@
  "files": [
   "rtl/crepe_clock_gate.sv",
   "rtl/crepe_reset_sync.sv",
+  "rtl/crepe_reset_copy.sv",
   "rtl/crepe_clkgen.sv",
   "rtl/crepe_sram_256x64.sv",
   "rtl/crepe_sram_128x64.sv",

@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review added the cases R1 to R4.
-Each row gives the failing case, its severity, the fix that the specification
-now carries, and the bench run or flow run that covers it. Bench runs are
-named by their ``+test`` argument.
+The rows from R5 on record faults found later in the specification and the
+design, and R10 to R18 are those of a review of the core reset sequence with
+its reset copies. Each row gives the failing case, its severity, the fix that
+the specification now carries, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,150 @@ named by their ``+test`` argument.
      - None yet. The gating checks are read on the next placed and routed
        databases.
      - ``slack`` (clock gating checks)
+   * - R9
+     - A BeiDou snapshot holds exactly two samples a chip (4.092 Msps against
+       2,046 chips a millisecond), so every BeiDou peak has the same shape and
+       the interpolation step is near 0. The residual ``64 (2m - 7) + step``
+       then stayed near an odd multiple of a quarter chip (36.6 m), the fix
+       never settled below CONV_LIMIT (40 m), and ``search_beidou`` ended
+       with FAIL_CODE 4. No BeiDou start could converge.
+     - high
+     - For BeiDou the solver subtracts the grid offset, bits 30:24 of ``P0``
+       read as a signed 7-bit number, and so measures the residual from the
+       centre of the half chip that holds the signal. The solver document
+       gives the rule (section Peak and residual).
+     - ``search`` (``search_beidou`` converges in 2 iterations, 48.0 m from
+       the truth, with STATUS 0x0008020C, where the old solver gave
+       0x00080444)
+   * - R10
+     - The minimum reset lengths counted every ``clk_in`` edge on which the
+       port was low. An assertion that falls inside the setup window of the
+       synchronizer's third stage can be missed on the first edge, so
+       ``rst_core`` is set on the 2nd edge and the core registers take their
+       first reset edge on the 6th, after a port held low for the stated 5.
+       The same alignment needs 5 and 9 edges for ``rst_h_n`` and
+       ``rst_q_n`` against the stated 4 and 8. No register escapes, because
+       the third stage holds the reset for three edges after the release.
+     - low
+     - An edge counts only if the port fell at least the second stage's
+       clear-to-output delay plus the third stage's setup time before it.
+       The lengths 5, 4 and 8 hold under that rule and stay as they were.
+     - not covered: the RTL bench cannot place an assertion inside a setup
+       window, and no gate-level run with SDF is set up. Every bench reset
+       falls at least 0.45 ``clk_in`` periods ahead of its first counted
+       edge.
+   * - R11
+     - The fall of ``rst_core_logic`` was stated three ways that disagree:
+       16 root cycles after ``rst_core`` falls gives the 19th edge, the
+       release table gives the 20th, and the rule for a late ``rst_h_n``
+       gave the edge after the last report falls (the 16th for ``rst_h_n``
+       rising between the 5th and 6th edges, where the count holds it to
+       the 20th).
+     - low
+     - One rule: ``rst_core_logic`` falls on the later of the 20th edge and
+       the edge after the later report falls, the copies one edge later, and
+       the first core edge out of reset one edge after that.
+     - ``reset_together``, staggered releases: ``rst_h_n`` and then
+       ``rst_q_n`` released 0 to 24 edges after ``rst_core_n``, with the
+       edge of the first answer to a channel word read checked against the
+       rule in each of the 50 releases
+   * - R12
+     - The clock generator text contradicted itself. Read literally, a phase
+       held at 0 while the core domain is in reset never restarts the
+       divided clocks, so the core domain never leaves reset. The clock
+       table put the phase counter on clk_core, the clock trees counted the
+       h and q synchronizers among the root registers, and the core gate was
+       said to be forced on while ``rst_core`` is 1, though it is off on the
+       first three edges of a reset when idle.
+     - low
+     - The phase is held only while ``rst_core`` is 1. The clock table has a
+       row for the root registers, only the core synchronizer among the
+       synchronizers is on the root, and the core gate is described by its
+       enable register ``core_enable``.
+     - ``reset_alone``, ``reset_together``, ``reset_random`` and
+       ``reset_crossing`` check at most of their core resets that
+       ``clk_h_out`` and ``clk_q_out`` first rise on the 5th and 7th edges
+       after the release, while the copies are still 1. The clock pins of
+       the root registers are not checked by a script.
+   * - R13
+     - The ingest's copy of the core logic reset falls on the 21st edge,
+       after which the phase is 2, against the core-to-q rule of the event
+       table, and what the ingest does with an arm while its copy is 1 was
+       not stated.
+     - low
+     - The reports and the host and ingest copies are stated as levels, to
+       which the event table does not apply, and the copies' paths are still
+       timed with one core period. The ingest reads its copy at 0 on the
+       23rd edge, uses it only to clear CAPTURE_ERROR in a block reset, and
+       takes no arm or word while it is 1, because the host interface sends
+       no arm before ``rst_q`` has fallen.
+     - ``reset_together``, ARM_CAPTURE in the first cycle after a block
+       reset, captured from word 0 and checked through a pass;
+       ``reset_crossing``, ARM_CAPTURE sweep around a q reset
+   * - R14
+     - With the phase at 0 or 1 after the last edge before a ``rst_core_n``
+       assertion, no clk_q edge falls before the clocks stop, so ``rst_q``
+       keeps its old value 0, and the first clk_q edge after the release
+       (the 7th) clocks the clk_q registers from their frozen state. The
+       interface said only that a transfer in flight is lost.
+     - low
+     - The specification states what that edge does: ``rst_h`` is 1 on it,
+       so the orbit memory serves nothing, and ``block_q`` keeps the ingest
+       idle. A memory window write is done if the orbit memory served it
+       before its clock stopped and lost otherwise, and the word holds its
+       old or its new value.
+     - ``reset_crossing``, memory write sweep: ``rst_core_n`` asserted 0 to
+       15 root cycles after a MEM_CMD write is accepted. The word read back
+       holds its old value up to offset 5 and the new one from 6 on, and the
+       next word is unchanged.
+   * - R15
+     - The plan opened with 12 channels, against the eight of the design.
+     - low
+     - The specification states eight channels (``NUM_CHANNELS`` = 8), the
+       count chosen after trial synthesis, and its Floorplan section gives
+       the choice.
+     - every bench run checks CONFIG.NUM_CHANNELS at 8
+   * - R16
+     - The reset in the enable was stated only for the channels' register
+       groups, but all core registers leave reset on one edge only if every
+       gated group in the core domain is clocked in reset.
+     - low
+     - Stated for every unit of the core domain: a register group with both
+       a reset and an enable has the reset in its enable, so the gate that
+       synthesis gives it opens in reset.
+     - ``reset_random`` (every channel word and tap power reads 0 after a
+       reset from random inputs), ``reset_together`` (channel 3 word 0 reads
+       0 after each staggered release). No netlist check of the gate enables
+       is written.
+   * - R17
+     - The core gate's enable ("core domain active") was not defined. The
+       gate is off from the 22nd edge after a release, and a channel request
+       sent on the 23rd to be taken on the 24th would find it closed,
+       because a registered enable opens the gate one edge late.
+     - low
+     - ``core_enable`` is defined: it is loaded on every root edge with the
+       wake levels of the sequencer, the host interface's channel window and
+       the ingest, pass control's busy and ``rst_core_logic``. Each caller
+       raises its level at least two root edges before its first event. The
+       host interface sends its first channel request on the 27th edge, with
+       its level raised since it took the access.
+     - ``reset_alone``, channel words written and read from the first cycle
+       after an h reset and after a core reset
+   * - R18
+     - (a) A capture ending while clk_h alone is in reset cannot set
+       SNAPSHOT_VALID, though the interface said it would. (b) ARM_CAPTURE
+       during a q reset was not specified. If it were accepted and lost,
+       CAPTURING could stay 1 and every later command be refused.
+     - medium
+     - (a) SNAPSHOT_VALID and IRQ_STATUS.CAPTURE are set only if the 1,024th
+       word is taken on or after the clk_h edge on which the clk_h domain
+       leaves reset. (b) An arm waits out a q reset that has begun and runs
+       after it, an arm passed on the clk_q edge that sets ``rst_q`` is lost
+       with CAPTURING back at 0 and no error, and a capture that the ingest
+       has begun is aborted with CAPTURE_ERROR. The lost arm is stated
+       rather than changed, because the host interface cannot see the reset
+       before ``rst_q`` is set.
+     - ``reset_alone``, last word in six clk_q cycles around an h reset (four
+       stored, two not); ``reset_crossing``, ARM_CAPTURE from 12 root
+       cycles before to 30 after the fall of ``rst_q_n`` (30 captures run, 9
+       cut, 4 arms lost, later commands accepted in every trial)

@@ -23,7 +23,7 @@ Resets
 ------
 
 The three resets are asynchronous and active low. Hold ``rst_core_n`` low for
-at least 4 ``clk_in`` cycles with ``clk_in`` running, ``rst_h_n`` for 4 and
+at least 5 ``clk_in`` cycles with ``clk_in`` running, ``rst_h_n`` for 4 and
 ``rst_q_n`` for 8. ``rst_core_n`` resets the whole block and stops the
 forwarded clocks low until it is released. The AXI ready and valid outputs,
 ``irq`` and ``smp_ready`` are 0 from the assertion on, so a master may keep
@@ -31,9 +31,10 @@ its own state across a block reset. The order of release among the three
 resets is free.
 
 After ``rst_core_n`` rises, the forwarded clocks restart on the second
-``clk_in`` edge (``clk_h_out``) and the fourth (``clk_q_out``). The core logic
-is released 17 ``clk_in`` edges after the release of the core reset
-synchronizer at the earliest, later if either divided domain is still held.
+``clk_in`` edge (``clk_h_out``) and the fourth (``clk_q_out``), counted from
+the release of the core reset synchronizer. The core logic takes its last
+edge in reset 18 ``clk_in`` edges after that release at the earliest, later
+if either divided domain is still held.
 
 Software sequence
 -----------------

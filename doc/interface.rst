@@ -142,9 +142,19 @@ does not list, among them channel words 6 and 7 and every channel index from
 ``rst_core_n`` until the first clk_h edge after the clk_h domain is released.
 A transfer that was in flight when the reset came is lost.
 
+A clk_h or clk_q domain is in reset from the first edge of its own clock after
+its port or ``rst_core_n`` falls until the third edge of its own clock after
+both have risen. The specification (section Resets) says which edges count.
+A memory window operation in flight when ``rst_core_n`` falls is either done,
+if the orbit memory served it before its clock stopped, or lost. No request
+from before the reset is served after the release, so an orbit or fix word
+holds its old value or the value written, never another.
+
 After ``rst_core_n`` rises between two ``clk_in`` edges, ``clk_h_out`` first
 rises on the 5th rising edge of ``clk_in`` and ``clk_q_out`` on the 7th (three
-edges for the core reset synchronizer, then the restart of the divider).
+edges for the core reset synchronizer, then the restart of the divider). The
+minimum length of each reset and the release of the core domain, edge by
+edge, are given in the Crepe-HSE specification, section Resets.
 
 Sample ingest
 -------------
@@ -307,11 +317,45 @@ and a write to a channel's shadow register while BUSY. So a capture and a pass
 never meet on the snapshot, and START while busy is refused. A CMD write with
 no bit set, and ABORT while idle, do nothing. CMD_ERROR tells whether the last
 CMD write with a bit set, or the last channel shadow write, was refused.
-STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends.
-IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises. A reset of the clk_h
-domain alone clears SNAPSHOT_VALID, so the snapshot must be captured again. A
-capture in progress in the clk_q domain is not affected by it: when that
-capture ends it sets SNAPSHOT_VALID and IRQ_STATUS.CAPTURE as usual.
+STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends, or
+until a reset of the clk_q domain cuts it short or loses its arm.
+IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
+
+A reset of the clk_h domain alone clears SNAPSHOT_VALID, so the snapshot must
+be captured again. A capture in progress in the clk_q domain runs on. If its
+1,024th word is taken on or after the clk_h edge on which the clk_h domain
+leaves reset, the capture sets SNAPSHOT_VALID and IRQ_STATUS.CAPTURE as usual.
+If the word is taken earlier, the capture ends with neither, and it must be
+repeated.
+
+A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
+interface passes an accepted arm to the ingest on the first clk_q edge after
+the write response at which the clk_q domain is not in reset, and the ingest
+takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
+falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The clk_q domain enters reset
+     - Outcome
+   * - before the arm is passed
+     - The arm waits with CAPTURING at 1, and the capture starts after the
+       reset.
+   * - on the clk_q edge that passes the arm
+     - The ingest is in reset when the arm arrives, so the arm is lost.
+       CAPTURING returns to 0, SNAPSHOT_VALID stays 0, and neither
+       CAPTURE_ERROR nor an interrupt is set, so you see the loss only in
+       STATUS.
+   * - on the clk_q edge that takes the arm, or later
+     - The capture is aborted, CAPTURE_ERROR is set, and SNAPSHOT_VALID
+       stays 0.
+
+CAPTURE_ERROR stays set until the ingest takes the next arm. The host
+interface does not sample it while the clk_q domain is in reset, and
+IRQ_STATUS.ERROR is set only when it sees CAPTURE_ERROR rise. So when a reset
+aborts a capture on the clk_q edge on which the ingest takes its arm, and
+CAPTURE_ERROR is still set from an earlier capture, no new ERROR is raised.
 
 START and PREDICT clear PASS_COUNT, ITERATIONS, SEARCH_RESULT, FAIL_CODE,
 CONVERGED and VERIFIED. FAIL_CODE and CONVERGED take their final values when
@@ -334,6 +378,14 @@ to pass control. A read of a channel word is answered when pass control
 returns it. A shadow write with a partial strobe reads the word back, merges
 the strobed bytes and writes it. Reads of CMD and MEM_CMD return 0 with OKAY.
 Address bits 1:0 are ignored.
+
+A channel word access waits while the core domain is in reset. The host
+interface holds it until it reads its copy of the core logic reset at 0, and
+sends it to pass control two clk_h cycles after that read. After all three
+reset ports rise together, the host interface reads the copy at 0 on the
+23rd ``clk_in`` edge and sends the first access on the 27th. The
+specification (section Resets) gives the edges when ``rst_h_n`` or
+``rst_q_n`` rises later.
 
 Outcome codes
 ~~~~~~~~~~~~~
@@ -389,9 +441,11 @@ Fix memory
 Interrupt
 ~~~~~~~~~
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered in clk_h. A cause
-that is set in the same cycle as a write of 1 to its IRQ_STATUS bit stays
-set: the new event wins over the clear.
+``irq`` is 1 while any bit is set in both IRQ_STATUS and IRQ_ENABLE (the OR of
+their bitwise AND), registered in clk_h, so it follows a change of either
+register one clk_h cycle later. It is 0 while the host interface is blocked
+by a reset. A cause that is set in the same cycle as a write of 1 to its
+IRQ_STATUS bit stays set: the new event wins over the clear.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

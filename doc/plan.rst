@@ -7,7 +7,7 @@ of each visible satellite from stored orbit polynomials and the last fix,
 verifies each prediction by correlating it against the snapshot, and refines
 position, clock bias and coarse time by least squares until the fix converges.
 The block is one flat level, ``crepe_hse``, in ASAP7 at SS (0.63 V, 100 C),
-with 12 correlator channels (``NUM_CHANNELS``) and nine SRAMs.
+with eight correlator channels (``NUM_CHANNELS`` = 8) and nine SRAMs.
 
 The ports and registers are specified in the interface document. This
 document covers the units, the arithmetic, the clocks and resets, and the
@@ -53,6 +53,10 @@ Units
      - ``crepe_reset_sync``
      - own domain
      - one per domain
+   * - Core reset copies
+     - ``crepe_reset_copy``
+     - clk_core
+     - one per channel, snapshot, pass control, host interface and ingest
    * - Ingest
      - ``crepe_ingest``
      - clk_q
@@ -97,8 +101,9 @@ Units
      - ``fakeram_256x64``, ``fakeram7_128x64``, ``ICGx1_ASAP7_75t_R``
 
 Every functional register has a synchronous, active-high reset from its
-domain's reset synchronizer. Only the synchronizers' first two stages have an
-asynchronous reset.
+domain's reset synchronizer, or in the core domain from a copy of the core
+logic reset. Only the synchronizers' first two stages have an asynchronous
+reset.
 
 Clocks
 ------
@@ -110,28 +115,33 @@ Clocks
      - Source
      - Period
      - Drives
-   * - clk_core
-     - ``clk_in`` through the clock mux and the core gate
+   * - clk_core, ungated root
+     - ``clk_in`` through the clock mux
      - 941.18 ps
-     - phase counter, snapshot, pass control, channels
+     - core reset synchronizer, phase counter, settle count,
+       ``core_enable``
+   * - clk_core
+     - the root through the core gate
+     - 941.18 ps
+     - core reset copies, snapshot, pass control, channels
    * - clk_h
      - half-rate gate
      - 1,882.35 ps
-     - host interface, sequencer, predictor, solver
+     - clk_h reset synchronizer, host interface, sequencer, predictor, solver
    * - clk_q
      - quarter-rate gate
      - 3,764.71 ps
-     - ingest, orbit memory
+     - clk_q reset synchronizer, ingest, orbit memory
    * - scan_clk
      - ``scan_clk`` through the clock mux
      - 10 ns
      - every register in scan shift
 
 The clock mux selects ``scan_clk`` when ``scan_mode`` is 1. Its output is the
-root. The phase counter ``phase[1:0]`` is clocked by the ungated root and
-counts 0, 1, 2, 3 while the core synchronizer is released. It is held at 0
-while the core domain is in reset. Each gate latches its enable while the root
-is low:
+root. The registers on the root belong to clk_core in the SDC, but they are
+clocked ahead of the core gate and run whenever ``clk_in`` does. The phase
+counter ``phase[1:0]`` counts 0, 1, 2, 3 and is held at 0 while ``rst_core``
+is 1. Each gate latches its enable while the root is low:
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +150,9 @@ is low:
      - Enable
      - Rising edges
    * - core
-     - core domain active, or core in reset
-     - every root edge while enabled
+     - ``core_enable``
+     - every root edge that follows one on which ``core_enable`` was loaded
+       with 1
    * - half-rate
      - ``phase[0] == 1``
      - root edges after which ``phase`` is 0 or 2
@@ -153,6 +164,27 @@ So every clk_q edge is also a clk_h edge and a clk_core edge. In the SDC,
 clk_h and clk_q are generated clocks on the gate outputs with
 ``-edges {1 2 5}`` and ``-edges {1 2 9}``. The forwarded clocks ``clk_h_out``
 and ``clk_q_out`` are driven from the gate outputs.
+
+``core_enable`` is a register on the root that is loaded on every root edge
+with ``core_wake | core_busy | rst_core | rst_core_logic``. ``core_wake`` is the OR of the
+levels with which the slower domains call the core domain:
+
+* ``seq_busy``, the sequencer's BUSY (clk_h),
+* ``host_channel_pending``, set by the host interface from the clk_h edge on
+  which it decodes a channel word access until the access is done, and for
+  four more clk_h cycles after a write (clk_h),
+* ``capturing``, set by the ingest from the clk_q edge that takes an arm
+  until the 1,024th word (clk_q).
+
+``core_busy`` is 1 while pass control has work in flight: a queued or running
+pass, a dump, a shadow write or a channel read. A term that rises on a root
+edge sets ``core_enable`` on the next one, and the core gate passes the edge
+after that. So a unit that calls the core domain must raise its term at least
+two root edges before it sends its first event. The host interface sends a
+channel word access to pass control no earlier than three clk_h cycles after
+``host_channel_pending`` rises, the sequencer sends a PASS command's request
+four clk_h cycles after BUSY rises, and the ingest sends its first word one
+clk_q cycle after ``capturing`` rises at the earliest.
 
 After the core synchronizer releases, the divided clocks restart on the second
 root rising edge (``phase`` goes 0 to 1 on the first, and clk_h rises on the
@@ -197,7 +229,10 @@ clock is held for one cycle of the slower clock, from one of its edges to the
 next. An event from a slower to a faster clock is one cycle of the slower
 clock long, and the faster domain acts on it only in its first cycle after
 the slower edge. So the destination sees every event exactly once. Data that
-goes with an event is launched from the same edge and held as long.
+goes with an event is launched from the same edge and held as long. The
+reports of the Resets section below, and the core reset copies that the host
+interface and the ingest read, are levels and not events, so the table does
+not apply to them.
 
 Resets
 ------
@@ -207,11 +242,22 @@ Each domain has a reset port, asserted asynchronously and released through
 synchronously), followed by one plain flip-flop whose output is the domain's
 synchronous reset (``rst_core``, ``rst_h``, ``rst_q``). So assertion reaches
 the functional logic synchronously as well, and a reset never reaches a
-register's data input within its setup window. The second stage's inverted
-output (``block_h``, ``block_q``) is asserted at once and gates the host and
-ingest ports. The domain reset register is also the report that other domains
-read: a domain ignores events from a domain whose report is 1. In scan mode
-the asynchronous resets are held off.
+register's data input within its setup window. The core synchronizer is
+clocked by the root, and the clk_h and clk_q synchronizers by their own
+clocks. The second stage's inverted output (``block_h``, ``block_q``) is
+asserted at once and gates the host and ingest ports. The domain reset
+register is also the report that other domains read: a domain ignores events
+from a domain whose report is 1. In scan mode the asynchronous resets are held
+off.
+
+The edges of a reset are counted as follows. An edge counts for an assertion
+only if the port fell at least the second stage's clear-to-output delay plus
+the third stage's setup time before it. On an edge closer to the fall the
+third stage can still sample the second stage's old value, so the domain
+reset would be set one clock edge later. A domain reset is set on the first
+counted edge of its own clock after the synchronizer's asynchronous input
+falls, and it falls on the third edge of its own clock after that input
+rises, so every register of the domain takes at least two edges in reset.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +267,7 @@ the asynchronous resets are held off.
      - Minimum length
    * - ``rst_core_n``
      - ``rst_core_n``
-     - 4 clk_in cycles
+     - 5 clk_in cycles
    * - ``rst_h_n``
      - ``rst_h_n`` and ``rst_core_n``
      - 4 clk_in cycles
@@ -229,27 +275,140 @@ the asynchronous resets are held off.
      - ``rst_q_n`` and ``rst_core_n``
      - 8 clk_in cycles
 
-``rst_core_n`` resets the whole block. While ``rst_core`` is 1 the phase
-counter is held, so clk_h, clk_q and the forwarded clocks stop low, and the
-core gate is forced on. In the channels, every register group that has a reset
-also has it in its enable, so those groups are clocked in reset too. When
-``rst_core`` falls, the phase counter restarts, and the core logic reset
-``rst_core_logic`` stays 1 for 16 more root cycles (four clk_q edges, during
-which both divided domains load their report and clear their registers). It
-then falls at the first root edge at which ``rst_h`` and ``rst_q`` are both 0.
-The reports are not read before the 16 cycles have passed, because they may
-hold stale or power-up values.
+A minimum length is the number of counted rising ``clk_in`` edges on which
+the port must be low, for the worst alignment of the assertion and with the
+core gate off. The port must stay low until the reset has reached every
+register that it clears and each of them has taken one clock edge in reset.
+The lengths follow from the stages between the port and the registers, with
+the counted edges numbered from 1:
+
+* ``rst_h_n``: ``rst_h`` is set on the first clk_h edge, at the latest the 2nd
+  ``clk_in`` edge, and the clk_h registers take their first reset edge on the
+  next clk_h edge, the 4th.
+* ``rst_q_n``: ``rst_q`` is set on the first clk_q edge, at the latest the 4th,
+  and the clk_q registers take their first reset edge on the 8th.
+* ``rst_core_n``: ``rst_core`` is set on the 1st edge and ``core_enable`` on
+  the 2nd. The 3rd edge is the first that the core gate passes, and it sets
+  ``rst_core_logic``. The 4th sets the copies of the core logic reset, and the
+  core registers take their first reset edge on the 5th.
+
+The clk_h and clk_q domains do not count toward the length of ``rst_core_n``,
+because the core reset stops their clocks. They are cleared in the release
+sequence below.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` resets the whole block. ``rst_core`` is set on the first
+counted edge, and the phase counter is held at 0 from the second, so clk_h,
+clk_q and the forwarded clocks stop low. The core logic reset
+``rst_core_logic`` is a clk_core register, a leaf of the core tree, set on
+the first core edge after ``rst_core`` rises. ``rst_core`` and
+``rst_core_logic`` are terms of ``core_enable``, so the core gate passes every
+root edge from the second after ``rst_core`` rises to the first after
+``rst_core_logic`` falls. It also drives one copy for each unit (``crepe_reset_copy``), a
+clk_core register that is placed with the unit's registers. Each channel, the
+snapshot and pass control take their reset from their own copy. Every copy is
+one register deep, so all core registers enter and leave reset on the same
+edge. In every unit of the core domain a register group that has both a reset
+and an enable has the reset in its enable, so the clock gate that synthesis
+gives the group opens in reset and the group takes every reset edge that the
+core gate passes.
+
+The host interface (clk_h) and the ingest (clk_q) read their own copy as the
+report that the core domain is in reset. A copy rises only while clk_h and
+clk_q are stopped, and it falls on the root edge after ``rst_core_logic``,
+after which ``phase`` can have any value (2 in the release below). The path
+from each copy is still timed with one core period. The host interface takes
+no channel word access to pass control while its copy is 1. The ingest reads
+its copy only when ``rst_q`` cuts a capture short: with the copy at 1 the
+reset is a block reset, and CAPTURE_ERROR is cleared instead of set. The
+ingest takes no arm and no word while its copy is 1, because the host
+interface sends an arm only while it is out of reset itself and only on a
+clk_q edge after ``rst_q`` has fallen, and the ingest takes the arm one clk_q
+edge later.
+
+On the first two counted edges of the assertion clk_h always takes one edge,
+but clk_q takes one only when ``phase`` is 2 or 3 before the first of them.
+Otherwise ``rst_q`` keeps its value from before the reset, usually
+0, and the first clk_q edge after the release (the 7th) clocks the clk_q
+registers once more from the state in which they stopped. ``rst_h`` is 1 on
+that edge, set by the clk_h edge in the assertion or by the 5th edge at the
+latest, so the orbit memory serves no request, and ``block_q`` keeps
+``smp_ready`` at 0, so the ingest takes neither a word nor an arm. A memory
+window write that the orbit memory served before its clock stopped is
+therefore done, and one that was still waiting is lost. The core registers
+likewise take one functional edge after the divided clocks have stopped,
+with ``phase`` at 0 (the 4th edge with the core gate off, the 3rd with it on).
+They can take a clk_q event a second time on it. The only lasting effect is a
+repeated snapshot SRAM write, which does no harm because the reset clears
+SNAPSHOT_VALID.
+
+When ``rst_core`` falls, the phase counter restarts, and the settle count
+starts to count root edges. The reports may hold stale or power-up values
+until both divided domains have taken their reset edges, so
+``rst_core_logic`` reads them only once the count has reached 16. It falls on
+the later of the 20th edge, which the core gate passes, and the edge after the later report falls, with
+the edges counted from the release as below. The copies fall on the next root
+edge, which the core gate always passes because ``core_enable`` includes
+``rst_core_logic`` delayed by one edge, and the core registers take their first edge
+out of reset one edge later if the core gate is on. When ``rst_core_n`` rises
+between two ``clk_in`` edges, and ``rst_h_n`` and ``rst_q_n`` rise no later,
+the release takes these rising ``clk_in`` edges, counted from the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 3
+     - ``rst_core`` falls
+   * - 5
+     - clk_h first rises
+   * - 7
+     - clk_q first rises
+   * - 9
+     - ``rst_h`` falls
+   * - 15
+     - ``rst_q`` falls
+   * - 19
+     - the settle count reaches 16
+   * - 20
+     - ``rst_core_logic`` falls
+   * - 21
+     - the copies fall, last edge of the core registers in reset
+   * - 22
+     - first edge of the core registers out of reset, if the core gate is on
+   * - 23
+     - the host interface and the ingest read their copies at 0
+   * - 27
+     - earliest channel window request from the host interface to pass
+       control
+
+A later release of ``rst_h_n`` or ``rst_q_n`` delays only its own report,
+which falls on the third edge of its own clock after the port rises. When
+``rst_h_n`` rises after the 15th edge, or ``rst_q_n`` after the 11th, the
+report falls after the 19th edge and the fall of ``rst_core_logic`` follows
+it by one edge. For example, ``rst_h_n`` rising between the 15th and the 16th
+edge makes ``rst_h`` fall on the 21st, ``rst_core_logic`` on the 22nd and the
+copies on the 23rd, and the host interface reads its copy at 0 on the 25th.
+
+Divided domain resets
+~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
 The dividers keep running. The core domain aborts a pass in progress (the
 dump is not signalled), and the orbit memory drops the h domain's requests.
-The AXI ports are blocked from the assertion on.
+The AXI ports are blocked from the assertion on. A capture in progress runs
+on, and the Crepe-HSE interface (section Commands) states when its end sets
+SNAPSHOT_VALID.
 
 ``rst_q_n`` alone resets the ingest unit and the orbit memory. A capture in
 progress is aborted (STATUS.CAPTURE_ERROR is set in the h domain). Requests
 from the h domain that were waiting for the orbit memory are answered with
 zero data and an error flag when it leaves reset, so the predictor and solver
-end their operation with a failure.
+end their operation with a failure. What happens to an ARM_CAPTURE on its way
+to the ingest is stated in the Crepe-HSE interface (section Commands).
 
 Arithmetic of a channel
 -----------------------
@@ -380,9 +539,11 @@ After the trees are built, the flow balances them in four steps:
    buffer at a time, until their mean arrival at the registers is within half
    a buffer of the core tree's mean. The crossings between the ratios are then
    aligned on average, which keeps hold between the domains small.
-2. The registers on the ungated root (phase counter, core enable, settle count
-   and reset synchronizers) and the registers on the core gate's own tree get
-   a root buffer and a delay chain up to the same mean.
+2. The registers on the ungated root (the core reset synchronizer, phase
+   counter, settle count, ``rst_core_logic`` and ``core_enable``) and the
+   registers on the core gate's own tree get a root buffer and a delay chain
+   up to the same mean. The clk_h and clk_q reset synchronizers are on their
+   own domains' trees.
 3. The forwarded clocks are driven from the gate outputs to their pins
    through a chain of buffers, one every 30 um, and delayed to the mean
    arrival of their domain's registers. The fabric's and the front end's
@@ -404,13 +565,123 @@ records against the specification's 350 ps and 80 ps.
 Floorplan
 ---------
 
-The outline follows from the synthesis at eight channels (run ci-fd41a09):
-22,817 um2 of standard cells (with flops at their scan-flop area), 5,979 um2
-of SRAMs (eight 16.72 x 42 um and one 16.72 x 21.6 um) and 271 um2 of taps.
-At the starting utilization of 56%, that needs a core of about 52,000 um2,
-which a 1.4:1 landscape rectangle gives as 269.89 x 192.78 um. With a 1.08 um
-margin the die is 272.05 x 194.94 um. The flow derives the outline from each
-synthesis in this way until RTL freeze, when it is frozen.
+The block has eight correlator channels. The specification planned 12 and
+accepted 8 to 16 once a trial synthesis had been made. That synthesis showed
+about 16,000 placed cells a channel, and eight was the count nearest the
+first size estimate (run record Trial synthesis and channel count, section
+Estimate and choice). The first planned size, about 50,000 placed cells, was
+an estimate made before any synthesis. At RTL freeze the planned size was
+corrected to the size measured in the frozen synthesis (run frz-42c7728),
+154,703 logic cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - Logic cells
+   * - correlator channels, each with its Gold generator
+     - ``g_chan[0]`` to ``g_chan[7]``
+     - 114,904
+     - 15,192
+     - 107,538
+   * - predictor, with two dividers, square root and multiplier
+     - ``u_predictor``
+     - 20,954
+     - 2,248
+     - 19,471
+   * - solver, with divider, square root and multiplier
+     - ``u_solver``
+     - 21,008
+     - 1,542
+     - 19,367
+   * - host interface
+     - ``u_axi_regs``
+     - 3,282
+     - 520
+     - 2,723
+   * - sequencer
+     - ``u_seq``
+     - 1,881
+     - 232
+     - 1,714
+   * - orbit memory
+     - ``u_orbit_mem``
+     - 1,891
+     - 206
+     - 1,542
+   * - snapshot
+     - ``u_snapshot``
+     - 1,098
+     - 205
+     - 1,027
+   * - pass control
+     - ``u_pass_ctrl``
+     - 1,130
+     - 213
+     - 1,020
+   * - ingest
+     - ``u_ingest``
+     - 238
+     - 89
+     - 235
+   * - clock generator, reset synchronizers and top level
+     - ``u_clkgen``, ``u_rst_h``, ``u_rst_q``, ``crepe_hse``
+     - 78
+     - 18
+     - 66
+   * - whole block
+     -
+     - 166,464
+     - 20,465
+     - 154,703
+
+The cells column counts every kit cell of the unit in the hierarchical
+synthesized netlist, and the logic cells leave out its buffers and tie cells.
+The nine SRAMs are counted in neither, and the clock gates of their wrappers
+are counted with the snapshot and the orbit memory. The channels hold about
+70% of the logic cells, 13,252 to 13,503 each (14,120 to 14,437 cells).
+
+The sign-off size check counts logic cells in the same way, in the
+synthesized netlist, and does not see the taps, fill and buffers that
+placement and repair add later. Its limit is 465,000 logic cells, 1.5 times
+the specification's setting of 310,000 cells, which is about twice the
+planned size.
+
+The outline was fixed at RTL freeze and does not change with the netlist. It
+was sized from the frozen synthesis, whose 21,872 um2 of standard cells (each
+flop at its scan flop's area), 5,979 um2 of SRAMs (eight 16.72 x 42 um and one
+16.72 x 21.6 um) and 266 um2 of taps need 50,209 um2 of core at a starting
+utilization of 56%. A 1.4:1 landscape rectangle of that area, rounded up to
+whole rows and sites, gives a core of 702 rows of 4,914 sites, and a 1.08 um
+margin on every side gives the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+     - Area (um2)
+   * - die
+     - (0, 0)
+     - (267.516, 191.700)
+     - 267.516 x 191.700
+     - 51,283
+   * - core
+     - (1.080, 1.080)
+     - (266.436, 190.620)
+     - 265.356 x 189.540
+     - 50,296
+
+The die area is the specification's die-area goal. The floorplan step draws
+this outline for every netlist and prints the starting utilization that
+results, which is 55.9% for the frozen synthesis.
+
+The SRAMs and units are placed along the data flow:
 
 .. list-table::
    :header-rows: 1

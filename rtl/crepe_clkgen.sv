@@ -66,7 +66,12 @@ module crepe_clkgen (
     end
   end
 
-  always_ff @(posedge root) begin
+  // Set the core logic reset on the core clock
+  // The register is a leaf of the core tree rather than a root register, so
+  // its clock needs no delay to meet the copies. The gate is forced on from
+  // the edge after rst_core rises, so the copies are set on the same edge as
+  // with a root register.
+  always_ff @(posedge clk_core) begin
     if (rst_core) begin
       rst_core_logic <= 1'b1;
     end else if (settle_count[4] && !rst_h && !rst_q) begin
@@ -75,8 +80,10 @@ module crepe_clkgen (
   end
 
   // Register the core gate enable
+  // The enable lags rst_core_logic by one root edge, so clk_core still gives
+  // the edge on which the unit copies of the reset fall.
   always_ff @(posedge root) begin
-    core_enable <= core_wake | core_busy | rst_core_logic;
+    core_enable <= core_wake | core_busy | rst_core | rst_core_logic;
   end
 
   // Gate the three clocks

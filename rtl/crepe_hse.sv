@@ -51,6 +51,10 @@ module crepe_hse #(
   logic       clk_q;
   logic [1:0] phase;
   logic       rst_core_logic;
+  logic       rst_snapshot;
+  logic       rst_pass_ctrl;
+  logic       rst_core_host;
+  logic       rst_core_ingest;
   logic       rst_h;
   logic       rst_q;
   logic       block_h;
@@ -187,6 +191,36 @@ module crepe_hse #(
   assign clk_h_out = clk_h;
   assign clk_q_out = clk_q;
 
+  // Copy the core logic reset for each unit
+  // Apart from the core gate's enable, the root register drives only these
+  // one-stage clk_core copies, each placed with its loads, so every core
+  // register leaves reset on the same edge. The host and ingest copies are
+  // read on clk_h and clk_q as timed crossings. Synthesis must keep the copy
+  // module, because flattening merges the copies into one register.
+  crepe_reset_copy u_rst_copy_snapshot (
+    .clk    (clk_core),
+    .rst_in (rst_core_logic),
+    .rst    (rst_snapshot)
+  );
+
+  crepe_reset_copy u_rst_copy_pass_ctrl (
+    .clk    (clk_core),
+    .rst_in (rst_core_logic),
+    .rst    (rst_pass_ctrl)
+  );
+
+  crepe_reset_copy u_rst_copy_host (
+    .clk    (clk_core),
+    .rst_in (rst_core_logic),
+    .rst    (rst_core_host)
+  );
+
+  crepe_reset_copy u_rst_copy_ingest (
+    .clk    (clk_core),
+    .rst_in (rst_core_logic),
+    .rst    (rst_core_ingest)
+  );
+
   // Wake the core domain
   assign core_wake = seq_busy | host_channel_pending | capturing;
 
@@ -217,7 +251,7 @@ module crepe_hse #(
     .smp_ready       (smp_ready),
     .arm             (arm_capture),
     .rst_h           (rst_h),
-    .rst_core_logic  (rst_core_logic),
+    .rst_core_logic  (rst_core_ingest),
     .cap_valid       (cap_valid),
     .cap_addr        (cap_addr),
     .cap_data        (cap_data),
@@ -232,7 +266,7 @@ module crepe_hse #(
     .NUM_ROWS (NUM_ROWS)
   ) u_snapshot (
     .clk           (clk_core),
-    .rst           (rst_core_logic),
+    .rst           (rst_snapshot),
     .test_enable   (scan_en),
     .phase         (phase),
     .rst_q         (rst_q),
@@ -252,7 +286,7 @@ module crepe_hse #(
     .NUM_CHANNELS (NUM_CHANNELS)
   ) u_pass_ctrl (
     .clk             (clk_core),
-    .rst             (rst_core_logic),
+    .rst             (rst_pass_ctrl),
     .phase           (phase),
     .rst_h           (rst_h),
     .pass_req        (pass_req),
@@ -291,9 +325,17 @@ module crepe_hse #(
 
   // Correlate, one channel row for every four channels
   for (genvar i = 0; i < NUM_CHANNELS; i++) begin : g_chan
+    logic rst_channel;
+
+    crepe_reset_copy u_rst_copy (
+      .clk    (clk_core),
+      .rst_in (rst_core_logic),
+      .rst    (rst_channel)
+    );
+
     crepe_channel u_channel (
       .clk         (clk_core),
-      .rst         (rst_core_logic),
+      .rst         (rst_channel),
       .smp         (bc_samples[i / 4]),
       .smp_valid   (bc_valid[i / 4]),
       .smp_first   (bc_first[i / 4]),
@@ -452,7 +494,7 @@ module crepe_hse #(
     .block                (block_h),
     .phase                (phase),
     .rst_q                (rst_q),
-    .rst_core_logic       (rst_core_logic),
+    .rst_core_logic       (rst_core_host),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),

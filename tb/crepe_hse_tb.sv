@@ -54,7 +54,7 @@ module crepe_hse_tb;
   localparam logic [1:0] SLVERR = 2'd2;
 
   // Reset lengths in clk_in cycles
-  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 5;
   localparam int H_RESET_CYCLES    = 4;
   localparam int Q_RESET_CYCLES    = 8;
 
@@ -224,6 +224,11 @@ module crepe_hse_tb;
   localparam int CAPTURE_ARMED = 1;
   localparam int CAPTURE_FULL  = 2;
 
+  // Outcomes of an arm around a q reset
+  localparam int ARM_RUNS = 0;
+  localparam int ARM_CUT  = 1;
+  localparam int ARM_LOST = 2;
+
   int     capture_state = CAPTURE_IDLE;
   int     words_taken = 0;
   int     gap_percent = 30;
@@ -234,6 +239,14 @@ module crepe_hse_tb;
   // Background traffic state
   bit traffic_on = 1'b0;
   int traffic_checks = 0;
+
+  // Access made at the release of the h side
+  localparam int ACCESS_REGISTERS = 0;
+  localparam int ACCESS_CHANNEL   = 1;
+  localparam int ACCESS_ARM       = 2;
+
+  int          release_access = ACCESS_REGISTERS;
+  logic [31:0] channel_expected = '0;
 
   // Pass events
   longint pass_rise_cycles [$];
@@ -746,7 +759,11 @@ module crepe_hse_tb;
         if (access && cycle == h_release)
           fork
             begin
-              access_after_release(threshold);
+              case (release_access)
+                ACCESS_CHANNEL: channel_after_release();
+                ACCESS_ARM:     arm_after_release();
+                default:        access_after_release(threshold);
+              endcase
               access_done = 1'b1;
             end
           join_none
@@ -800,6 +817,47 @@ module crepe_hse_tb;
       expect_equal("response to the read after reset", response, OKAY);
       expect_equal("THRESHOLD read in the first cycle after reset", data, threshold);
       check_register("FREQ_OFFSET written in the first cycle after reset", FREQ_OFFSET_ADDRESS, value, 32'hFFFFFFFF);
+    endtask
+
+    // Write one channel word and read another from the instant the h side is
+    // released, then read the written word back
+    static task automatic channel_after_release();
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0]  response;
+      bit          lost;
+      value = $urandom;
+      fork
+        begin
+          logic [1:0] write_response;
+          bit write_lost;
+          axi_write_now(channel_address(1, 0), value, 4'hF, write_response, write_lost);
+          if (write_lost)
+            fail("channel write in the first cycle after reset lost");
+          expect_equal("response to the channel write after reset", write_response, OKAY);
+        end
+        axi_read_now(channel_address(2, 1), data, response, lost);
+      join
+      if (lost)
+        fail("channel read in the first cycle after reset lost");
+      expect_equal("response to the channel read after reset", response, OKAY);
+      expect_equal("channel 2 word 1 read in the first cycle after reset", data, channel_expected & shadow_mask(1));
+      check_register("channel 1 word 0 written in the first cycle after reset", channel_address(1, 0),
+                     value, shadow_mask(0));
+      step("channel words written and read in the first cycle after reset");
+    endtask
+
+    // Arm a capture from the instant the h side is released
+    static task automatic arm_after_release();
+      logic [1:0] response;
+      bit         lost;
+      words_taken = 0;
+      capture_state = CAPTURE_ARMED;
+      axi_write_now(CMD_ADDRESS, CMD_ARM_CAPTURE, 4'hF, response, lost);
+      if (lost)
+        fail("ARM_CAPTURE in the first cycle after reset lost");
+      expect_equal("response to ARM_CAPTURE in the first cycle after reset", response, OKAY);
+      step("ARM_CAPTURE taken in the first cycle after reset");
     endtask
 
     // Background AXI traffic on registers that no run uses
@@ -1825,6 +1883,89 @@ module crepe_hse_tb;
       write_register(CTRL_ADDRESS, config_words[0]);
     endtask
 
+    // End a capture in and around an h reset
+    // The 1,024th word is offered 'delay' clk_q cycles after the clk_q edge
+    // ahead of the assertion of rst_h_n. The capture sets SNAPSHOT_VALID and
+    // IRQ_STATUS.CAPTURE only if that word is taken on or after the clk_h edge
+    // on which rst_h falls, the third after the release.
+    static task automatic h_reset_capture_end_trial(input int delay, output bit valid);
+      longint base;
+      int release_edge;
+      int fall_edge;
+      int taken_edge;
+      int h_after;
+      bit watching;
+      logic [31:0] status;
+      logic [31:0] causes;
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
+      hold_last_word = 1'b1;
+      gap_percent = 0;
+      words_taken = 0;
+      capture_state = CAPTURE_ARMED;
+      write_register(CMD_ADDRESS, CMD_ARM_CAPTURE);
+      wait_words(SNAPSHOT_WORDS - 1);
+      feed_enable = 1'b0;
+      q_tick();
+      base = core_cycle;
+      release_edge = -1;
+      fall_edge = -1;
+      taken_edge = -1;
+      h_after = 0;
+      watching = 1'b1;
+      fork
+        begin
+          #(period_ns * 0.05);
+          rst_h_n = 1'b0;
+          -> drive_changed;
+          repeat (H_RESET_CYCLES) @(posedge clk_in);
+          #(period_ns * 0.2);
+          rst_h_n = 1'b1;
+          -> drive_changed;
+          release_edge = int'(core_cycle - base);
+        end
+        begin
+          repeat (delay) q_tick();
+          smp_data = snapshot_words[SNAPSHOT_WORDS - 1];
+          smp_valid = 1'b1;
+          -> drive_changed;
+          #(settle_ns);
+          if (smp_ready !== 1'b1)
+            fail("smp_ready low before the last word in an h reset");
+          q_tick();
+          take_word();
+          taken_edge = int'(core_cycle - base);
+          smp_valid = 1'b0;
+          -> drive_changed;
+        end
+        while (watching) begin
+          @(posedge clk_in);
+          #(period_ns * 0.1);
+          if (clk_h_out === 1'b1 && release_edge >= 0 && int'(core_cycle - base) > release_edge) begin
+            h_after++;
+            if (h_after == 3)
+              fall_edge = int'(core_cycle - base);
+          end
+          watching = fall_edge < 0 || taken_edge < 0;
+        end
+      join
+      hold_last_word = 1'b0;
+      feed_enable = 1'b1;
+      h_ticks(16);
+
+      // Check against the edge of the rst_h fall
+      valid = taken_edge >= fall_edge;
+      read_register(STATUS_ADDRESS, status);
+      read_register(IRQ_STATUS_ADDRESS, causes);
+      expect_equal($sformatf("STATUS.SNAPSHOT_VALID with the last word at edge %0d and rst_h falling at %0d",
+                             taken_edge, fall_edge), status[STATUS_SNAPSHOT_VALID], valid);
+      expect_equal($sformatf("IRQ_STATUS.CAPTURE with the last word at edge %0d and rst_h falling at %0d",
+                             taken_edge, fall_edge), causes[2], valid);
+      expect_equal("STATUS.CAPTURING after the last word in an h reset", status[STATUS_CAPTURING], 1'b0);
+      check_register("CAPTURE_COUNT after the last word in an h reset", CAPTURE_COUNT_ADDRESS, SNAPSHOT_WORDS, 32'h7FF);
+      write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
+    endtask
+
     static task automatic test_reset_alone();
       load_case("pass_gps");
       write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
@@ -1841,6 +1982,31 @@ module crepe_hse_tb;
       check_engine();
       reset_q_during_predict();
       reset_q_during_start();
+
+      // Channel words in the first cycle after each reset
+      step("channel words in the first cycle after an h reset and after a core reset");
+      channel_expected = $urandom;
+      write_register(channel_address(2, 1), channel_expected);
+      release_access = ACCESS_CHANNEL;
+      pulse_resets(1'b0, 1'b1, 1'b0, $urandom_range(3), 1'b1, 32'h0);
+      channel_expected = 32'h0;
+      pulse_resets(1'b1, 1'b0, 1'b0, $urandom_range(3), 1'b1, 32'h0);
+      release_access = ACCESS_REGISTERS;
+
+      // Capture end in each clk_q cycle of an h reset
+      step("end a capture in each clk_q cycle of an h reset");
+      begin
+        int stored;
+        stored = 0;
+        for (int delay = 0; delay < 6; delay++) begin
+          bit valid;
+          h_reset_capture_end_trial(delay, valid);
+          if (valid) stored++;
+        end
+        if (stored == 0 || stored == 6)
+          fail($sformatf("%0d of 6 captures ending around an h reset were stored, expected some of each", stored));
+        step($sformatf("capture end around an h reset checked, %0d of 6 stored", stored));
+      end
     endtask
 
     static task automatic test_reset_together();
@@ -1854,7 +2020,16 @@ module crepe_hse_tb;
         pulse_resets(1'b1, 1'b1, 1'b1, phase, 1'b1, 32'h00010000);
         check_h_reset_outcome();
       end
+      check_staggered_releases();
+
+      // Arm in the first cycle after a block reset, capture from word 0
       load_case("pass_gps");
+      release_access = ACCESS_ARM;
+      pulse_resets(1'b1, 1'b1, 1'b1, $urandom_range(3), 1'b1, 32'h0);
+      release_access = ACCESS_REGISTERS;
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      gap_percent = 0;
+      finish_capture();
       check_engine();
     endtask
 
@@ -1886,6 +2061,146 @@ module crepe_hse_tb;
       rst_h_n = 1'b1;
       rst_q_n = 1'b1;
       -> drive_changed;
+    endtask
+
+    // Read a channel word and time it in clk_in edges from 'base'
+    // The late ports are released after the edges 'h_delay' and 'q_delay'.
+    // The results are the third clk_h and clk_q edges after each of them, at
+    // which the domain reports fall, and the edges at which the read was
+    // accepted and answered.
+    static task automatic timed_channel_read(input longint base, input int h_delay, input int q_delay,
+                                      input logic [31:0] expected, output int h_fall, output int q_fall,
+                                      output int accept_edge, output int answer_edge);
+      logic [31:0] data;
+      logic [1:0]  response;
+      bit          lost;
+      bit          watching;
+      bit          ready_before;
+      int          h_after;
+      int          q_after;
+      h_fall = 0;
+      q_fall = 0;
+      accept_edge = 0;
+      answer_edge = 0;
+      h_after = 0;
+      q_after = 0;
+      ready_before = 1'b0;
+      watching = 1'b1;
+      fork
+        begin
+          axi_read_now(channel_address(3, 0), data, response, lost);
+          if (lost)
+            fail("timed channel read lost");
+          expect_equal("channel 3 word 0 in a timed read", data, expected);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          int index;
+          @(posedge clk_in);
+          #(period_ns * 0.1);
+          index = int'(core_cycle - base);
+          if (index == h_delay && !rst_h_n) begin
+            rst_h_n = 1'b1;
+            -> drive_changed;
+          end
+          if (index == q_delay && !rst_q_n) begin
+            rst_q_n = 1'b1;
+            -> drive_changed;
+          end
+          if (clk_h_out === 1'b1 && index > h_delay) begin
+            h_after++;
+            if (h_after == 3)
+              h_fall = index;
+          end
+          if (clk_q_out === 1'b1 && index > q_delay) begin
+            q_after++;
+            if (q_after == 3)
+              q_fall = index;
+          end
+          if (clk_h_out === 1'b1) begin
+            if (accept_edge == 0 && ready_before)
+              accept_edge = index;
+            if (answer_edge == 0 && s_axi_rvalid === 1'b1)
+              answer_edge = index;
+          end
+          if (index > 200)
+            fail("no answer to a timed channel read");
+
+          // Sample the address handshake just ahead of the next edge
+          #(period_ns * 0.8);
+          ready_before = s_axi_arready === 1'b1 && s_axi_arvalid === 1'b1;
+        end
+      join
+    endtask
+
+    // Release rst_h_n and rst_q_n after rst_core_n
+    // All three ports fall together, rst_core_n rises after its minimum length,
+    // and rst_h_n and rst_q_n rise 'h_delay' and 'q_delay' clk_in edges later.
+    // The channel read is held ready from the release of rst_core_n on.
+    static task automatic staggered_release(input int h_delay, input int q_delay, output int h_fall, output int q_fall,
+                                     output int accept_edge, output int answer_edge);
+      longint base;
+      @(posedge clk_in);
+      #(period_ns * 0.3);
+      rst_core_n = 1'b0;
+      rst_h_n = 1'b0;
+      rst_q_n = 1'b0;
+      -> drive_changed;
+      capture_state = CAPTURE_IDLE;
+      repeat (CORE_RESET_CYCLES) @(posedge clk_in);
+      #(period_ns * 0.2);
+      base = core_cycle;
+      rst_core_n = 1'b1;
+      rst_h_n = h_delay == 0;
+      rst_q_n = q_delay == 0;
+      -> drive_changed;
+      timed_channel_read(base, h_delay, q_delay, 32'h0, h_fall, q_fall, accept_edge, answer_edge);
+    endtask
+
+    // Check when the core domain leaves reset after a staggered release
+    // The host reads its copy of the core logic reset at 0 on the first clk_h
+    // edge after the copies fall, which is one edge after the later of edge 20
+    // and the edge after the last domain report falls. The latency from there
+    // to the read answer is measured with all ports released together, and
+    // from the read's acceptance to its answer with the core domain idle.
+    static task automatic check_staggered_releases();
+      int h_fall;
+      int q_fall;
+      int accept_edge;
+      int answer_edge;
+      int copy_latency;
+      int access_latency;
+      int copy_bound;
+
+      // Measure the two latencies
+      staggered_release(0, 0, h_fall, q_fall, accept_edge, answer_edge);
+      expect_equal("edge of the rst_h fall in a joint release", h_fall, 9);
+      expect_equal("edge of the rst_q fall in a joint release", q_fall, 15);
+      copy_latency = answer_edge - 23;
+      h_tick();
+      timed_channel_read(core_cycle, -1, -1, 32'h0, h_fall, q_fall, accept_edge, answer_edge);
+      access_latency = answer_edge - accept_edge;
+      step($sformatf("channel read answered %0d clk_in edges after the host reads its copy at 0, %0d after its acceptance",
+                     copy_latency, access_latency));
+
+      // Sweep the late port over 24 edges
+      for (int late = 0; late < 2; late++) begin
+        for (int delay = 0; delay <= 24; delay++) begin
+          int expected;
+          int copies_fall;
+          staggered_release(late == 0 ? delay : 0, late == 1 ? delay : 0, h_fall, q_fall, accept_edge, answer_edge);
+          copies_fall = 21;
+          if (h_fall + 2 > copies_fall) copies_fall = h_fall + 2;
+          if (q_fall + 2 > copies_fall) copies_fall = q_fall + 2;
+          expected = copies_fall + 2 + copy_latency;
+          copy_bound = accept_edge + access_latency;
+          if (copy_bound > expected) expected = copy_bound;
+          if (answer_edge != expected)
+            fail($sformatf("rst_%s_n %0d edges late: rst_h falls at %0d, rst_q at %0d, copies at %0d, channel read answered at edge %0d, expected %0d",
+                           late == 0 ? "h" : "q", delay, h_fall, q_fall, copies_fall, answer_edge, expected));
+        end
+        step($sformatf("rst_%s_n released 0 to 24 edges after rst_core_n, core released as specified", late == 0 ? "h" : "q"));
+      end
     endtask
 
     // Reset from a random state, then check the reset values
@@ -1977,6 +2292,255 @@ module crepe_hse_tb;
       end
     endtask
 
+    // Core reset across a memory window write, one root cycle later each time,
+    // counted from the clk_h edge that accepts the MEM_CMD write
+    // The word must hold its old or its new value, never another, and once a
+    // write has been done at one offset it must be done at every later one.
+    static task automatic memory_write_core_sweep(input int cycles);
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic [63:0] guard;
+      logic [63:0] data;
+      int          done_count;
+      int          first_done;
+      done_count = 0;
+      first_done = -1;
+      guard = {$urandom, $urandom};
+      for (int offset = 0; offset < cycles; offset++) begin
+        int accepted;
+        old_word = {$urandom, $urandom};
+        new_word = ~old_word;
+        memory_write(310, old_word);
+        memory_write(311, guard);
+        write_register(MEM_ADDR_ADDRESS, 310);
+        write_register(MEM_WDATA_LO_ADDRESS, new_word[31:0]);
+        write_register(MEM_WDATA_HI_ADDRESS, new_word[63:32]);
+        accepted = writes_accepted;
+        fork
+          begin
+            logic [1:0] response;
+            bit lost;
+            h_tick();
+            axi_write_now(MEM_CMD_ADDRESS, MEM_CMD_WRITE, 4'hF, response, lost);
+            if (!lost)
+              expect_equal("MEM_CMD write response", response, OKAY);
+          end
+          begin
+            wait (writes_accepted != accepted);
+            repeat (offset) @(posedge clk_in);
+            #(period_ns * 0.3);
+            rst_core_n = 1'b0;
+            -> drive_changed;
+            capture_state = CAPTURE_IDLE;
+            #(period_ns * 0.1);
+            check_blocked($sformatf("at a core reset %0d root cycles into a memory write", offset));
+            #(period_ns * CORE_RESET_CYCLES - period_ns * 0.1);
+            rst_core_n = 1'b1;
+            -> drive_changed;
+          end
+        join
+        h_ticks(20);
+        check_register($sformatf("MEM_STATUS after a core reset at %0d", offset), MEM_STATUS_ADDRESS, 32'h0, 32'h3);
+        memory_read(310, data);
+        if (data === new_word) begin
+          done_count++;
+          if (first_done < 0)
+            first_done = offset;
+        end else if (data === old_word) begin
+          if (first_done >= 0)
+            fail($sformatf("memory write lost at a core reset %0d root cycles in, done at %0d", offset, first_done));
+        end else begin
+          fail($sformatf("memory word 0x%016h after a core reset %0d root cycles into its write, old 0x%016h, new 0x%016h",
+                         data, offset, old_word, new_word));
+        end
+        memory_read(311, data);
+        expect_equal($sformatf("memory word next to a write cut by a core reset at %0d", offset), data, guard);
+      end
+      if (done_count == 0 || done_count == cycles)
+        fail($sformatf("memory write done at %0d of %0d core reset offsets, expected some of each", done_count, cycles));
+      step($sformatf("core reset sweep over a memory write, done from offset %0d on", first_done));
+    endtask
+
+    // ARM_CAPTURE around a q reset
+    // With 'offset' at 0 or above, rst_q_n falls that many root cycles after
+    // the clk_h edge that accepts the CMD write, else the write starts that
+    // many root cycles after rst_q_n falls. Edges are counted from the start.
+    // The host sends the arm on the first clk_q edge after its write response
+    // at which rst_q is 0, and the ingest takes it one clk_q edge later
+    // unless rst_q is then 1. rst_q is set on the first clk_q edge after the
+    // assertion and falls on the third after the release.
+    // A capture that runs is completed when 'full' is set, else cut short by
+    // a block reset after its first words.
+    static task automatic arm_q_reset_trial(input int offset, input bit full, output int outcome);
+      longint base;
+      int accepted;
+      int assert_edge;
+      int release_edge;
+      int response_edge;
+      int set_edge;
+      int fall_edge;
+      int sent_edge;
+      int q_after;
+      bit q_edges [128];
+      bit watching;
+      logic [31:0] status;
+      logic [31:0] causes;
+
+      // Clear a capture error left by an earlier trial
+      // CAPTURE_ERROR falls only when the ingest takes the next arm, so a
+      // block reset starts the trial from a clear flag.
+      read_register(STATUS_ADDRESS, status);
+      if (status[STATUS_CAPTURE_ERROR]) begin
+        pulse_resets(1'b1, 1'b0, 1'b0, -1, 1'b0, 32'h0);
+        write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      end
+
+      // Start on a drive point after a clk_h edge
+      gap_percent = 100;
+      words_taken = 0;
+      capture_state = CAPTURE_ARMED;
+      write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
+      h_tick();
+      base = core_cycle;
+      accepted = writes_accepted;
+      assert_edge = -1;
+      release_edge = -1;
+      response_edge = -1;
+      foreach (q_edges[i])
+        q_edges[i] = 1'b0;
+      watching = 1'b1;
+      fork
+        begin
+          logic [1:0] response;
+          bit lost;
+          if (offset < 0) begin
+            repeat (-offset) @(posedge clk_in);
+            #(drive_ns);
+          end
+          axi_write_now(CMD_ADDRESS, CMD_ARM_CAPTURE, 4'hF, response, lost);
+          expect_equal("response to ARM_CAPTURE around a q reset", response, OKAY);
+        end
+        begin
+          if (offset >= 0) begin
+            wait (writes_accepted != accepted);
+            repeat (offset) @(posedge clk_in);
+          end
+          #(period_ns * 0.3);
+          rst_q_n = 1'b0;
+          -> drive_changed;
+          assert_edge = int'(core_cycle - base);
+          repeat (Q_RESET_CYCLES) @(posedge clk_in);
+          #(period_ns * 0.2);
+          rst_q_n = 1'b1;
+          -> drive_changed;
+          release_edge = int'(core_cycle - base);
+        end
+        while (watching) begin
+          int index;
+          @(posedge clk_in);
+          #(period_ns * 0.1);
+          index = int'(core_cycle - base);
+          if (index < 128)
+            q_edges[index] = clk_q_out === 1'b1;
+          if (response_edge < 0 && s_axi_bvalid === 1'b1)
+            response_edge = index;
+          watching = index < 127;
+        end
+      join
+
+      // Work out the edges from the specified rules
+      set_edge = -1;
+      fall_edge = -1;
+      sent_edge = -1;
+      q_after = 0;
+      for (int i = 0; i < 128; i++) begin
+        if (q_edges[i]) begin
+          if (set_edge < 0 && i > assert_edge)
+            set_edge = i;
+          if (i > release_edge) begin
+            q_after++;
+            if (q_after == 3)
+              fall_edge = i;
+          end
+          if (sent_edge < 0 && i > response_edge && !(i > set_edge && i <= fall_edge))
+            sent_edge = i;
+        end
+      end
+      if (set_edge < 0 || fall_edge < 0 || sent_edge < 0 || response_edge < 0)
+        fail($sformatf("ARM_CAPTURE trial at offset %0d left no edges to judge", offset));
+      if (sent_edge < set_edge)
+        outcome = ARM_CUT;
+      else if (sent_edge == set_edge)
+        outcome = ARM_LOST;
+      else
+        outcome = ARM_RUNS;
+
+      // Check the outcome
+      h_ticks(8);
+      read_register(STATUS_ADDRESS, status);
+      read_register(IRQ_STATUS_ADDRESS, causes);
+      case (outcome)
+        ARM_RUNS: begin
+          expect_equal($sformatf("STATUS.CAPTURING with the arm sent after a q reset (offset %0d)", offset),
+                       status[STATUS_CAPTURING], 1'b1);
+          expect_equal($sformatf("STATUS.CAPTURE_ERROR with the arm sent after a q reset (offset %0d)", offset),
+                       status[STATUS_CAPTURE_ERROR], 1'b0);
+          #(settle_ns);
+          expect_equal($sformatf("smp_ready with the arm sent after a q reset (offset %0d)", offset), smp_ready, 1'b1);
+          gap_percent = 0;
+          if (full) begin
+            finish_capture();
+            check_engine();
+          end else begin
+            wait_words(4);
+            gap_percent = 100;
+            h_ticks(8);
+            check_register($sformatf("CAPTURE_COUNT with the arm sent after a q reset (offset %0d)", offset),
+                           CAPTURE_COUNT_ADDRESS, words_taken, 32'h7FF);
+            pulse_resets(1'b1, 1'b0, 1'b0, -1, 1'b0, 32'h0);
+            write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+          end
+        end
+        ARM_CUT: begin
+          expect_equal($sformatf("STATUS.CAPTURING after a q reset cut a capture (offset %0d)", offset),
+                       status[STATUS_CAPTURING], 1'b0);
+          expect_equal($sformatf("STATUS.SNAPSHOT_VALID after a q reset cut a capture (offset %0d)", offset),
+                       status[STATUS_SNAPSHOT_VALID], 1'b0);
+          expect_equal($sformatf("STATUS.CAPTURE_ERROR after a q reset cut a capture (offset %0d)", offset),
+                       status[STATUS_CAPTURE_ERROR], 1'b1);
+          expect_equal($sformatf("IRQ_STATUS.ERROR after a q reset cut a capture (offset %0d)", offset), causes[3], 1'b1);
+        end
+        default: begin
+          expect_equal($sformatf("STATUS.CAPTURING after an arm lost to a q reset (offset %0d)", offset),
+                       status[STATUS_CAPTURING], 1'b0);
+          expect_equal($sformatf("STATUS.SNAPSHOT_VALID after an arm lost to a q reset (offset %0d)", offset),
+                       status[STATUS_SNAPSHOT_VALID], 1'b0);
+          expect_equal($sformatf("STATUS.CAPTURE_ERROR after an arm lost to a q reset (offset %0d)", offset),
+                       status[STATUS_CAPTURE_ERROR], 1'b0);
+          expect_equal($sformatf("IRQ_STATUS after an arm lost to a q reset (offset %0d)", offset), causes & IRQ_ALL, 32'h0);
+        end
+      endcase
+      expect_equal($sformatf("STATUS.CMD_ERROR after ARM_CAPTURE around a q reset (offset %0d)", offset),
+                   status[STATUS_CMD_ERROR], 1'b0);
+      write_register(IRQ_STATUS_ADDRESS, IRQ_ALL);
+    endtask
+
+    static task automatic arm_q_reset_sweep();
+      int outcome;
+      int seen [3];
+      seen = '{0, 0, 0};
+      step("ARM_CAPTURE in each cycle of a q reset and after it");
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      for (int offset = 12; offset >= -30; offset--) begin
+        arm_q_reset_trial(offset, seen[ARM_RUNS] == 0, outcome);
+        seen[outcome]++;
+      end
+      step($sformatf("ARM_CAPTURE around a q reset: %0d captures ran, %0d were cut, %0d arms were lost",
+                     seen[ARM_RUNS], seen[ARM_CUT], seen[ARM_LOST]));
+      if (seen[ARM_RUNS] == 0 || seen[ARM_CUT] == 0 || seen[ARM_LOST] == 0)
+        fail("the ARM_CAPTURE sweep missed an outcome");
+    endtask
+
     static task automatic test_reset_crossing();
       logic [31:0] status;
       load_case("pass_gps");
@@ -2042,8 +2606,13 @@ module crepe_hse_tb;
         pulse_resets(1'b1, 1'b0, 1'b0, phase, 1'b1, 32'h00010000);
         check_h_reset_outcome();
       end
+
+      // Core reset in a memory write, four times over the root phases
+      memory_write_core_sweep(16);
+
+      // q reset around ARM_CAPTURE
       load_case("pass_gps");
-      check_engine();
+      arm_q_reset_sweep();
     endtask
 
     // Watch irq
