@@ -519,48 +519,107 @@ signalled once every channel has copied its dump bank.
 Clock trees
 -----------
 
-The clock mux and the three divider gates sit side by side at the core
-centre, fixed before placement. ``clk_in`` and ``scan_clk`` each have a
-BUFx12f at their pin that drives the trunk to the mux. Every clock gate is
-sized to ICGx3 (the divider gates to ICGx4), because each one drives the root
-of a tree.
+Insertion budget
+~~~~~~~~~~~~~~~~
 
-The trees are built from the gate outputs with BUFx4, BUFx8 and BUFx12f cells
-in LVT, the clock wires estimated at M5's resistance, and a non-default rule
-of double spacing on the upper half of each tree. The SRAM clock pins are
-taken off their gates while the trees are built and hung back on them after,
-so that each SRAM is clocked from a gate whose clock pin is a leaf of the
-register tree. The tool's own latency balancing is turned off, because it
-delayed the half-rate tree by about 700 ps.
+The specification allows 350 ps of insertion delay on clk_core at the slow
+corner, from the ``clk_in`` pin to the latest register, and 420 ps on the
+divided clocks, with 80 ps of skew within each. The table splits the core
+path into its segments, with the delay of each on the latest register of the
+first routed pass (run pass3, extracted, slow corner) and the delay that the
+segment is given in the budget.
 
-After the trees are built, the flow balances them in four steps:
+.. list-table::
+   :header-rows: 1
 
-1. The half-rate and quarter-rate trees are delayed at their roots, one
-   buffer at a time, until their mean arrival at the registers is within half
-   a buffer of the core tree's mean. The crossings between the ratios are then
-   aligned on average, which keeps hold between the domains small.
-2. The registers on the ungated root (the core reset synchronizer, phase
-   counter, settle count, ``rst_core_logic`` and ``core_enable``) and the
-   registers on the core gate's own tree get a root buffer and a delay chain
-   up to the same mean. The clk_h and clk_q reset synchronizers are on their
-   own domains' trees.
-3. The forwarded clocks are driven from the gate outputs to their pins
+   * - Segment
+     - pass3 (ps)
+     - Budget (ps)
+   * - ``clk_in`` pin and its buffer
+     - 32.5
+     - 30
+   * - Trunk to the centre (133 um) and the clock mux
+     - 68.9
+     - 60
+   * - Root buffers ahead of the gates
+     - 53.8
+     - 0
+   * - Core gate
+     - 36.1
+     - 35
+   * - Upper tree, centre to the register clusters
+     - 91.8 (three levels)
+     - 150 (four levels)
+   * - Channel gate and its tree (removed at RTL freeze)
+     - 130.7
+     - 0
+   * - Enable gate, as the leaf driver of a cluster
+     - 40.7
+     - 40
+   * - Tree below the enable gate
+     - 160.5 (four levels)
+     - 0
+   * - Total to the latest register
+     - 615.0
+     - 315
+
+The budget has no level below an enable gate and none between the mux and
+the gates. Every register hangs on a leaf driver, which is either a clock
+gate or a buffer, and the upper tree crosses from the centre to the farthest
+corner of the core (132 um across and 95 um up) in four buffer levels. At
+about 35 ps a level, 150 ps is what four levels take with light loads and
+short wires. The wires are what breaks the budget: the first H-level crosses
+113 um from the centre to each quarter's centre, and on M5 that arm alone
+adds about 40 ps. So 315 ps is reached only if the longest arms run on wide
+tracks of the upper layers, and the run records give the figure that the
+trees reach.
+
+Structure
+~~~~~~~~~
+
+The clock stage builds every tree from the same levels, so that clk_h and
+clk_q track clk_core at both corners:
+
+1. ``clk_in`` and ``scan_clk`` each have a BUFx16f at their pin that drives
+   the trunk to the mux. The mux and the three divider gates (ICGx4) sit side
+   by side at the core centre, fixed before placement.
+2. Each enable gate's registers are split into clusters of at most 16
+   registers and 30 um, and the gate is copied once for each cluster, with
+   the same enable and test enable, and placed at the cluster's centroid.
+   Registers that hang directly on a divider gate get a leaf buffer for each
+   cluster instead. An SRAM's gate drives its SRAM alone and stays one leaf.
+3. Above the leaves, each divider gate drives one BUFx24 beside it. That
+   drives one BUFx24 at the centre of each quarter of the core that has
+   leaves, which drives one BUFx24 at the centre of each quarter of its
+   quarter. Below these, the leaves of each sixteenth are grouped by at most
+   12 leaves and 40 um, each group with a BUFx16f at its centroid.
+4. The trunk and the three upper levels run on a non-default rule of double
+   width and double spacing on M5 to M7.
+5. The registers on the ungated root (the core reset synchronizer, phase
+   counter, settle count and ``core_enable``) share one buffer beside the mux,
+   behind a chain of delay buffers that brings them to the core tree's mean.
+   The phase counter is read in every domain, so its clock must arrive with
+   the rest. ``rst_core_logic`` is a leaf of the core tree and needs no delay.
+6. Every tree cell is then sized from the mean arrival at the registers below
+   it, one level at a time from the upper levels down to the leaf drivers,
+   toward the mean of all three clocks: a late branch gets a stronger cell and
+   an early one a weaker cell.
+7. The forwarded clocks are driven from the gate outputs to their pins
    through a chain of buffers, one every 30 um, and delayed to the mean
-   arrival of their domain's registers. The fabric's and the front end's
-   interface registers then see the clock that the block's own registers see.
-4. Setup and hold are repaired at the slow corner, and then hold alone at
-   the fast corner in a session of its own, because with both corners loaded
-   the timer gives the divided clocks the slow corner's source latency at the
-   fast corner too.
+   arrival of their domain's registers, so the fabric's and the front end's
+   interface registers see the clock that the block's own registers see.
+
+Setup is repaired at the slow corner with the functional constraints. Hold
+is repaired at the fast corner, first with the functional constraints and
+then with the shift constraints, each in a session of its own, because with
+both corners loaded the timer gives the divided clocks the slow corner's
+source latency at the fast corner too. Functional hold is reported again
+after the shift repair.
 
 Inside the core domain a channel register is reached through two levels of
-gating, the core gate and the enable gate of its register group, each with its
-own tree. A channel has no gate of its own, because its idle condition is part
-of the enable of every gated group. Four registers in each channel
-(``dump_pending``, ``history[1:0]`` and ``tap_first``) have no enable gate and
-are clocked from the core gate's tree in every cycle. The depth of these trees sets the
-insertion delay of clk_core and its skew, which are recorded in the run
-records against the specification's 350 ps and 80 ps.
+gating, the core gate and the enable gate of its register group. A channel
+has no gate of its own, because its idle condition is part of the enable of
+every gated group.
 
 Floorplan
 ---------

@@ -3,11 +3,13 @@
 # With both corners in one session, OpenSTA gives the divided clocks the slow
 # corner's source latency at the fast corner too, so this stage times the slow
 # corner alone and hold at the fast corner is repaired in a stage of its own.
+# Repair uses the functional constraints that sign-off uses, in which scan is
+# off.
 set flow_corners {slow}
 read_db $::env(DESIGN_DIR)/4_1_clock_tree.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_constraints constraints/crepe_hse_flow.sdc
+read_constraints constraints/crepe_hse_func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -24,12 +26,6 @@ dict for {port gate} $forwarded {
     $gate_net rename [string map {_out ""} $port]_gate
   }
 }
-
-# Hold the clock mux on clk_in while the trees are balanced
-# With scan_mode free, paths from scan_mode through the mux into the trees
-# would count as clock arrivals. The case is taken off before repair.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Sort the register clock pins by clock
 set clock_pins [dict create clk_core {} clk_h {} clk_q {}]
@@ -77,11 +73,17 @@ proc report_arrivals {step} {
 }
 report_arrivals built
 
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin max]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 # Put a clock buffer between a net and some of its loads
-# The buffer is made in the database, because cells that the tree builder
-# names after nets carry dividers and brackets that a name search misreads.
-# Its output net takes another name, since a Verilog netlist cannot give an
-# instance and a wire the same name.
+# The buffer is made in the database, because cells that the tool names
+# after nets carry brackets that a name search misreads.
 proc insert_clock_buffer {loads master_name name location} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -100,141 +102,127 @@ proc insert_clock_buffer {loads master_name name location} {
   return $inst
 }
 
-# Delay the divided trees at their roots
-# clk_h and clk_q reach fewer registers than clk_core, so their trees are
-# shallower. Buffers between each gate and its tree bring their mean arrival
-# to the core tree's, which keeps hold between the domains small.
-set delay_cell BUFx4_ASAP7_75t_L
+# Delay the root registers to the core tree's mean
+# The phase counter, the settle count, the core gate enable and the core
+# reset synchronizer run on the ungated root, about 250 ps ahead of the
+# tree leaves. The phase counter
+# is read across every ratio and all of them belong to the core clock, so
+# their buffer is moved behind a chain of delay buffers near the mux, sized
+# from the delay that one buffer adds and corrected once.
+set root_buffer [$block findInst root_registers]
+set root_pins {}
+foreach iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set root_box [$root_buffer getBBox]
+set root_location [list [expr {double([$root_box xMin]) / $dbu}] [expr {double([$root_box yMin]) / $dbu}]]
 set core_mean [lindex [domain_arrivals clk_core] 0]
-foreach {clock gate} {clk_h u_clkgen/u_gate_h/u_icg clk_q u_clkgen/u_gate_q/u_icg} {
-  set gate_inst [$block findInst $gate]
-  set gate_box [$gate_inst getBBox]
-  set location [list [expr {double([$gate_box xMax]) / $dbu}] [expr {double([$gate_box yMin]) / $dbu}]]
-  set step 15.0
-  set added 0
-  set mean [lindex [domain_arrivals $clock] 0]
-  while {$mean < $core_mean - $step / 2 && $added < 24} {
-    set root_net [[$gate_inst findITerm GCLK] getNet]
-    insert_buffer -net [$root_net getName] -buffer_cell $delay_cell -location $location \
-      -buffer_name ${clock}_root_delay_$added
-    incr added
-    estimate_parasitics -placement
-    set before $mean
-    set mean [lindex [domain_arrivals $clock] 0]
-    set step [expr {max(5.0, $mean - $before)}]
-  }
-  puts [format "cts: %s delayed by %d buffers to a mean of %.1f ps (clk_core %.1f ps)" \
-    $clock $added $mean $core_mean]
-}
-# Delay the root registers and the core gate's own registers
-# The phase counter, the core enable and the reset synchronizers are clocked
-# by the root ahead of the gates, about 400 ps before the core registers that
-# their outputs reach, so the whole core reset took hold buffers and then
-# missed setup by 150 ps. The registers on the core gate's own tree are
-# 250 ps early for the same reason. Both are delayed to the core tree's mean.
-proc clock_sinks {inst} {
-  set sinks {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-      lappend sinks {*}[clock_sinks $load]
-    } else {
-      lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $sinks
-}
-
-# Tell whether a clock load is a gate, or buffers one
-proc reaches_gate {inst} {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    return 1
-  }
-  if {![regexp {^(BUF|INV)} $master]} {
-    return 0
-  }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [reaches_gate [$iterm getInst]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Find the register branches of the root tree, by net
-proc register_branches {net} {
-  set branches [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {![reaches_gate $load]} {
-      dict lappend branches $net $iterm
-    } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-      set branches [dict merge $branches [register_branches [[$load findITerm Y] getNet]]]
-    }
-  }
-  return $branches
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin max]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-set root_nets [list [[[$block findInst u_clkgen/u_clock_mux] findITerm Y] getNet] \
-  [[[$block findInst u_clkgen/u_gate_core/u_icg] findITerm GCLK] getNet]]
-set branches {}
-foreach root_net $root_nets {
-  dict for {net loads} [register_branches $root_net] {
-    set box [[[lindex $loads 0] getInst] getBBox]
-    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    set group [insert_clock_buffer $loads BUFx12f_ASAP7_75t_L root_registers_[llength $branches] $location]
-    lappend branches [list $group $location [clock_sinks $group]]
-  }
-}
-global_connect
-estimate_parasitics -placement
-
-# Insert each branch's chain at once, then correct it once
-# A full parasitic update per buffer took minutes for each branch, so the
-# chains are sized from the delay that one chain buffer added at the divided
-# roots (26 ps) and then from the delay measured on the branch.
-set step 26.0
-set steps [dict create]
-set counts [dict create]
+set step 25.0
+set added 0
 for {set round 0} {$round < 2} {incr round} {
-  set before [dict create]
-  foreach branch $branches {
-    lassign $branch group location pins
-    set mean [mean_arrival $pins]
-    dict set before $group $mean
-    set branch_step [expr {[dict exists $steps $group] ? [dict get $steps $group] : $step}]
-    set count [expr {int(round(($core_mean - $mean) / $branch_step))}]
-    dict set counts $group $count
-    for {set index 0} {$index < $count} {incr index} {
-      insert_clock_buffer [list [$group findITerm A]] $delay_cell [$group getName]_delay_${round}_$index $location
-    }
+  set before [mean_arrival $root_pins]
+  set count [expr {int(round(($core_mean - $before) / $step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_clock_buffer [list [$root_buffer findITerm A]] BUFx4_ASAP7_75t_L root_delay_$added $root_location
+    incr added
   }
   global_connect
   estimate_parasitics -placement
-  foreach branch $branches {
-    lassign $branch group location pins
-    set count [dict get $counts $group]
-    set mean [mean_arrival $pins]
-    set measured [expr {$count > 0 ? ($mean - [dict get $before $group]) / $count : $step}]
-    dict set steps $group [expr {max(5.0, $measured)}]
-    if {$round == 1} {
-      puts [format "cts: %d root or core-gate registers at a mean of %.1f ps (clk_core %.1f ps)" \
-        [llength $pins] $mean $core_mean]
-    }
+  set mean [mean_arrival $root_pins]
+  if {$count > 0} {
+    set step [expr {max(5.0, ($mean - $before) / $count)}]
   }
 }
-report_arrivals balanced
+puts [format "cts: %d root registers behind %d delay buffers at a mean of %.1f ps (clk_core %.1f ps)" \
+  [llength $root_pins] $added $mean $core_mean]
+
+# Size the tree toward one mean
+# Each tree cell is sized from the mean arrival at the registers below it,
+# one level at a time from the H-levels down to the leaf drivers and then
+# once more over the last two levels: a branch that arrives late gets a
+# stronger cell, one that arrives early a weaker one, by up to three sizes
+# for 12 ps each, toward the mean of all three clocks. Skew within each clock and the
+# alignment between them close together.
+set ladders {
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+}
+
+proc output_term {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+# Collect the register clock pins below a tree cell
+proc subtree_pins {inst} {
+  set pins {}
+  foreach iterm [[[output_term $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+      lappend pins {*}[subtree_pins $load]
+    } elseif {![[$load getMaster] isBlock]} {
+      lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+set levels [dict create h1 {} h2 {} region {} leaf {}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match u_clkgen/* $name]} continue
+  if {![regexp {^clk_(core|h|q)_(h1|h2|region|leaf)_[0-9]+$} $name - - level]} {
+    if {![string match ICG* $master]} continue
+    set level leaf
+  }
+  set pins [subtree_pins $inst]
+  if {[llength $pins]} {
+    dict lappend levels $level [list $inst $pins]
+  }
+}
+
+set all_pins {}
+foreach clock {clk_core clk_h clk_q} {
+  lappend all_pins {*}[dict get $clock_pins $clock]
+}
+set tolerance 6.0
+foreach {level rounds} {h1 2 h2 3 region 4 leaf 5 region 2 leaf 2} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set target [mean_arrival $all_pins]
+    set offsets {}
+    foreach cell [dict get $levels $level] {
+      lappend offsets [expr {[mean_arrival [lindex $cell 1]] - $target}]
+    }
+    set changed 0
+    foreach cell [dict get $levels $level] offset $offsets {
+      if {abs($offset) <= $tolerance} continue
+      set inst [lindex $cell 0]
+      set master [[$inst getMaster] getName]
+      set steps [expr {max(-3, min(3, int(round($offset / 12.0))))}]
+      if {$steps == 0} {
+        set steps [expr {$offset > 0 ? 1 : -1}]
+      }
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index < 0} continue
+        set index [expr {max(0, min([llength $ladder] - 1, $index + $steps))}]
+        if {[lindex $ladder $index] ne $master} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]]
+          incr changed
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: sizing %s round %d, target %.1f ps, %d of %d cells resized" \
+      $level $round $target $changed [llength [dict get $levels $level]]]
+    if {!$changed} break
+  }
+}
+report_arrivals sized
 
 # Drive the forwarded clocks to their pins
 # Each port takes its clock from the root of its tree through a chain of
@@ -242,6 +230,7 @@ report_arrivals balanced
 # the mean arrival of its domain's registers, so the interface registers
 # outside see the clock that the block's own registers see.
 set chain_cell BUFx4_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
 set db [ord::get_db]
 set chain_master [$db findMaster $chain_cell]
 dict for {port gate} $forwarded {
@@ -256,18 +245,8 @@ dict for {port gate} $forwarded {
   set length [expr {(abs($pin_x - $start_x) + abs($pin_y - $start_y)) / double($dbu)}]
   set stages [expr {max(1, int(ceil($length / 30.0)))}]
 
-  # Tap the net that feeds the tree after the root delay
+  # Tap the gate output beside the tree's top driver
   set net [[[$block findInst $gate] findITerm GCLK] getNet]
-  while {1} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match *_root_delay_* [[$iterm getInst] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} break
-    set net $next
-  }
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {($stage + 0.5) / $stages}]
     set inst [odb::dbInst_create $block $chain_master ${port}_drive_$stage]
@@ -307,28 +286,19 @@ dict for {port gate} $forwarded {
     $port $stages $added $arrival $clock $mean]
 }
 
-# Free scan_mode and scan_en again, so shift paths are repaired too
-unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
-
 # Legalize the new cells
 detailed_placement
 check_placement -verbose
 
-# Repair setup, then hold at the slow corner
+# Repair setup at the slow corner
 puts "cts: repair_timing"
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
 global_connect
 detailed_placement
 check_placement -verbose
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 report_arrivals repaired
-unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
 
 # Report the slack
 report_worst_slack -max

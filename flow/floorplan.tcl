@@ -56,7 +56,9 @@ set core_height [expr {$core_y1 - $core_y0}]
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set tap_distance 25.0
-set rows [expr {round($core_height / 0.27)}]
+set row_height 0.27
+set site_width 0.054
+set rows [expr {round($core_height / $row_height)}]
 set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
 set utilization [expr {($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.3f x %.3f um" \

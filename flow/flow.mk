@@ -23,7 +23,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(abspath $(RTL_FILES))" \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+# Record each stage's wall time and peak memory
+timed_as = /usr/bin/time -a -o $(DESIGN_DIR)/logs/stage_times.txt -f "$(1) %e s %M kB"
+TIMED = $(call timed_as,$(notdir $@))
+OPENROAD = $(TIMED) openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
 export BUILD_DIR DESIGN_DIR PLATFORM_DIR DONT_USE_CELLS
 
@@ -67,10 +70,10 @@ $(SIGNATURES)/pdn.sha: $(DESIGN_DIR)/2_2_taps.odb flow/pdn.tcl $(STAGE_SCRIPTS) 
 $(SIGNATURES)/scan.sha: $(DESIGN_DIR)/2_3_pdn.odb flow/scan.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/global_place.sha: $(DESIGN_DIR)/2_4_scan.odb flow/global_place.tcl flow/clock_generator.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/global_place.sha: $(DESIGN_DIR)/2_4_scan.odb flow/global_place.tcl flow/clock_generator.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/scan_stitch.sha: $(DESIGN_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/scan_stitch.sha: $(DESIGN_DIR)/3_1_global_place.odb flow/scan_stitch.tcl flow/port_buffers.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/detail_place.sha: $(DESIGN_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl $(STAGE_SCRIPTS) FORCE
@@ -82,13 +85,13 @@ $(SIGNATURES)/report_timing.sha: $(DESIGN_DIR)/3_place.odb flow/report_timing.tc
 $(SIGNATURES)/cts.sha: $(DESIGN_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/clock_balance.sha: $(DESIGN_DIR)/4_1_clock_tree.odb flow/clock_balance.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/clock_balance.sha: $(DESIGN_DIR)/4_1_clock_tree.odb flow/clock_balance.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/hold.sha: $(DESIGN_DIR)/4_2_clock_balance.odb flow/hold.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/hold.sha: $(DESIGN_DIR)/4_2_clock_balance.odb flow/hold.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/detail_route.sha: $(DESIGN_DIR)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
@@ -108,7 +111,7 @@ FORCE:
 # Synthesis by ORFS
 $(DESIGN_DIR)/1_synth.v: $(SIGNATURES)/synth.sha
 	mkdir -p $(DESIGN_DIR)/logs $(DESIGN_DIR)/reports
-	$(ORFS) do-yosys-canonicalize do-yosys
+	$(TIMED) $(ORFS) do-yosys-canonicalize do-yosys
 	cp $(ORFS_RESULT)/1_2_yosys.v $@
 
 # Own stages, each from the previous database
@@ -143,8 +146,14 @@ $(DESIGN_DIR)/4_1_clock_tree.odb: $(SIGNATURES)/cts.sha
 $(DESIGN_DIR)/4_2_clock_balance.odb: $(SIGNATURES)/clock_balance.sha
 	$(OPENROAD) -log $(DESIGN_DIR)/logs/4_2_clock_balance.log flow/clock_balance.tcl || { rm -f $@; exit 1; }
 
+# Hold in each mode
+# Functional hold is repaired first, then shift hold, and functional hold
+# is reported again on the result.
+HOLD_STEPS = func shift check
 $(DESIGN_DIR)/4_cts.odb: $(SIGNATURES)/hold.sha
-	$(OPENROAD) -log $(DESIGN_DIR)/logs/4_3_hold.log flow/hold.tcl || { rm -f $@; exit 1; }
+	for step in $(HOLD_STEPS); do \
+	  HOLD_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/4_3_hold_$$step.log flow/hold.tcl || { rm -f $@; exit 1; }; \
+	done
 
 $(DESIGN_DIR)/5_1_global_route.odb: $(SIGNATURES)/global_route.sha
 	$(OPENROAD) -log $(DESIGN_DIR)/logs/5_1_global_route.log flow/global_route.tcl || { rm -f $@; exit 1; }
@@ -180,7 +189,7 @@ CELL_GDS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour
 $(DESIGN_DIR)/6_final.gds: $(SIGNATURES)/gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(DESIGN_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(DESIGN_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crepe_hse -rd in_def=$(DESIGN_DIR)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=crepe_hse -rd in_def=$(DESIGN_DIR)/6_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.new.gds) -rd tech_file=$(DESIGN_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(DESIGN_DIR)/logs/6_2_stream.log 2>&1 \
 	  || { cat $(DESIGN_DIR)/logs/6_2_stream.log; exit 1; }

@@ -36,6 +36,9 @@ global_placement -skip_io -density $density
 # The edge constraints of the floorplan are kept in the database.
 place_pins -hor_layers M4 -ver_layers M5
 
+# Buffer the ports beside their pins
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Place with congestion, without timing
 # Timing-driven placement calls the resizer at each of its overflow steps,
 # and at this size its buffer-removal pass alone ran for over half an hour.

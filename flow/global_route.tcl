@@ -3,7 +3,7 @@
 read_db $::env(DESIGN_DIR)/4_cts.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_constraints constraints/crepe_hse_flow.sdc
+read_constraints constraints/crepe_hse_func.sdc
 set_wire_rc -clock -layer M5
 
 # Keep tracks free for the detailed router, most on the lowest layers
@@ -29,9 +29,8 @@ report_worst_slack -min
 # again, without touching the rest.
 puts "global_route: repair_design and repair_timing"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
 global_connect
 detailed_placement
 check_placement -verbose

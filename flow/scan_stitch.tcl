@@ -206,6 +206,9 @@ check_supplies
 
 # Check the constraints with the chains in place
 read_constraints constraints/crepe_hse_flow.sdc
+
+# Buffer the scan ports
+source [file join [file dirname [info script]] port_buffers.tcl]
 puts "scan_stitch: $flop_total scan flops in $chain_count chains with $latch_total lockup latches"
 
 write_db $design_dir/3_2_scan_stitch.odb
