@@ -16,9 +16,24 @@ test: ci
 ci:
 	bash scripts/ci.sh
 
-# Lint the RTL with the kit models that simulation uses
+# Lint the RTL with the kit cells that it instantiates
+# The clock gate and the clock mux are read from the kit's cell models, whose
+# own warnings are waived by file. The divider declares its shifted dividend
+# at full width and reads only the low bits that form the remainder, so that
+# warning is waived too. Every other warning fails the target.
+KIT_CELLS = $(PLATFORM_DIR)/verilog/stdcell
+
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(RTL_FILES) rtl/models/*.sv
+	config=$$(mktemp --suffix=.vlt); \
+	printf '%s\n' '`verilator_config' \
+	  'lint_off -file "$(KIT_CELLS)/*"' \
+	  'lint_off -rule UNUSEDSIGNAL -file "*rtl/crepe_divider.sv" -match "*dividend_high*"' > $$config; \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
+	  $$config $(RTL_FILES) rtl/models/*.sv \
+	  -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v; \
+	status=$$?; \
+	rm -f $$config; \
+	exit $$status
 
 # Run the bench and the design checks
 bench:
@@ -59,10 +74,10 @@ targets:
 # Each check runs even when an earlier one fails, and the target fails if any did.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) reset-sim || status=1; \
-	$(MAKE) targets || status=1; \
+	$(call timed_as,signoff_run) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(call timed_as,scan_sim) $(MAKE) scan-sim || status=1; \
+	$(call timed_as,reset_sim) $(MAKE) reset-sim || status=1; \
+	$(call timed_as,targets) $(MAKE) targets || status=1; \
 	exit $$status
 
 include flow/flow.mk

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review added the cases R1 to R4.
 The rows from R5 on record faults found later in the specification and the
-design, and R10 to R18 are those of a review of the core reset sequence with
-its reset copies. Each row gives the failing case, its severity, the fix that
+design. R10 to R18 come from a review of the core reset sequence with its
+reset copies, and R19 from a probe of requests that meet. Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument.
 
@@ -306,3 +306,17 @@ Bench runs are named by their ``+test`` argument.
        stored, two not); ``reset_crossing``, ARM_CAPTURE from 12 root
        cycles before to 30 after the fall of ``rst_q_n`` (30 captures run, 9
        cut, 4 arms lost, later commands accepted in every trial)
+   * - R19
+     - After a clk_h reset during a pass, the pass is muted but the core
+       replays it to the end. BUSY is 0, so ARM_CAPTURE is accepted, and the
+       snapshot drops every word taken while the replay runs, yet
+       SNAPSHOT_VALID is set at the end of the capture. In a lockstep run of
+       the bench with an arm at the first cycle after the reset, 913 of
+       1,024 words were lost with no error.
+     - medium
+     - Open. The interface states a host rule (wait 2,048 clk_h cycles
+       after ``rst_h_n`` rises before ARM_CAPTURE). The fix in the RTL is to
+       refuse ARM_CAPTURE until the replay ends, which changes the frozen
+       RTL and waits for its own run.
+     - ``reset_alone``, the waiting rule only; the loss itself is shown in a
+       scratch run, not in the bench

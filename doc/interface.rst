@@ -132,7 +132,9 @@ stitched: ``scan_out`` is 0 and ``scan_in`` is not read.
 The AXI slave accepts one write and one read at a time. A write completes when
 both the address and the data have been accepted. Reads and writes are
 independent, and when both complete in one clk_h cycle on the same register
-the read returns the value from before the write. ``s_axi_wstrb`` is honoured
+the read returns the value from before the write. A channel word is the
+exception, because the host interface serves the channel write first and the
+read then returns the new value. ``s_axi_wstrb`` is honoured
 on RW registers, byte by byte. Every response is OKAY (0), except an access to
 an unmapped address or a write to a read-only register, which returns SLVERR
 (2) and changes nothing. Unmapped are all addresses that the register table
@@ -311,12 +313,16 @@ shadow registers as they stand. ABORT stops the engine after the pass in
 progress, with FAIL_CODE 7.
 
 A command that cannot be taken sets CMD_ERROR and IRQ_STATUS.ERROR and does
-nothing else: ARM_CAPTURE, START, PREDICT or PASS while BUSY or CAPTURING,
-START or PASS without SNAPSHOT_VALID, a CMD write with more than one bit set,
-and a write to a channel's shadow register while BUSY. So a capture and a pass
-never meet on the snapshot, and START while busy is refused. A CMD write with
-no bit set, and ABORT while idle, do nothing. CMD_ERROR tells whether the last
-CMD write with a bit set, or the last channel shadow write, was refused.
+nothing else: ARM_CAPTURE, START, PREDICT or PASS while BUSY, ARM_CAPTURE or
+START while CAPTURING, START or PASS without SNAPSHOT_VALID, a CMD write with
+more than one bit set, and a write to a channel's shadow register while BUSY.
+PASS is refused while CAPTURING because ARM_CAPTURE clears SNAPSHOT_VALID.
+PREDICT is taken while CAPTURING, because it uses neither the ingest nor the
+snapshot, and both run to their ends. So a capture and a pass meet on the
+snapshot only after a reset of the clk_h domain, as described below. A CMD
+write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
+whether the last CMD write with a bit set, or the last channel shadow write,
+was refused.
 STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends, or
 until a reset of the clk_q domain cuts it short or loses its arm.
 IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
@@ -327,6 +333,13 @@ be captured again. A capture in progress in the clk_q domain runs on. If its
 leaves reset, the capture sets SNAPSHOT_VALID and IRQ_STATUS.CAPTURE as usual.
 If the word is taken earlier, the capture ends with neither, and it must be
 repeated.
+
+A reset of the clk_h domain alone during a pass stops its report, but the
+core domain replays the pass to its end, up to 4,096 core cycles after the
+reset, and the channels then dump its tap powers. A sample word that the
+ingest takes before that replay ends is counted but not stored, and the
+capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost words, you
+must wait 2,048 clk_h cycles after ``rst_h_n`` rises before ARM_CAPTURE.
 
 A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
 interface passes an accepted arm to the ingest on the first clk_q edge after
@@ -457,14 +470,31 @@ Requests that meet
      - Outcome
    * - AXI write and read to one register, completing in one cycle
      - the read returns the old value
+   * - AXI write and read to one channel word, completing in one cycle
+     - the write is served first, and the read returns the new value
    * - host access to an orbit or fix word while the predictor or solver
        uses the memory
-     - the arbiter serves the solver, then the predictor, then the host; the
-       order between a host write and an engine read of the same word is
-       free
+     - the orbit memory serves one access at a time, the solver first, then
+       the predictor, then the host. The order between a host access and an
+       engine access of the same word is free, so a host read of a word
+       that the engine writes returns the old or the new value.
+   * - ARM_CAPTURE while capturing
+     - refused with CMD_ERROR, and the capture goes on
+   * - START or PASS while capturing
+     - refused with CMD_ERROR
+   * - PREDICT while capturing
+     - taken, and both run to their ends
    * - ARM_CAPTURE while a pass replays
      - refused with CMD_ERROR
-   * - START while BUSY
+   * - ARM_CAPTURE while a pass cut by a clk_h reset still replays
+     - taken, and the words taken before the replay ends are lost
+   * - START, PREDICT or PASS while BUSY
      - refused with CMD_ERROR
+   * - channel shadow write while BUSY
+     - refused with CMD_ERROR, and the word keeps its value
+   * - channel word read while BUSY
+     - served after any read by the solver. A power word holds the last
+       finished pass, and a read that meets the dump at the end of a pass
+       returns the old or the new power.
    * - interrupt clear in the cycle of a new event
      - the event stays set

@@ -333,3 +333,208 @@ With only the solver change added to that copy, all twelve runs pass:
 other uncommitted changes as well, passed all three checks (16 of 16 bench
 items, ``bench_pass_cycles`` 4,096). Coverage, mutants and the gate-level
 runs were not run again after the change.
+
+Survivors of the frozen RTL
+---------------------------
+
+The mutant check on the frozen RTL (run mutants-43f4740, whose RTL is also
+that of 4bc38f7) keeps five survivors. None of them can change an output, so
+none has a test. The reasons follow the interface and the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Mutant
+     - Why no output changes
+   * - ``crepe_clkgen.sv:65``
+     - bit 3 of the settle count inverted at the adder input
+     - The count starts from 0 at every core reset and runs 0, 9, 2, 11, 4,
+       13, 6, 15, 8, 1, 10, 3, 12, 5, 14, 7, 16, so bit 4 still rises after
+       16 steps and ``rst_core_logic`` falls on the same root edge.
+   * - ``crepe_channel.sv:738``
+     - ``dump_pending`` stuck at 1 in channel 0's ``busy``
+     - ``busy`` feeds only the channel's own register enables and pass
+       control's ``core_busy``, so the core clock and channel 0 run in every
+       cycle. Every register that these enables hold already has its next
+       value while the enable is low: an idle channel reloads the pass state
+       from shadow words that it committed after the last write, its
+       pipeline flags and ``restart`` stay as they are, and pass control's
+       flags are 0. The extra edges load the values held.
+   * - ``crepe_predictor.sv:335``
+     - ``group_first`` loaded in every cycle
+     - It is read only while the predictor is busy. The sequencer changes
+       ``pred_first`` only while its own ``pred_busy`` is 0, and that flag
+       falls on the clk_h edge on which the predictor's ``busy`` falls.
+   * - ``crepe_axi_regs.sv:570``
+     - ``mem_req_we`` loaded in every cycle
+     - ``mem_write`` changes only when a MEM_CMD write executes, and that
+       write cannot execute until the last request has been answered. The
+       orbit memory reads the host's ``req_we`` only while the request
+       waits, so only the SRAM write enable changes, with its chip enable
+       low.
+   * - ``crepe_axi_regs.sv:619``
+     - ``host_sh_chan`` loaded outside the idle state instead of in it
+     - A channel write reaches the wake cycles with the same address, so
+       the register holds the right channel before ``host_sh_valid`` rises,
+       and pass control reads it only with ``host_sh_valid``. The write
+       address holds until the write response.
+
+The proof in the mutant check did not finish on a design of this size, so
+each mutant was also written by hand into a copy of the RTL whose modules
+were renamed. That copy ran beside the design with the same inputs in all
+twelve runs of the bench, checks of the next section included, and every
+output port of both was compared at each ``clk_in`` edge. No port differed
+in 4,394,504 samples for any mutant, while the mutated signal differed in the
+counts below. This is evidence from the bench's stimulus, not a proof. The
+same comparison sees almost every sample differ when the copy inverts
+``irq``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Samples in which the mutated signal differs
+   * - ``crepe_clkgen.sv:65`` (``settle_count``)
+     - 2,168
+   * - ``crepe_channel.sv:738`` (``clk_core``)
+     - 306,906
+   * - ``crepe_predictor.sv:335`` (``group_first``)
+     - 1,280
+   * - ``crepe_axi_regs.sv:570`` (``mem_req_we``)
+     - 36
+   * - ``crepe_axi_regs.sv:619`` (``host_sh_chan``)
+     - 1,060
+
+Requests that meet
+------------------
+
+The interface now states the outcome wherever two requests meet on one
+register, memory or the snapshot, and the bench checks each one that a short
+run reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Check
+   * - write and read of a register in one cycle
+     - ``regs``
+     - old value (as before)
+   * - write and read of a channel word in one cycle
+     - ``regs``
+     - new value, and the old value for a read taken before the write
+   * - host memory traffic during PREDICT
+     - ``memory``
+     - as before, now while a capture runs
+   * - host memory traffic and tap power reads during START
+     - ``failures``
+     - 130 rounds of traffic, then the case's STATUS and PASS_COUNT
+   * - PREDICT while capturing
+     - ``memory``
+     - taken, shadow words and the capture as usual
+   * - PASS while capturing, PREDICT and PASS while busy
+     - ``regs``
+     - refused
+   * - tap power read during a pass
+     - ``correlator_gps``, ``correlator_beidou``
+     - powers of the previous pass
+   * - ARM_CAPTURE after an h reset in a pass
+     - ``reset_alone``
+     - armed 2,048 clk_h cycles after the release, the new snapshot's powers
+
+Two outcomes differ from what the interface said before, and it was changed
+to match the RTL. PREDICT is taken while CAPTURING, because only ARM_CAPTURE
+and START check the capture. A write and a read of one channel word in one
+cycle return the new value, because the channel window serves the write
+first.
+
+A reset of the clk_h domain alone in a pass mutes the pass, but pass control
+and the snapshot replay it to its end, and the snapshot drops every capture
+word while a replay runs. ARM_CAPTURE is then taken, because BUSY is 0, and
+the capture loses the words that arrive before the replay ends although it
+sets SNAPSHOT_VALID. With the capture armed 8 clk_h cycles after an h reset
+200 cycles into a pass, 913 of 1,024 words were dropped. The interface now
+tells you to wait 2,048 clk_h cycles, and ``reset_alone`` checks that rule
+with a snapshot that differs from the one captured before the pass. The RTL
+is frozen, so the refusal that would remove the hazard is not in it.
+
+Every new check was seen to fail on a copy with one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change in the copy
+     - Result
+   * - channel word in one cycle
+     - the channel window serves a read before a write
+     - ``read of 0x440 taken 0 cycles from the write is 0xb5e64cba,
+       expected 0x4a19b345``
+   * - PASS while capturing
+     - ARM_CAPTURE leaves SNAPSHOT_VALID set
+     - ``STATUS.CMD_ERROR after PASS while capturing is 0x0, expected 0x1``
+   * - PREDICT while busy
+     - PREDICT never refused
+     - ``STATUS.CMD_ERROR after PREDICT while busy is 0x0, expected 0x1``
+   * - PREDICT while capturing
+     - PREDICT refused while CAPTURING
+     - ``STATUS.CMD_ERROR after PREDICT while capturing is 0x1, expected 0x0``
+   * - power read during a pass
+     - the dump bank cleared at the first sample of a pass
+     - ``pass_gps channel 1 power 0 read in pass 1 is 0x0, expected 0x451f``
+   * - traffic during START
+     - the orbit memory writes whenever the host has a write waiting
+     - ``engine input word 82 read while the engine runs is
+       0x70003dd2abf7d7e, expected 0xe545092fd64ee56`` (the PREDICT traffic
+       of ``memory`` passes on this copy)
+   * - ARM_CAPTURE after an h reset in a pass
+     - the bench waits 8 clk_h cycles instead of 2,048
+     - ``pass_gps pass 0 channel 0 power 0 is 0x873f, expected 0x37bd``
+
+Results
+~~~~~~~
+
+Run mutants-43f4740 is ``signoff run signoff/crepe_hse.toml --only
+design,bench,mutants,coverage -j 4`` on the working tree with these bench
+changes:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 19 s
+   PASS  bench        16 of 16 items passed, 69 s
+   PASS  coverage     3 of 3 items passed, 72 s
+   PASS  mutants      2 of 2 items passed, 700 s
+   all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+   control  85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (frozen RTL, earlier bench)
+     - After (mutants-43f4740)
+   * - mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - mutants caught, control
+     - 17 of 20
+     - 17 of 20
+   * - lines
+     - 98.641 % (2,105 of 2,134)
+     - 98.641 % (2,105 of 2,134)
+   * - branches
+     - 97.319 % (980 of 1,007)
+     - 97.319 % (980 of 1,007)
+   * - 12 runs, wall time added up
+     - 18.7 s
+     - 17.8 s
+   * - ``bench_pass_cycles``, ``bench_iteration_cycles``
+     - 4,096, 8,496
+     - 4,096, 8,496
+
+The draw and the survivors did not change, as expected for mutants that
+change no output. The new checks reach no new line or branch. The 69 s of
+the bench check include the build on a loaded machine, while the runs add up
+to 17.8 s. The gate-level runs were not run with the new checks.

@@ -1041,6 +1041,30 @@ module crepe_hse_tb;
       step($sformatf("pass %0d done", pass));
     endtask
 
+    // Run a pass and read the last pass's powers of one channel while it replays
+    static task automatic run_pass_reading_powers(input int pass);
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [15:0] mask;
+      int channel;
+      mask = expected_words[12 + pass - 1][15:0];
+      channel = pass % design_channels;
+      for (int i = 0; i < design_channels; i++)
+        if (!mask[channel])
+          channel = (channel + 1) % design_channels;
+      write_register(CMD_ADDRESS, CMD_PASS);
+      for (int tap = 0; tap < 8; tap++) begin
+        read_register(power_address(channel, tap), data);
+        expect_equal($sformatf("%s channel %0d power %0d read in pass %0d", loaded_case, channel, tap, pass),
+                     data, expected_words[320 + 128 * (pass - 1) + 8 * channel + tap][31:0]);
+      end
+      read_register(STATUS_ADDRESS, status);
+      expect_equal($sformatf("STATUS.BUSY after the power reads in pass %0d", pass), status[STATUS_BUSY], 1'b1);
+      step($sformatf("channel %0d powers of pass %0d read during pass %0d", channel, pass - 1, pass));
+      wait_for_cause(IRQ_PASS, 20000);
+      step($sformatf("pass %0d done", pass));
+    endtask
+
     static task automatic run_predict();
       write_register(CMD_ADDRESS, CMD_PREDICT);
       wait_for_cause(IRQ_DONE, 20000);
@@ -1067,7 +1091,10 @@ module crepe_hse_tb;
         3: begin
           for (int pass = 0; pass < passes; pass++) begin
             write_shadow_words(pass);
-            run_pass(pass);
+            if (pass > 0 && pass <= int'(expected_words[11]) && expected_words[12 + pass - 1][15:0] != 0)
+              run_pass_reading_powers(pass);
+            else
+              run_pass(pass);
             if (pass < int'(expected_words[11]))
               compare_powers(pass);
           end
@@ -1147,6 +1174,23 @@ module crepe_hse_tb;
       check_register("PASS_COUNT with no visible satellite", PASS_COUNT_ADDRESS, 32'h0, 32'hFFFF);
       memory_write(1024 + 3, fix_words[3]);
       check_rows_untouched();
+    endtask
+
+    // START with host traffic, on the loaded case
+    // The host is served after the solver and the predictor, so the outcome
+    // must match the case's as if the host were idle.
+    static task automatic test_start_traffic();
+      int busy_rounds;
+      step("START with host memory and channel traffic");
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_DONE | IRQ_ERROR);
+      write_register(CMD_ADDRESS, CMD_START);
+      host_memory_traffic(2000, busy_rounds);
+      if (busy_rounds == 0)
+        fail("START ended before any host access");
+      step($sformatf("%0d host rounds while busy", busy_rounds));
+      wait_for_cause(IRQ_DONE, 100000);
+      compare_status();
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
     endtask
 
     // Run: workload
@@ -1250,8 +1294,12 @@ module crepe_hse_tb;
       step({what, " refused"});
     endtask
 
-    // Write and read one register with the read delayed by 'skew' clk_h cycles
-    static task automatic same_cycle_trial(input int skew, output bit coincident);
+    // Write and read one word with the read delayed by 'skew' clk_h cycles
+    // A register read taken in the write's cycle returns the old value, and a
+    // channel word read the new one, because the host interface serves the
+    // channel write first.
+    static task automatic same_cycle_trial(input logic [11:0] address, input bit write_first, input int skew,
+                                           output bit coincident);
       logic [31:0] old_value;
       logic [31:0] new_value;
       logic [31:0] data;
@@ -1262,27 +1310,29 @@ module crepe_hse_tb;
       longint      read_cycle;
       old_value = $urandom;
       new_value = ~old_value;
-      write_register(THRESHOLD_ADDRESS, old_value);
+      write_register(address, old_value);
       h_tick();
       fork
         begin
           if (skew < 0) h_ticks(-skew);
-          axi_write_now(THRESHOLD_ADDRESS, new_value, 4'hF, write_response, lost);
+          axi_write_now(address, new_value, 4'hF, write_response, lost);
           write_cycle = write_done_h_cycle;
         end
         begin
           if (skew > 0) h_ticks(skew);
-          axi_read_now(THRESHOLD_ADDRESS, data, read_response, lost);
+          axi_read_now(address, data, read_response, lost);
           read_cycle = read_taken_h_cycle;
         end
       join
       expect_equal("write response", write_response, OKAY);
       expect_equal("read response", read_response, OKAY);
       coincident = write_cycle == read_cycle;
-      if (read_cycle <= write_cycle)
-        expect_equal($sformatf("read taken %0d cycles from the write", read_cycle - write_cycle), data, old_value);
+      if (read_cycle < write_cycle || (read_cycle == write_cycle && !write_first))
+        expect_equal($sformatf("read of 0x%03h taken %0d cycles from the write", address, read_cycle - write_cycle),
+                     data, old_value);
       else
-        expect_equal($sformatf("read taken %0d cycles after the write", read_cycle - write_cycle), data, new_value);
+        expect_equal($sformatf("read of 0x%03h taken %0d cycles from the write", address, read_cycle - write_cycle),
+                     data, new_value);
     endtask
 
     // Finish a capture with the last word at a known clk_h cycle, and
@@ -1423,12 +1473,25 @@ module crepe_hse_tb;
         bit hit;
         hit = 1'b0;
         for (int skew = -2; skew <= 2; skew++) begin
-          same_cycle_trial(skew, coincident);
+          same_cycle_trial(THRESHOLD_ADDRESS, 1'b0, skew, coincident);
           if (coincident) hit = 1'b1;
         end
         if (!hit)
           fail("no write and read of THRESHOLD completed in one cycle");
         write_register(THRESHOLD_ADDRESS, 32'h00010000);
+      end
+
+      // Same-cycle write and read of a channel word
+      step("check a write and a read of one channel word in one cycle");
+      begin
+        bit hit;
+        hit = 1'b0;
+        for (int skew = -2; skew <= 2; skew++) begin
+          same_cycle_trial(channel_address(1, 0), 1'b1, skew, coincident);
+          if (coincident) hit = 1'b1;
+        end
+        if (!hit)
+          fail("no write and read of a channel word completed in one cycle");
       end
 
       // Refusals without a snapshot
@@ -1512,6 +1575,7 @@ module crepe_hse_tb;
       wait_words(10);
       expect_refusal("ARM_CAPTURE while capturing", CMD_ADDRESS, CMD_ARM_CAPTURE);
       expect_refusal("START while capturing", CMD_ADDRESS, CMD_START);
+      expect_refusal("PASS while capturing", CMD_ADDRESS, CMD_PASS);
       wait_for_cause(IRQ_CAPTURE, 40000);
       check_register("CAPTURE_COUNT after refused commands", CAPTURE_COUNT_ADDRESS, SNAPSHOT_WORDS, 32'h7FF);
 
@@ -1522,6 +1586,8 @@ module crepe_hse_tb;
       read_register(STATUS_ADDRESS, data);
       expect_equal("STATUS.BUSY in a pass", data[STATUS_BUSY], 1'b1);
       expect_refusal("START while busy", CMD_ADDRESS, CMD_START);
+      expect_refusal("PREDICT while busy", CMD_ADDRESS, CMD_PREDICT);
+      expect_refusal("PASS while busy", CMD_ADDRESS, CMD_PASS);
       expect_refusal("ARM_CAPTURE while a pass replays", CMD_ADDRESS, CMD_ARM_CAPTURE);
       expect_refusal("shadow write while busy", channel_address(0, 0), 32'h87654321);
       check_register("shadow word after a refused write", channel_address(0, 0), 32'h12345678, 32'hFFFFFFFF);
@@ -1542,7 +1608,6 @@ module crepe_hse_tb;
       logic [63:0] words [40];
       int addresses [12];
       int host_words_while_busy;
-      bit engine_idle;
       logic [31:0] status;
 
       out_of_range = '{1152, 1535, 2047};
@@ -1611,28 +1676,65 @@ module crepe_hse_tb;
       load_orbit_block(0, int'(config_words[7]));
       load_fix_block(int'(config_words[8]));
       write_case_registers();
-      write_register(IRQ_ENABLE_ADDRESS, IRQ_ALL);
+      write_register(IRQ_ENABLE_ADDRESS, IRQ_DONE | IRQ_ERROR);
+
+      // Arm a capture, so that PREDICT runs while capturing
+      step("PREDICT while capturing, with host memory traffic");
+      gap_percent = 20;
+      words_taken = 0;
+      capture_state = CAPTURE_ARMED;
+      write_register(CMD_ADDRESS, CMD_ARM_CAPTURE);
+      wait_words(10);
       write_register(CMD_ADDRESS, CMD_PREDICT);
-      step("PREDICT with host memory traffic");
-      host_words_while_busy = 0;
+      read_register(STATUS_ADDRESS, status);
+      expect_equal("STATUS.CMD_ERROR after PREDICT while capturing", status[STATUS_CMD_ERROR], 1'b0);
+      expect_equal("STATUS.BUSY after PREDICT while capturing", status[STATUS_BUSY], 1'b1);
+      expect_equal("STATUS.CAPTURING after PREDICT while capturing", status[STATUS_CAPTURING], 1'b1);
+      host_memory_traffic(40, host_words_while_busy);
+      if (host_words_while_busy == 0)
+        fail("PREDICT ended before any host access");
+      step($sformatf("%0d host accesses while busy", host_words_while_busy));
+      wait_for_cause(IRQ_DONE, 20000);
+      compare_shadow_words();
+      compare_fix_words();
+
+      // Let the capture end as usual
+      wait_words(SNAPSHOT_WORDS);
+      h_ticks(16);
+      check_register("CAPTURE_COUNT after a capture with a PREDICT", CAPTURE_COUNT_ADDRESS, SNAPSHOT_WORDS, 32'h7FF);
+      read_register(STATUS_ADDRESS, status);
+      expect_equal("STATUS.SNAPSHOT_VALID after a capture with a PREDICT", status[STATUS_SNAPSHOT_VALID], 1'b1);
+      step("PREDICT taken and finished while capturing");
+    endtask
+
+    // Access the memories while the engine uses them
+    // Words that the engine does not use are written and read back, and
+    // engine inputs are read. Only the input fix and the visibility list stay
+    // as loaded, because the engine writes the working, result and geometry
+    // rows. Each round also reads one tap power through the channel window.
+    static task automatic host_memory_traffic(input int rounds, output int busy_rounds);
+      logic [63:0] data;
+      logic [63:0] word;
+      logic [31:0] status;
+      logic [31:0] power;
+      bit          engine_idle;
+      busy_rounds = 0;
       engine_idle = 1'b0;
-      for (int i = 0; i < 40 && !engine_idle; i++) begin
+      for (int i = 0; i < rounds && !engine_idle; i++) begin
         int address;
         int engine_address;
         logic [63:0] engine_word;
 
-        // Write and read words that the engine does not use
-        address = i % 2 == 0 ? 960 + i : 1024 + 12 + (i % 4);
-        words[i] = {$urandom, $urandom};
-        memory_write(address, words[i]);
+        // Write and read an unused word
+        address = i % 2 == 0 ? 960 + i % 64 : 1024 + 12 + (i % 4);
+        word = {$urandom, $urandom};
+        memory_write(address, word);
         memory_read(address, data);
-        expect_equal($sformatf("memory word %0d while the engine runs", address), data, words[i]);
+        expect_equal($sformatf("memory word %0d while the engine runs", address), data, word);
         if (address >= 1024)
-          expected_words[64 + address - 1024] = words[i];
+          expected_words[64 + address - 1024] = word;
 
-        // Read words that the engine reads
-        // Only the input fix and the visibility list stay as loaded, because
-        // the engine writes the working, result and geometry rows.
+        // Read an engine input
         if (i % 2 == 0 || config_words[8] < 28) begin
           engine_address = (37 * i) % int'(config_words[7]);
           engine_word = orbit_words[engine_address];
@@ -1643,18 +1745,15 @@ module crepe_hse_tb;
         memory_read(engine_address, data);
         expect_equal($sformatf("engine input word %0d read while the engine runs", engine_address), data, engine_word);
 
+        // Read a tap power
+        read_register(power_address(i % design_channels, i % 8), power);
+
         read_register(STATUS_ADDRESS, status);
         if (status[STATUS_BUSY])
-          host_words_while_busy++;
+          busy_rounds++;
         else
           engine_idle = 1'b1;
       end
-      if (host_words_while_busy == 0)
-        fail("PREDICT ended before any host access");
-      step($sformatf("%0d host accesses while busy", host_words_while_busy));
-      wait_for_cause(IRQ_DONE, 20000);
-      compare_shadow_words();
-      compare_fix_words();
     endtask
 
     // Run: capture
@@ -1833,6 +1932,28 @@ module crepe_hse_tb;
       step("outcome checked");
     endtask
 
+    // Capture after an h reset cut a pass
+    // The core domain replays the cut pass to its end and stores no word taken
+    // before then, so the capture is armed 2,048 clk_h cycles after the
+    // release. Other words are captured first, so that a lost word changes
+    // the powers.
+    static task automatic capture_after_h_reset_in_pass();
+      step("capture after an h reset in a pass");
+      for (int i = 0; i < SNAPSHOT_WORDS; i++)
+        snapshot_words[i] = {$urandom, $urandom};
+      capture_snapshot(0);
+      write_shadow_words(0);
+      write_register(CMD_ADDRESS, CMD_PASS);
+      h_ticks(100);
+      pulse_resets(1'b0, 1'b1, 1'b0, $urandom_range(3), 1'b0, 32'h0);
+      h_ticks(2048);
+      load_case(loaded_case);
+      capture_snapshot(0);
+      write_shadow_words(0);
+      run_pass(0);
+      compare_powers(0);
+    endtask
+
     // Reset q while the predictor reads the orbit memory
     static task automatic reset_q_during_predict();
       logic [31:0] causes;
@@ -1978,6 +2099,7 @@ module crepe_hse_tb;
       reset_during_pass(1'b0, 1'b0, 1'b1);
       reset_during_pass(1'b0, 1'b1, 1'b0);
       check_engine();
+      capture_after_h_reset_in_pass();
       reset_during_pass(1'b1, 1'b0, 1'b0);
       check_engine();
       reset_q_during_predict();
@@ -2737,6 +2859,7 @@ module crepe_hse_tb;
           run_case("fail_converge");
           test_abort();
           test_no_visible();
+          test_start_traffic();
         end
         "reset_alone":       test_reset_alone();
         "reset_together":    test_reset_together();
