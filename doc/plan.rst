@@ -593,8 +593,12 @@ clk_q track clk_core at both corners:
    leaves, which drives one BUFx24 at the centre of each quarter of its
    quarter. Below these, the leaves of each sixteenth are grouped by at most
    12 leaves and 40 um, each group with a BUFx16f at its centroid.
-4. The trunk and the three upper levels run on a non-default rule of double
-   width and double spacing on M5 to M7.
+4. Every clock net is routed on M5 to M7, and the trunk and the three upper
+   levels on a non-default rule of double spacing. Wider wires are not used,
+   because M5 to M7 allow only the widths of their width tables and only
+   rectangles, and a double-width trial left violations at its jogs. With
+   M4 allowed as well, the trees' mean arrival was 46 ps later on the
+   global routes of the same database, while M5 to M7 were under 8% used.
 5. The registers on the ungated root (the core reset synchronizer, phase
    counter, settle count and ``core_enable``) share one buffer beside the mux,
    behind a chain of delay buffers that brings them to the core tree's mean.

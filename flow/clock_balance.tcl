@@ -155,7 +155,7 @@ proc output_term {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
-# Collect the register clock pins below a tree cell
+# Collect the register and SRAM clock pins below a tree cell
 proc subtree_pins {inst} {
   set pins {}
   foreach iterm [[[output_term $inst] getNet] getITerms] {
@@ -163,7 +163,7 @@ proc subtree_pins {inst} {
     set load [$iterm getInst]
     if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
       lappend pins {*}[subtree_pins $load]
-    } elseif {![[$load getMaster] isBlock]} {
+    } else {
       lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
     }
   }

@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Estimate clock wires on M5
 # The platform's clock estimate is 51 ohm/um, close to M1, while the trees are
-# routed on M4 to M7 and mostly on M5 (19 ohm/um).
+# routed on M5 to M7 (19 ohm/um on M5, 12 on M6 and M7).
 set_wire_rc -clock -layer M5
 
 # Give a pin's instance centre in microns
@@ -315,23 +315,25 @@ move_loads $root_registers $net
 [$buffer findITerm A] connect $mux_net
 puts "cts: [llength $root_registers] root registers on one buffer"
 
-# Route the trunks and the upper levels wide
-# Double width halves the resistance of the long nets, and double spacing
-# keeps coupling off them.
-create_ndr -name clock_double -width {M5:M7 0.048} -spacing {M5:M7 0.048}
-set wide_nets {}
+# Space the trunks and the upper levels
+# Double spacing keeps coupling off the long nets. Their width stays at the
+# minimum, because M5 to M7 allow only widths from their width tables
+# (0.024 or 0.12 um) and only rectangles, and double-width wires left 18
+# rect-only violations at their jogs in run pass4b.
+create_ndr -name clock_spaced -spacing {M5:M7 0.048}
+set spaced_nets {}
 foreach name {clk_in_buffer} {
-  lappend wide_nets [[[$block findInst $name] findITerm Y] getNet]
+  lappend spaced_nets [[[$block findInst $name] findITerm Y] getNet]
 }
 foreach net [$block getNets] {
   if {[regexp {^clk_(core|h|q)_(top|h1_[0-9]+|h2_[0-9]+)_clock$} [$net getName]]} {
-    lappend wide_nets $net
+    lappend spaced_nets $net
   }
 }
-foreach net $wide_nets {
-  assign_ndr -ndr clock_double -net [$net getName]
+foreach net $spaced_nets {
+  assign_ndr -ndr clock_spaced -net [$net getName]
 }
-puts "cts: [llength $wide_nets] nets on double width and spacing"
+puts "cts: [llength $spaced_nets] nets on double spacing"
 
 # Legalize the tree cells
 global_connect

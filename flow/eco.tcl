@@ -124,9 +124,11 @@ if {$step eq "route"} {
 
 # Annotate the wires
 # Outside a dry run the extracted parasitics are read back from a SPEF, as
-# sign-off reads them. The source is then set to the global routes, so that
-# only the nets that the repairs change are estimated again, from their new
-# global routes, and every other net keeps its extracted values.
+# sign-off reads them. The source is then set to placement, so that only the
+# nets that the repairs change are estimated again, from their pins, and every
+# other net keeps its extracted values. The global routes read back with a
+# routed database do not reach every pin of a net (RSZ-0074 in run pass4b),
+# so they cannot serve as the estimate.
 if {$dry_run} {
   estimate_parasitics -global_routing
 } else {
@@ -134,7 +136,7 @@ if {$dry_run} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  est::set_parasitics_src global_routing
+  est::set_parasitics_src placement
 }
 progress "parasitics"
 report_eco before

@@ -68,7 +68,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Find the SRAMs by master and unit
 set snapshot_rams {}

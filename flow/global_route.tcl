@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Route, and stop on overflow
 # The congestion report is kept for the layout review.

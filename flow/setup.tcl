@@ -27,7 +27,10 @@ foreach corner $flow_corners {
 if {[ord::get_db_block] ne "NULL"} {
   set_dont_use $::env(DONT_USE_CELLS)
   source $platform/setRC.tcl
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  # Keep clocks on M5 to M7
+  # With M4 allowed, the trees' mean arrival was 46 ps later on the global
+  # routes, while M5 to M7 were under 8% used.
+  set_routing_layers -signal M2-M7 -clock M5-M7
 }
 
 # Read an SDC and stop on a name that matches nothing or an unconstrained endpoint
