@@ -99,6 +99,36 @@ measured. The records below the table give the cause and the fix.
      - not measured
      - not run
      - 154,703 logic cells
+   * - pass4a
+     - 4bc38f7, sizing one cell size a round
+     - hold repair (``closure-clocks.rst``)
+     - met after repair (placement estimate)
+     - 0
+     - 3,621 hold cells (func), 0 (shift)
+     - not run
+     - not run
+     - not recorded
+   * - pass4b
+     - 4bc38f7 (frozen RTL with reset copies, 43f4740)
+     - detailed route, then the ECO stage (``closure-clocks.rst``,
+       ``route-memory.rst``)
+     - +0.17 after global route (placement and global-route estimate);
+       -42.1 on the routed database (extracted, functional mode)
+     - -550.4 over 27 endpoints (extracted)
+     - 3,343 hold cells (func), 0 (shift); func +4.1 after shift repair
+     - 0
+     - 18 rect-only on three double-width clock nets, after 64 iterations
+       (73 min, 23.9 GB peak)
+     - 22,082 in 43,608 of rows at placement (56.0% start)
+   * - pass4c
+     - 4bc38f7 with clocks on M5 to M7 and SRAM gates sized
+     - global route (``closure-clocks.rst``)
+     - -2.4 after repair (global-route estimate)
+     - -4.7
+     - 3,771 hold cells (func), 0 (shift)
+     - 0
+     - not run
+     - as pass4b
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -124,3 +154,7 @@ Records
   and the project's own checks on its netlist
 - ``rtl-check.rst``: why signoff's RTL-against-netlist check fails, and the
   planned RTL and synthesis change
+- ``closure-clocks.rst``: the clock trees built to an insertion budget, and
+  three designs against the clock targets
+- ``route-memory.rst``: where detailed routing's memory went, and the
+  halved memory and time of pass4b

@@ -10,63 +10,69 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the routed database by unit (run pass3):
-SRAMs dark grey, channels blue, solver green, predictor orange, host
-interface magenta, sequencer yellow, orbit memory teal.
+The picture shows the cells of the routed database of run pass3 by unit.
 
-The design is not signed off. The first full pass (pass3, `runs/full-pass.rst`)
-routed the block to a GDS with no router or DRC violation, and the whole
-`signoff run` in both modes ended in SIGNOFF FAIL on four checks: size, rtl,
-slack and electrical. Each miss is a row of `signoff/pending`.
+The design is not signed off. The last whole `signoff run` (pass3,
+`runs/full-pass.rst`) ended in SIGNOFF FAIL on size, rtl, slack and
+electrical. Since then the specification's size ceiling was corrected
+(size now passes at 154,919 logic cells), the core reset is distributed
+through one registered copy per unit, the BeiDou residual was fixed, every
+signal port has a buffer, and the clock trees were rebuilt to an insertion
+budget. Run pass4b took that design through detailed routing (18 rect-only
+router violations left on three clock nets) and into the ECO stage; no whole
+`signoff run` has been made on it yet. Each known miss is a row of
+`signoff/pending`.
 
-The RTL is frozen as of commit 42c7728 (`runs/rtl-freeze.rst`): 166,464
-synthesized cells, 154,703 logic cells, die 267.516 x 191.700 um, core
-265.356 x 189.540 um, 55.9% starting utilization. pass3 was made on the RTL
-of 0f6ca96, before the last two RTL changes, so the frozen RTL has not been
-routed yet. An RTL change after freeze needs a reason from a report, the
-design review or a failing test, written in its commit and run record.
+The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
+followed, each with its reason in its commit: the core reset copies
+(43f4740, for the setup misses of pass3, reviewed before it was built,
+review rows R10 to R18) and the BeiDou residual (9e3600c, for a start that
+never converged, row R9). Die 267.516 x 191.700 um and core (1.080, 1.080)
+to (266.436, 190.620) um are fixed; the floorplan draws them and prints the
+starting utilization, 56.0% for the current netlist.
 
 ## Targets and results
 
 Run names are in `runs/README.rst`; a ci- run is `.ci/run` on a clean clone of
 that commit. Figures marked "estimate" use parasitics estimated from
-placement, not extracted ones.
+placement or global routes, not extracted ones.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `signoff run`, both modes | SIGNOFF PASS | SIGNOFF FAIL: size, rtl, slack, electrical (24 passed) | pass3, 4aff1cd |
-| bench on RTL, 12 runs | all pass | all pass | pass3, 4aff1cd |
-| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | pass3, 4aff1cd |
-| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | pass3, 4aff1cd |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | pass3, 4aff1cd; the same on the frozen RTL with the new case (98a4aac) |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.2% | pass3, 4aff1cd |
-| gatesim, synthesized and routed netlists | all pass | pass | pass3, 4aff1cd |
-| equiv, synthesized against routed netlist | pass | pass | pass3, 4aff1cd |
-| RTL against routed netlist (`rtl`) | pass | fail, 3,711 registers unpaired; passes on the frozen RTL's synthesized netlist | pass3, 4aff1cd; rtl-fix-2 (`runs/rtl-check.rst`) |
-| logic cells (1.5 times the planned 100,000) | 150,000 | 157,254 (pass3), 154,703 (frozen RTL), missed | pass3; frz-42c7728 |
+| whole `signoff run`, both modes | SIGNOFF PASS | SIGNOFF FAIL: size, rtl, slack, electrical (24 passed); not yet run on pass4b | pass3, 4aff1cd |
+| bench on RTL, 12 runs | all pass | all pass | testgaps, 7f5021c |
+| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | testgaps, 7f5021c |
+| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | testgaps, 7f5021c |
+| mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20; the five survivors cannot change an output (`runs/bench.rst`) | testgaps, 7f5021c |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | testgaps, 7f5021c |
+| gatesim, equiv | all pass | pass on pass3; not run on the current RTL | pass3, 4aff1cd |
+| RTL against the routed netlist (`rtl`) | pass | fail on pass3 (RTL of 0f6ca96); not run on the current RTL | pass3, 4aff1cd |
+| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass4b synthesis, 43f4740 |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| setup WNS, SS, extracted | 0 ps | -50.9 ps (327 endpoints) | pass3, 4aff1cd |
-| hold WNS, FF, extracted | 0 ps | -17.2 ps func, -28.6 ps shift | pass3, 4aff1cd |
-| slew, capacitance, port buffers | none over | 61 slew pins, 1 capacitance pin, 72 ports unbuffered | pass3, 4aff1cd |
-| router violations, DRC, LVS | 0, clean, clean | 0, 0 (108 windows), pass | pass3, 4aff1cd |
+| setup WNS, SS | 0 ps | -42.1 ps over 27 endpoints, extracted, before the ECO stage | pass4b, 4bc38f7 |
+| hold at FF | 0 ps | met after repair on the placed trees with 3,343 cells (func), 0 (shift), estimate; not measured extracted | pass4b, 4bc38f7 |
+| slew, capacitance, port buffers | none over | 2,027 slew pins before the ECO stage (mostly cloned gates' SE pins), 0 capacitance pins, extracted; every switching port buffered (flow's own check) | pass4b, 4bc38f7 |
+| router violations | 0 | 18 rect-only, on three double-width clock nets | pass4b, 4bc38f7 |
+| DRC, LVS | clean | 0 in 108 windows, pass; not run on pass4b | pass3, 4aff1cd |
+| detailed routing, 8 threads | fits the machine | 73 min, 23.9 GB peak (pass3: 2 h 25 min, 47.5 GB) | pass4b, 4bc38f7 (`runs/route-memory.rst`) |
 | static IR drop | 3% per rail | 0.83% (5.8 mV), SRAM power an estimate | power3-dc60250 |
 | power in the workload, TT | none | 44.1 mW, SRAM power an estimate | power3-dc60250 |
 | SLVT share of cells | at most 25% | 16.4% | pass3, 4aff1cd |
-| utilization, routed | none | 61.9% | pass3, 4aff1cd |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 615.0 / 591.8 / 627.5 ps (core / h / q), missed | pass3, 4aff1cd |
-| skew within a domain, SS | 80 ps | 265.8 / 113.0 / 89.6 ps, missed | pass3, 4aff1cd |
-| cross-ratio alignment, worst pair | 80 ps at both corners | -269.3 ps (clk_q to clk_core, SS), 2 of 6 pairs pass at SS, missed | pass3, 4aff1cd (`runs/cross-ratio-pass3.txt`) |
-| scan shift simulation, 8 chains | every bit after the chain length | pass on the routed netlist | pass3, 4aff1cd |
-| four-state reset simulation | no unknown control output | pass on RTL, synthesized and routed netlists | pass3, 4aff1cd; routed netlist with 31e6f9c |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 449.2 ps, estimate, missed after three designs | pass4c (`runs/closure-clocks.rst`) |
+| skew within a domain, SS | 80 ps | 54.5 / 50.8 ps (core / h), estimate; clk_q 359.7 to 490.4 ps with its SRAMs | pass4b, 4bc38f7 |
+| cross-ratio alignment, worst pair | 80 ps at both corners | means of the three clocks within 9 ps (estimate); per pair not yet measured on the new trees | pass4b, 4bc38f7 |
+| scan shift simulation, 8 chains | every bit after the chain length | pass on pass3; not run on pass4b | pass3, 4aff1cd |
+| four-state reset simulation | no unknown control output | pass on the RTL with the reset copies | reset-rtl, 43f4740 |
 
-Open: the cell count is over the specification's ceiling, because each
-channel takes four samples a core cycle into 16 saturating sums (about
-14,400 cells a channel). Clock insertion, skew and cross-ratio alignment miss
-their targets (review row R6; the frozen RTL's shallower trees are measured
-in `runs/rtl-freeze.rst` from placement only). The setup misses come from the
-core reset launched at the end of the root delay chain, and the hold, slew and
-capacitance misses are for the ECO stage (`make eco`), which has been tried
-only on a global-routed database.
+Open: insertion delay misses its target in all three tree designs (the
+trunk, mux and gate take about 140 ps before the tree starts, and the tree
+must cross 227 um to the farthest corner). pass4b's routed database carries
+18 rect-only violations, which the flow avoids from pass4c on (not yet
+routed), and slew misses on the cloned gates' test-enable nets, which the
+ECO stage repairs and the clock stage does not yet prevent. The whole
+sign-off run, gatesim, equiv, rtl, the clock report at both corners and the
+scan simulation wait for a routed pass of the current flow. A clk_h reset
+during a pass can lose a capture armed right after it (review row R19).
 
 ## Using the repository
 
