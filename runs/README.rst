@@ -110,12 +110,13 @@ measured. The records below the table give the cause and the fix.
      - not recorded
    * - pass4b
      - 4bc38f7 (frozen RTL with reset copies, 43f4740)
-     - detailed route, then the ECO stage (``closure-clocks.rst``,
-       ``route-memory.rst``)
-     - +0.17 after global route (placement and global-route estimate);
-       -42.1 on the routed database (extracted, functional mode)
-     - -550.4 over 27 endpoints (extracted)
-     - 3,343 hold cells (func), 0 (shift); func +4.1 after shift repair
+     - ECO stage; its final routing left 266 nets open (``closure-clocks.rst``,
+       ``route-memory.rst``, ``cross-ratio-pass4b.txt``)
+     - +0.17 after global route (estimate); -42.1 on the routed database and
+       +9.5 after the ECO repairs (the flow's extraction, functional mode)
+     - -550.4 over 27 endpoints before the ECO repairs, 0 after
+     - 3,343 hold cells (func), 0 (shift); at FF on the routed database -12.3
+       func, +12.8 shift; +5.0 func after the ECO repairs
      - 0
      - 18 rect-only on three double-width clock nets, after 64 iterations
        (73 min, 23.9 GB peak)
@@ -158,3 +159,5 @@ Records
   three designs against the clock targets
 - ``route-memory.rst``: where detailed routing's memory went, and the
   halved memory and time of pass4b
+- ``cross-ratio-pass4b.txt``: the cross-ratio alignment summary of pass4b's
+  routed database at both corners

@@ -134,8 +134,49 @@ double spacing alone.
 Cloning the enable gates put up to 22 gates on one test-enable net that the
 placement stage had buffered for one, and the extracted routed database of
 pass4b showed 2,027 pins over the slew limit, mostly gate SE pins at up to
-959 ps. The ECO stage's repair works on them; the clock stage should repair
-the gates' enable and test-enable nets itself after cloning.
+959 ps. The ECO stage's repair did not see them on its own estimate and
+left 1,986 at SS; the clock stage must buffer the gates' enable and
+test-enable nets itself after cloning.
 
-Still open: the extracted figures on a routed database, the clock report
-at both corners (alignment per pair), and design C through routing.
+Routed and extracted
+--------------------
+
+The clock report (``make targets``) was run on pass4b's detailed-routed
+database (design B), with the parasitics that the ECO stage's first step
+extracted from it::
+
+  PASS  skew:clk_core: 69.4 ps over 15636 registers at the slow corner (383.3 to 452.7 ps), limit 80 ps
+  PASS  skew:clk_h: 72.9 ps over 4557 registers at the slow corner (401.8 to 474.7 ps), limit 80 ps
+  FAIL  skew:clk_q: 104.4 ps over 298 registers at the slow corner (338.0 to 442.3 ps), limit 80 ps
+  FAIL  insertion:clk_core: max 452.7 ps at the slow corner, registers and SRAMs, limit 350 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - clk_core
+     - clk_h
+     - clk_q
+   * - Insertion, max at SS (limit 350 / 420 / 420)
+     - 452.7
+     - 474.7
+     - 466.8 (SRAM)
+   * - Skew at SS (limit 80)
+     - 69.4
+     - 72.9
+     - 104.4
+   * - Skew at FF (limit 80)
+     - 41.9
+     - 50.6
+     - 62.7
+
+Cross-ratio alignment is within 80 ps for all six clock pairs at both
+corners (worst 75.0 ps, clk_q to clk_core at SS; pass3: 2 of 6 at SS, worst
+-269.3 ps). The summary is kept in ``cross-ratio-pass4b.txt``. Skew of clk_q
+at SS is the one skew miss: its 298 registers hang on 32 leaf drivers, and
+the earliest (338.0 ps) are the ingest's capture registers on small clusters
+whose gates reached the smallest size. Insertion misses in every clock.
+
+Still open: design C (clocks on M5 to M7, SRAM gates sized) through
+detailed routing, the clk_q skew at SS, and insertion against the
+specification's 350 ps and 420 ps.

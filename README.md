@@ -10,7 +10,9 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the routed database of run pass3 by unit.
+The picture shows the cells of the detailed-routed database of run pass4b,
+each channel in its own colour, with the snapshot SRAMs along the north edge
+and the orbit and fix SRAMs in the south-west.
 
 The design is not signed off. The last whole `signoff run` (pass3,
 `runs/full-pass.rst`) ended in SIGNOFF FAIL on size, rtl, slack and
@@ -19,8 +21,10 @@ electrical. Since then the specification's size ceiling was corrected
 through one registered copy per unit, the BeiDou residual was fixed, every
 signal port has a buffer, and the clock trees were rebuilt to an insertion
 budget. Run pass4b took that design through detailed routing (18 rect-only
-router violations left on three clock nets) and into the ECO stage; no whole
-`signoff run` has been made on it yet. Each known miss is a row of
+router violations left on three clock nets) and the ECO stage's repairs,
+whose last step, detailed routing of the changed nets, failed with 266 nets
+left open, so pass4b has no GDS and no whole `signoff run` has been made on
+it. Each known miss is a row of
 `signoff/pending`.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
@@ -49,27 +53,28 @@ placement or global routes, not extracted ones.
 | RTL against the routed netlist (`rtl`) | pass | fail on pass3 (RTL of 0f6ca96); not run on the current RTL | pass3, 4aff1cd |
 | logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass4b synthesis, 43f4740 |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| setup WNS, SS | 0 ps | -42.1 ps over 27 endpoints, extracted, before the ECO stage | pass4b, 4bc38f7 |
-| hold at FF | 0 ps | met after repair on the placed trees with 3,343 cells (func), 0 (shift), estimate; not measured extracted | pass4b, 4bc38f7 |
-| slew, capacitance, port buffers | none over | 2,027 slew pins before the ECO stage (mostly cloned gates' SE pins), 0 capacitance pins, extracted; every switching port buffered (flow's own check) | pass4b, 4bc38f7 |
+| setup WNS, SS | 0 ps | +9.5 ps after the ECO stage (-42.1 ps over 27 endpoints before), the flow's extraction | pass4b, 4bc38f7 with c80e105's ECO fix |
+| hold WNS at FF | 0 ps | +5.0 ps func after the ECO stage (-12.3 ps on 183 endpoints before), +12.8 ps shift with no repair, the flow's extraction; 3,343 hold cells before routing | pass4b, 4bc38f7 with c80e105's ECO fix |
+| slew, capacitance, port buffers | none over | 1,986 slew pins at SS and 2,234 at FF after the ECO stage, mostly SE pins of cloned enable gates (repair does not see them on its estimate); 0 capacitance pins; every switching port buffered (flow's own check) | pass4b, 4bc38f7 with c80e105's ECO fix |
 | router violations | 0 | 18 rect-only, on three double-width clock nets | pass4b, 4bc38f7 |
 | DRC, LVS | clean | 0 in 108 windows, pass; not run on pass4b | pass3, 4aff1cd |
 | detailed routing, 8 threads | fits the machine | 73 min, 23.9 GB peak (pass3: 2 h 25 min, 47.5 GB) | pass4b, 4bc38f7 (`runs/route-memory.rst`) |
 | static IR drop | 3% per rail | 0.83% (5.8 mV), SRAM power an estimate | power3-dc60250 |
 | power in the workload, TT | none | 44.1 mW, SRAM power an estimate | power3-dc60250 |
 | SLVT share of cells | at most 25% | 16.4% | pass3, 4aff1cd |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 449.2 ps, estimate, missed after three designs | pass4c (`runs/closure-clocks.rst`) |
-| skew within a domain, SS | 80 ps | 54.5 / 50.8 ps (core / h), estimate; clk_q 359.7 to 490.4 ps with its SRAMs | pass4b, 4bc38f7 |
-| cross-ratio alignment, worst pair | 80 ps at both corners | means of the three clocks within 9 ps (estimate); per pair not yet measured on the new trees | pass4b, 4bc38f7 |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 452.7 / 474.7 / 466.8 ps (core / h / q), extracted, missed after three designs; design C 449.2 ps (estimate) | pass4b, 4bc38f7; pass4c (`runs/closure-clocks.rst`) |
+| skew within a domain | 80 ps at both corners | SS 69.4 / 72.9 / 104.4 ps, FF 41.9 / 50.6 / 62.7 ps (core / h / q), extracted; clk_q at SS missed | pass4b, 4bc38f7 |
+| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 75.0 ps (clk_q to clk_core, SS), extracted (`runs/cross-ratio-pass4b.txt`) | pass4b, 4bc38f7 |
 | scan shift simulation, 8 chains | every bit after the chain length | pass on pass3; not run on pass4b | pass3, 4aff1cd |
-| four-state reset simulation | no unknown control output | pass on the RTL with the reset copies | reset-rtl, 43f4740 |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | resetsim-43f4740 (netlist of pass4b) |
 
 Open: insertion delay misses its target in all three tree designs (the
 trunk, mux and gate take about 140 ps before the tree starts, and the tree
-must cross 227 um to the farthest corner). pass4b's routed database carries
+must cross 227 um to the farthest corner), and clk_q's skew at SS misses by
+24 ps. The ECO stage's final routing leaves nets open on a routed database. pass4b's routed database carries
 18 rect-only violations, which the flow avoids from pass4c on (not yet
-routed), and slew misses on the cloned gates' test-enable nets, which the
-ECO stage repairs and the clock stage does not yet prevent. The whole
+routed), and slew misses on the cloned gates' test-enable nets, which neither the
+clock stage nor the ECO stage's repair sees on its own estimate. The whole
 sign-off run, gatesim, equiv, rtl, the clock report at both corners and the
 scan simulation wait for a routed pass of the current flow. A clk_h reset
 during a pass can lose a capture armed right after it (review row R19).
