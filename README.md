@@ -106,7 +106,7 @@ Python 3 with NumPy runs the reference model.
 lock,design,bench,mutants,coverage`, the flow through placement (which stops on
 an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
 or an unconnected supply pin), `signoff run --early` on the placed database,
-and the floorplan and scan check. It took about 25 minutes in run ci-e5a96b9.
+and the floorplan and scan check. It took about 25 minutes in run ci-79364c9.
 Each flow stage is redone only when the content of its inputs changes.
 
 The clock report (`make targets`) is the project's own check of the targets
