@@ -335,6 +335,15 @@ foreach net $spaced_nets {
 }
 puts "cts: [llength $spaced_nets] nets on double spacing"
 
+# Repair the nets that the copies widened
+# A copy of an enable gate shares the gate's enable and test-enable nets, so
+# those nets now reach clusters across a channel. The flow SDC leaves the scan
+# enable free, so this repair sees the test-enable nets, which both sign-off
+# modes hold constant and every later repair skips (up to 996 ps of slew at
+# SS on 120-pin test-enable nets in run pass4b).
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+
 # Legalize the tree cells
 global_connect
 detailed_placement

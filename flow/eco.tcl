@@ -6,13 +6,16 @@
 # clocks the slow corner's source latency at the fast corner too, so the
 # repairs would chase hold misses that sign-off, one corner at a time, does
 # not see. Setup, slew and capacitance are repaired at the slow corner, hold
-# at the fast corner in each mode. Hold repair at the fast corner alone does
+# at the fast corner in each mode. Slew and capacitance are repaired first
+# under the flow SDC, which leaves the scan enable free: both sign-off modes
+# hold it constant, and repair skips a constant net. Hold repair at the fast corner alone does
 # not see setup at the slow one, and on the global-routed database its
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
 set step $::env(ECO_STEP)
 set steps {
-  design {slow crepe_hse_func.sdc 5_2_route.odb 5_3_eco_design.odb}
+  electrical {slow crepe_hse_flow.sdc 5_2_route.odb 5_3_eco_electrical.odb}
+  design {slow crepe_hse_func.sdc 5_3_eco_electrical.odb 5_3_eco_design.odb}
   hold   {fast crepe_hse_func.sdc 5_3_eco_design.odb 5_3_eco_hold.odb}
   shift  {fast crepe_hse_shift.sdc 5_3_eco_hold.odb 5_3_eco_shift.odb}
   setup  {slow crepe_hse_func.sdc 5_3_eco_shift.odb 5_3_eco_setup.odb}
@@ -94,9 +97,24 @@ if {$step eq "route"} {
     error "dry run stopped ahead of detailed_route, $output not written"
   }
 
-  # Route the nets whose wires were taken off
-  # The layers come from set_routing_layers in the stage setup, as in the
-  # main detailed routing.
+  # Route every signal net again on its guides
+  # A detailed_route on the routed database, with only the changed nets'
+  # wires taken off, left 266 nets open (checkConnectivity) in run pass4b,
+  # and stopped with a segmentation fault at 29.6 GB when it was run again.
+  # Every signal net's wires are therefore taken off, and the router follows
+  # the guides: those of the unchanged nets are the main global route's, and
+  # those of the changed nets the ECO steps' incremental global routes. The
+  # layers come from set_routing_layers in the stage setup.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  progress "wires taken off $unwired nets"
   detailed_route \
     -output_drc $reports/eco_route_drc.rpt \
     -droute_end_iter 64 \
@@ -169,6 +187,10 @@ for {set round 1} {$round <= 2} {incr round} {
   # changed nets again at the end.
   global_route -start_incremental
   switch $step {
+    electrical {
+      repair_design
+      progress "round $round, repair_design"
+    }
     design {
       repair_design
       progress "round $round, repair_design"

@@ -97,7 +97,7 @@ $(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl co
 $(SIGNATURES)/detail_route.sha: $(DESIGN_DIR)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/eco.sha: $(DESIGN_DIR)/5_2_route.odb flow/eco.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/eco.sha: $(DESIGN_DIR)/5_2_route.odb flow/eco.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc constraints/crepe_hse_flow.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/finish.sha: $(DESIGN_DIR)/5_3_eco.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
@@ -164,7 +164,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(SIGNATURES)/detail_route.sha
 # ECO on the routed database
 # Each step is a session of its own with one corner loaded, and writes a
 # database for the next.
-ECO_STEPS = design hold shift setup route
+ECO_STEPS = electrical design hold shift setup route
 $(DESIGN_DIR)/5_3_eco.odb: $(SIGNATURES)/eco.sha
 	for step in $(ECO_STEPS); do \
 	  ECO_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/5_3_eco_$$step.log flow/eco.tcl || { rm -f $@; exit 1; }; \
