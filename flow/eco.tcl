@@ -8,7 +8,10 @@
 # not see. Setup, slew and capacitance are repaired at the slow corner, hold
 # at the fast corner in each mode. Slew and capacitance are repaired first
 # under the flow SDC, which leaves the scan enable free: both sign-off modes
-# hold it constant, and repair skips a constant net. Hold repair at the fast corner alone does
+# hold it constant, and repair skips a constant net. Repair sizes a net's
+# buffers from its own estimate, which runs shorter than the routed wires
+# (222 pins stayed up to 46 ps over on run pass4b without a margin), so it
+# works to a margin of 20%. Hold repair at the fast corner alone does
 # not see setup at the slow one, and on the global-routed database its
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
@@ -188,7 +191,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   switch $step {
     electrical {
-      repair_design
+      repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
     }
     design {
