@@ -288,6 +288,9 @@ module crepe_hse_tb;
   // Driver and checker procedures
   // Write no break or continue in a loop that waits. Verilator 5 then loses
   // every update of the method's local variables when the loop ends.
+  // In a loop that waits, update a count or flag that the loop carries only
+  // after the last task call of the body that waits. Verilator 5.046
+  // otherwise reads its value from before the loop once the loop ends.
   class bench_driver;
 
     // Reporting
@@ -2347,11 +2350,55 @@ module crepe_hse_tb;
       check_engine();
     endtask
 
+    // Write MEM_CMD and assert a reset 'offset' root cycles after the clk_h
+    // edge that accepts the write
+    static task automatic reset_in_memory_command(input logic [31:0] command, input bit core, input bit h, input bit q,
+                                                  input int offset);
+      string operation;
+      int    length;
+      int    accepted;
+      operation = command == MEM_CMD_WRITE ? "write" : "read";
+      length = core ? CORE_RESET_CYCLES : h ? H_RESET_CYCLES : Q_RESET_CYCLES;
+
+      // Write and reset in parallel
+      accepted = writes_accepted;
+      fork
+        begin
+          logic [1:0] response;
+          bit lost;
+          h_tick();
+          axi_write_now(MEM_CMD_ADDRESS, command, 4'hF, response, lost);
+          if (!lost)
+            expect_equal({"MEM_CMD ", operation, " response"}, response, OKAY);
+        end
+        begin
+          wait (writes_accepted != accepted);
+          repeat (offset) @(posedge clk_in);
+          #(period_ns * 0.3);
+          rst_core_n = !core;
+          rst_h_n = !h;
+          rst_q_n = !q;
+          -> drive_changed;
+          if (core || q)
+            capture_state = CAPTURE_IDLE;
+          #(period_ns * 0.1);
+          check_blocked($sformatf("at a%s%s%s reset %0d root cycles into a memory %s",
+                                  core ? " core" : "", h ? " h" : "", q ? " q" : "", offset, operation));
+          #(period_ns * length - period_ns * 0.1);
+          rst_core_n = 1'b1;
+          rst_h_n = 1'b1;
+          rst_q_n = 1'b1;
+          -> drive_changed;
+        end
+      join
+    endtask
+
     // Reset across a memory window read, one root cycle later each time,
     // counted from the clk_h edge that accepts the MEM_CMD write
     static task automatic memory_crossing_sweep(input bit h, input bit q, input int cycles);
       logic [63:0] word;
       logic [63:0] data;
+      logic [63:0] fresh;
       logic [31:0] status;
       int          errors;
       word = {$urandom, $urandom};
@@ -2359,38 +2406,18 @@ module crepe_hse_tb;
       memory_write(301, ~word);
       errors = 0;
       for (int offset = 0; offset < cycles; offset++) begin
-        int accepted;
         write_register(MEM_ADDR_ADDRESS, 300);
-        accepted = writes_accepted;
-        fork
-          begin
-            logic [1:0] response;
-            bit lost;
-            h_tick();
-            axi_write_now(MEM_CMD_ADDRESS, MEM_CMD_READ, 4'hF, response, lost);
-            if (!lost)
-              expect_equal("MEM_CMD response", response, OKAY);
-          end
-          begin
-            wait (writes_accepted != accepted);
-            repeat (offset) @(posedge clk_in);
-            #(period_ns * 0.3);
-            if (h) rst_h_n = 1'b0;
-            if (q) rst_q_n = 1'b0;
-            -> drive_changed;
-            if (q) capture_state = CAPTURE_IDLE;
-            #(period_ns * 0.1);
-            check_blocked($sformatf("at a reset %0d root cycles into a memory read", offset));
-            #(period_ns * (h ? H_RESET_CYCLES : Q_RESET_CYCLES) - period_ns * 0.1);
-            rst_h_n = 1'b1;
-            rst_q_n = 1'b1;
-            -> drive_changed;
-          end
-        join
+        reset_in_memory_command(MEM_CMD_READ, 1'b0, h, q, offset);
         h_ticks(20);
         wait_memory(status);
         read_register(MEM_RDATA_LO_ADDRESS, data[31:0]);
         read_register(MEM_RDATA_HI_ADDRESS, data[63:32]);
+
+        // A fresh read must not see a stale answer
+        memory_read(301, fresh);
+        expect_equal($sformatf("read after a reset at %0d", offset), fresh, ~word);
+
+        // Judge the cut read
         if (h) begin
           expect_equal($sformatf("MEM_STATUS after an h reset at %0d", offset), status[1:0], 2'b00);
           expect_equal($sformatf("MEM_RDATA after an h reset at %0d", offset), data, 64'h0);
@@ -2400,10 +2427,6 @@ module crepe_hse_tb;
         end else begin
           expect_equal($sformatf("MEM_RDATA after a q reset at %0d without ERROR", offset), data, word);
         end
-
-        // A fresh read must not see a stale answer
-        memory_read(301, data);
-        expect_equal($sformatf("read after a reset at %0d", offset), data, ~word);
       end
       if (q) begin
         if (errors == 0)
@@ -2423,13 +2446,13 @@ module crepe_hse_tb;
       logic [63:0] new_word;
       logic [63:0] guard;
       logic [63:0] data;
+      logic [63:0] neighbour;
       int          done_count;
       int          first_done;
       done_count = 0;
       first_done = -1;
       guard = {$urandom, $urandom};
       for (int offset = 0; offset < cycles; offset++) begin
-        int accepted;
         old_word = {$urandom, $urandom};
         new_word = ~old_word;
         memory_write(310, old_word);
@@ -2437,33 +2460,14 @@ module crepe_hse_tb;
         write_register(MEM_ADDR_ADDRESS, 310);
         write_register(MEM_WDATA_LO_ADDRESS, new_word[31:0]);
         write_register(MEM_WDATA_HI_ADDRESS, new_word[63:32]);
-        accepted = writes_accepted;
-        fork
-          begin
-            logic [1:0] response;
-            bit lost;
-            h_tick();
-            axi_write_now(MEM_CMD_ADDRESS, MEM_CMD_WRITE, 4'hF, response, lost);
-            if (!lost)
-              expect_equal("MEM_CMD write response", response, OKAY);
-          end
-          begin
-            wait (writes_accepted != accepted);
-            repeat (offset) @(posedge clk_in);
-            #(period_ns * 0.3);
-            rst_core_n = 1'b0;
-            -> drive_changed;
-            capture_state = CAPTURE_IDLE;
-            #(period_ns * 0.1);
-            check_blocked($sformatf("at a core reset %0d root cycles into a memory write", offset));
-            #(period_ns * CORE_RESET_CYCLES - period_ns * 0.1);
-            rst_core_n = 1'b1;
-            -> drive_changed;
-          end
-        join
+        reset_in_memory_command(MEM_CMD_WRITE, 1'b1, 1'b0, 1'b0, offset);
         h_ticks(20);
         check_register($sformatf("MEM_STATUS after a core reset at %0d", offset), MEM_STATUS_ADDRESS, 32'h0, 32'h3);
         memory_read(310, data);
+        memory_read(311, neighbour);
+        expect_equal($sformatf("memory word next to a write cut by a core reset at %0d", offset), neighbour, guard);
+
+        // Judge the cut write
         if (data === new_word) begin
           done_count++;
           if (first_done < 0)
@@ -2475,8 +2479,6 @@ module crepe_hse_tb;
           fail($sformatf("memory word 0x%016h after a core reset %0d root cycles into its write, old 0x%016h, new 0x%016h",
                          data, offset, old_word, new_word));
         end
-        memory_read(311, data);
-        expect_equal($sformatf("memory word next to a write cut by a core reset at %0d", offset), data, guard);
       end
       if (done_count == 0 || done_count == cycles)
         fail($sformatf("memory write done at %0d of %0d core reset offsets, expected some of each", done_count, cycles));
