@@ -39,7 +39,7 @@ cts: $(DESIGN_DIR)/4_cts.odb
 route: $(DESIGN_DIR)/5_2_route.odb
 eco: $(DESIGN_DIR)/5_3_eco.odb
 final: $(DESIGN_DIR)/6_final.gds
-views: $(DESIGN_DIR)/views/crepe_hse_slow.lib $(DESIGN_DIR)/views/crepe_hse_fast.lib
+views: $(DESIGN_DIR)/views/crepe_hse_slow.lib $(DESIGN_DIR)/views/crepe_hse_fast.lib $(DESIGN_DIR)/views/crepe_hse_cross_ratio.txt
 
 # Stage signatures
 # A signature holds the hash of every script, input and setting of its stage
@@ -200,6 +200,14 @@ $(DESIGN_DIR)/6_final.gds: $(SIGNATURES)/gds.sha
 # does not take the slow corner's clock-to-output.
 $(DESIGN_DIR)/views/crepe_hse_%.lib: $(DESIGN_DIR)/6_final.gds flow/views.tcl
 	VIEW_CORNER=$* $(OPENROAD) -log $(DESIGN_DIR)/logs/7_views_$*.log flow/views.tcl || { rm -f $@; exit 1; }
+
+# Write the per-pair alignment report at both corners
+# The clock report also judges the clock targets, whose verdict belongs to
+# make targets, so only a missing report fails here.
+$(DESIGN_DIR)/views/crepe_hse_cross_ratio.txt: $(DESIGN_DIR)/6_final.gds scripts/targets.sh scripts/clock_report.tcl
+	mkdir -p $(DESIGN_DIR)/views
+	DESIGN_DIR=$(DESIGN_DIR) REPORT_DIR=$(DESIGN_DIR)/views_clock bash scripts/targets.sh || true
+	cp $(DESIGN_DIR)/views_clock/cross_ratio.txt $@
 
 # Floorplan and scan targets
 check-floorplan: $(DESIGN_DIR)/3_place.odb
