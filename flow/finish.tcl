@@ -1,6 +1,6 @@
 # Fill and final views
 
-read_db $::env(DESIGN_DIR)/5_3_eco.odb
+read_db $::env(DESIGN_DIR)/5_4_vt_swap.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # Fill the empty sites

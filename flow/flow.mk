@@ -100,7 +100,10 @@ $(SIGNATURES)/detail_route.sha: $(DESIGN_DIR)/5_1_global_route.odb flow/detail_r
 $(SIGNATURES)/eco.sha: $(DESIGN_DIR)/5_2_route.odb flow/eco.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc constraints/crepe_hse_flow.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/finish.sha: $(DESIGN_DIR)/5_3_eco.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/vt_swap.sha: $(DESIGN_DIR)/5_3_eco.odb flow/vt_swap.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
+	$(call signature)
+
+$(SIGNATURES)/finish.sha: $(DESIGN_DIR)/5_4_vt_swap.odb flow/finish.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/gds.sha: $(DESIGN_DIR)/6_final.def $(KLAYOUT_LEFS) $(CELL_GDS) FORCE
@@ -168,6 +171,12 @@ ECO_STEPS = electrical design hold shift setup route
 $(DESIGN_DIR)/5_3_eco.odb: $(SIGNATURES)/eco.sha
 	for step in $(ECO_STEPS); do \
 	  ECO_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/5_3_eco_$$step.log flow/eco.tcl || { rm -f $@; exit 1; }; \
+	done
+
+# Swap threshold flavours on the routed database
+$(DESIGN_DIR)/5_4_vt_swap.odb: $(SIGNATURES)/vt_swap.sha
+	for step in find apply; do \
+	  VT_SWAP_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/5_4_vt_swap_$$step.log flow/vt_swap.tcl || { rm -f $@; exit 1; }; \
 	done
 
 # The DEF and netlist come with the database
