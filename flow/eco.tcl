@@ -127,6 +127,15 @@ if {$step eq "route"} {
   check_antennas -report_file $reports/antenna_eco.rpt
   progress "check_antennas"
 
+  # Write the database ahead of extraction
+  # extract_parasitics drops the router's patches, and a database written
+  # after it failed sign-off's DRC in run pass5 (35,189 V1.M2.EN.2 markers
+  # of 85,464 in its windows).
+  check_macros
+  check_supplies
+  write_db $design_dir/$output
+  progress "$output written"
+
   # Report the slow corner on the new wires
   set spef $design_dir/5_3_eco_$step.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -135,11 +144,6 @@ if {$step eq "route"} {
   report_eco routed
   report_check_types -max_slew -max_capacitance -violators
   progress "extraction and report"
-
-  check_macros
-  check_supplies
-  write_db $design_dir/$output
-  progress "$output written"
   exit
 }
 
