@@ -2,12 +2,16 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it. A second review added the cases R1 to R4.
-The rows from R5 on record faults found later in the specification and the
-design. R10 to R18 come from a review of the core reset sequence with its
-reset copies, and R19 from a probe of requests that meet. Each row gives the failing case, its severity, the fix that
-the specification now carries, and the bench run or flow run that covers it.
-Bench runs are named by their ``+test`` argument.
+working concrete cases through it (rows DR1 to DR9). A second review added
+the cases R1 to R4. The rows from R5 on record faults found later in the
+specification and the design. R10 to R18 come from a review of the core reset
+sequence with its reset copies, and R19 from a probe of requests that meet.
+
+Each row gives the failing case, its severity, the fix that the specification
+now carries, and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` argument, and you find the cases that each run loads
+in the document Test cases. A row whose last column starts with "Not
+covered" or "Open" has no run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +47,18 @@ Bench runs are named by their ``+test`` argument.
      - high
      - Coherent sums close at every code epoch, and I squared plus Q squared
        is accumulated into eight tap powers by one squarer per channel.
-     - ``correlator`` (BeiDou D1 at every NH phase, GPS bit edge, 500 Hz)
+     - ``correlator_beidou`` (case ``pass_beidou_nh``, BeiDou D1 at every
+       NH phase) and ``correlator_gps`` (case ``pass_gps``, GPS bit edges
+       mid-snapshot and 500 Hz carrier errors)
    * - DR4
      - Nothing set the Gold generator to the predicted chip, and slewing it
        takes longer than the time between passes.
      - high
      - The predictor computes the generator states at the start chip by
        jump-ahead over GF(2) and loads them with the shadow registers.
-     - ``startchips`` (chips 0, 1, 1,022 and 2,045)
+     - ``correlator_gps`` (cases ``pass_gps`` and ``predict_gps``, start
+       chips 0, 1 and 1,022, and ``predict_beidou``, start chip 2,045) and
+       ``correlator_beidou`` (case ``pass_beidou_nh``, start chip 2,045)
    * - DR5
      - The snapshot start is known to one capture word and the clock bias to
        milliseconds, so every channel misses the tap window by one common
@@ -63,24 +71,26 @@ Bench runs are named by their ``+test`` argument.
      - The core left reset before the divided domains had seen a clock edge,
        and acted on their stale or power-up state.
      - high
-     - Release is sequenced: the divided clocks restart on a stated root edge,
-       both divided domains are cleared, and the core logic is released last.
-     - ``reset_core``, ``reset_all``
+     - Release is sequenced. The divided clocks restart on a stated root
+       edge, both divided domains are cleared, and the core logic is released
+       last.
+     - ``reset_alone``, ``reset_together``, ``reset_random`` and
+       ``reset_crossing``, and the four-state reset simulation
    * - DR7
      - The ports carried no divided clock or phase, so an AXI input could be
        left 91 ps instead of 976 ps.
      - high
      - ``clk_h_out`` and ``clk_q_out`` are forwarded, and the AXI and ingest
        budgets count from them.
-     - sign-off timing in ``func`` mode; the bench drives the ports from the
-       forwarded clocks
+     - sign-off timing in ``func`` mode, and the bench, which drives the
+       ports from the forwarded clocks
    * - DR8
      - Eight chains balanced within 10%, each in one domain, cannot be built,
        because the clk_q domain has about 300 flops.
      - medium
      - Chains are balanced over all flops and change domain through a
        lockup latch.
-     - scan shift simulation; the floorplan and scan check in CI
+     - scan shift simulation, and the floorplan and scan check in CI
    * - DR9
      - Charging the stated SRAM power as ``macro_mw`` on top of the SRAM's own
        Liberty power runs the IR check at about three times the stated load.
@@ -96,7 +106,10 @@ Bench runs are named by their ``+test`` argument.
      - The last fragment closes at pass end, and the dump copy waits for the
        squarer. Fragments shorter than 32 cycles are dropped, so the squarer
        is always free.
-     - ``correlator`` (start chip 512 case), ``startchips``
+     - ``correlator_gps`` and ``correlator_beidou``, which compare every
+       pass's tap powers with the model, with start chips 0, 1, 1,022 and
+       2,045 that leave fragments shorter than 32 cycles at the start or
+       end of a pass
    * - R2
      - An asynchronously asserted reset reached synchronous-reset logic inside
        its setup window, so registers of one transfer could take different
@@ -104,14 +117,15 @@ Bench runs are named by their ``+test`` argument.
      - high
      - Assertion is synchronized as well as release (a third, plain stage),
        and only the port blocking uses the asynchronous output.
-     - ``reset_h``, ``reset_q`` (assertion swept over the root phases)
+     - ``reset_crossing`` (h, q and core resets asserted at every root
+       phase of a crossing transfer)
    * - R3
      - After a core reset the divided domains' stale reports released the
        core logic before those domains were cleared.
      - high
      - The core logic stays in reset for 16 root cycles after the phase
        counter restarts before the reports are read.
-     - ``reset_core``, ``reset_all`` (random start state)
+     - ``reset_random`` (random start state) and ``reset_together``
    * - R4
      - A fix with four satellites or a failed search had no defined end and
        could overwrite the last fix.
@@ -138,8 +152,9 @@ Bench runs are named by their ``+test`` argument.
      - The channel gate is removed. Its idle condition is part of the enable
        of every register group in the channel, so a channel register has two
        levels of gating, the core gate and its group's enable gate.
-     - clock report (``make targets``), not yet run on this structure;
-       bench, ``rtl`` check
+     - clock report (``make targets``) on the routed database of run
+       pass4b, with clk_core skew 69.4 ps (met) and insertion 452.7 ps
+       (still over 350 ps), the bench, and the ``rtl`` check
    * - R7
      - With the channel gate removed, an idle channel's enable gates (23,
        and 2 in ``u_gold``) and four ungated flops (``dump_pending``,
@@ -149,16 +164,19 @@ Bench runs are named by their ``+test`` argument.
      - low
      - Accepted, because the tree depth of R6 needs it. The power check
        measures it on the next routed pass.
-     - ``power`` check
+     - Not covered yet. The ``power`` check has run only on pass3, whose
+       channels still had their gate.
    * - R8
      - The enables of the channel's new clock gates are longer than the old
-       channel gate's: 13 cells and 429 ps to the ``u_gold`` gate, 9 cells to
-       the commit group's gate (channel alone at SS, ideal clocks), and the
-       launching flops are now one gate deeper than the gate they feed.
+       channel gate's. The enable of the ``u_gold`` gate is 13 cells and
+       429 ps deep and that of the commit group's gate 9 cells (channel alone
+       at SS, ideal clocks), and the launching flops are now one gate deeper
+       than the gate they feed.
      - medium
      - None yet. The gating checks are read on the next placed and routed
        databases.
-     - ``slack`` (clock gating checks)
+     - Not covered yet. The clock gating checks of ``slack`` have not been
+       read on a placed or routed database of the frozen RTL.
    * - R9
      - A BeiDou snapshot holds exactly two samples a chip (4.092 Msps against
        2,046 chips a millisecond), so every BeiDou peak has the same shape and
@@ -169,7 +187,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - For BeiDou the solver subtracts the grid offset, bits 30:24 of ``P0``
        read as a signed 7-bit number, and so measures the residual from the
-       centre of the half chip that holds the signal. The solver document
+       centre of the half chip that holds the signal. The Solver document
        gives the rule (section Peak and residual).
      - ``search`` (``search_beidou`` converges in 2 iterations, 48.0 m from
        the truth, with STATUS 0x0008020C, where the old solver gave
@@ -187,7 +205,7 @@ Bench runs are named by their ``+test`` argument.
      - An edge counts only if the port fell at least the second stage's
        clear-to-output delay plus the third stage's setup time before it.
        The lengths 5, 4 and 8 hold under that rule and stay as they were.
-     - not covered: the RTL bench cannot place an assertion inside a setup
+     - Not covered. The RTL bench cannot place an assertion inside a setup
        window, and no gate-level run with SDF is set up. Every bench reset
        falls at least 0.45 ``clk_in`` periods ahead of its first counted
        edge.
@@ -199,11 +217,11 @@ Bench runs are named by their ``+test`` argument.
        rising between the 5th and 6th edges, where the count holds it to
        the 20th).
      - low
-     - One rule: ``rst_core_logic`` falls on the later of the 20th edge and
+     - One rule holds. ``rst_core_logic`` falls on the later of the 20th edge and
        the edge after the later report falls, the copies one edge later, and
        the first core edge out of reset one edge after that.
-     - ``reset_together``, staggered releases: ``rst_h_n`` and then
-       ``rst_q_n`` released 0 to 24 edges after ``rst_core_n``, with the
+     - ``reset_together`` (staggered releases, ``rst_h_n`` and then
+       ``rst_q_n`` released 0 to 24 edges after ``rst_core_n``), with the
        edge of the first answer to a channel word read checked against the
        rule in each of the 50 releases
    * - R12
@@ -236,9 +254,9 @@ Bench runs are named by their ``+test`` argument.
        23rd edge, uses it only to clear CAPTURE_ERROR in a block reset, and
        takes no arm or word while it is 1, because the host interface sends
        no arm before ``rst_q`` has fallen.
-     - ``reset_together``, ARM_CAPTURE in the first cycle after a block
-       reset, captured from word 0 and checked through a pass;
-       ``reset_crossing``, ARM_CAPTURE sweep around a q reset
+     - ``reset_together`` (ARM_CAPTURE in the first cycle after a block
+       reset, captured from word 0 and checked through a pass) and
+       ``reset_crossing`` (ARM_CAPTURE sweep around a q reset)
    * - R14
      - With the phase at 0 or 1 after the last edge before a ``rst_core_n``
        assertion, no clk_q edge falls before the clocks stop, so ``rst_q``
@@ -246,13 +264,13 @@ Bench runs are named by their ``+test`` argument.
        (the 7th) clocks the clk_q registers from their frozen state. The
        interface said only that a transfer in flight is lost.
      - low
-     - The specification states what that edge does: ``rst_h`` is 1 on it,
+     - The specification states what that edge does. ``rst_h`` is 1 on it,
        so the orbit memory serves nothing, and ``block_q`` keeps the ingest
        idle. A memory window write is done if the orbit memory served it
        before its clock stopped and lost otherwise, and the word holds its
        old or its new value.
-     - ``reset_crossing``, memory write sweep: ``rst_core_n`` asserted 0 to
-       15 root cycles after a MEM_CMD write is accepted. The word read back
+     - ``reset_crossing`` (memory write sweep, ``rst_core_n`` asserted 0 to
+       15 root cycles after a MEM_CMD write is accepted). The word read back
        holds its old value up to offset 5 and the new one from 6 on, and the
        next word is unchanged.
    * - R15
@@ -267,8 +285,8 @@ Bench runs are named by their ``+test`` argument.
        groups, but all core registers leave reset on one edge only if every
        gated group in the core domain is clocked in reset.
      - low
-     - Stated for every unit of the core domain: a register group with both
-       a reset and an enable has the reset in its enable, so the gate that
+     - The rule is stated for every unit of the core domain. A register group
+       with both a reset and an enable has the reset in its enable, so the gate that
        synthesis gives it opens in reset.
      - ``reset_random`` (every channel word and tap power reads 0 after a
        reset from random inputs), ``reset_together`` (channel 3 word 0 reads
@@ -280,7 +298,7 @@ Bench runs are named by their ``+test`` argument.
        sent on the 23rd to be taken on the 24th would find it closed,
        because a registered enable opens the gate one edge late.
      - low
-     - ``core_enable`` is defined: it is loaded on every root edge with the
+     - ``core_enable`` is defined. It is loaded on every root edge with the
        wake levels of the sequencer, the host interface's channel window and
        the ingest, pass control's busy and ``rst_core_logic``. Each caller
        raises its level at least two root edges before its first event. The
@@ -302,10 +320,11 @@ Bench runs are named by their ``+test`` argument.
        has begun is aborted with CAPTURE_ERROR. The lost arm is stated
        rather than changed, because the host interface cannot see the reset
        before ``rst_q`` is set.
-     - ``reset_alone``, last word in six clk_q cycles around an h reset (four
-       stored, two not); ``reset_crossing``, ARM_CAPTURE from 12 root
-       cycles before to 30 after the fall of ``rst_q_n`` (30 captures run, 9
-       cut, 4 arms lost, later commands accepted in every trial)
+     - ``reset_alone`` (last word in six clk_q cycles around an h reset,
+       four stored and two not) and ``reset_crossing`` (ARM_CAPTURE from 12
+       root cycles before to 30 after the fall of ``rst_q_n``, with 30
+       captures run, 9 cut and 4 arms lost, and later commands accepted in
+       every trial)
    * - R19
      - After a clk_h reset during a pass, the pass is muted but the core
        replays it to the end. BUSY is 0, so ARM_CAPTURE is accepted, and the
@@ -314,9 +333,12 @@ Bench runs are named by their ``+test`` argument.
        the bench with an arm at the first cycle after the reset, 913 of
        1,024 words were lost with no error.
      - medium
-     - Open. The interface states a host rule (wait 2,048 clk_h cycles
-       after ``rst_h_n`` rises before ARM_CAPTURE). The fix in the RTL is to
+     - Open. The interface states a host rule, a wait after ``rst_h_n``
+       rises before ARM_CAPTURE (section Resets). The fix in the RTL is to
        refuse ARM_CAPTURE until the replay ends, which changes the frozen
        RTL and waits for its own run.
-     - ``reset_alone``, the waiting rule only; the loss itself is shown in a
-       scratch run, not in the bench
+     - Open. ``reset_alone`` covers the host rule only. It arms the capture
+       the stated wait after an h reset in a pass and checks the new
+       snapshot's tap powers, and a copy of the bench that waits 8 clk_h
+       cycles fails it. The loss itself is shown in a scratch run, not in
+       the bench.

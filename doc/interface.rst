@@ -1,8 +1,12 @@
 Crepe-HSE interface
 ===================
 
-This document specifies what is seen at the ports and registers of
-``crepe_hse``. The units, arithmetic and clocking are in the specification.
+You control ``crepe_hse`` through its AXI4-Lite slave and its interrupt
+``irq``, both on clk_h, and the front end's decimator feeds it sample words
+on clk_q. The block divides ``clk_in`` by 2 and by 4 itself and forwards both
+divided clocks, so your interface registers run on the block's own clocks.
+The units, arithmetic and clocking behind the ports are given in the
+Crepe-HSE specification.
 
 Ports
 -----
@@ -93,7 +97,7 @@ Ports
      - 64
      - clk_q
      - north
-     - sample word, 16 samples, oldest in bits 3:0
+     - sample word
    * - ``smp_valid``, ``smp_ready``
      - in, out
      - 1, 1
@@ -111,7 +115,8 @@ Ports
      - 1
      - static
      - west
-     - 1 in scan test: selects ``scan_clk``, bypasses dividers and resets
+     - 1 in scan test, selects ``scan_clk`` and bypasses the dividers and
+       resets
    * - ``scan_en``
      - in
      - 1
@@ -126,37 +131,21 @@ Ports
      - scan chain ends
 
 All AXI and ``irq`` timing counts from ``clk_h_out`` at its pin, and the
-``smp_`` timing from ``clk_q_out``. In the RTL the scan chains are not yet
-stitched: ``scan_out`` is 0 and ``scan_in`` is not read.
+``smp_`` timing from ``clk_q_out``. The budgets are given in the Crepe-HSE
+specification (section Port budgets). The scan chains are stitched in the
+flow, so in the RTL ``scan_out`` is 0 and ``scan_in`` is not read.
 
-The AXI slave accepts one write and one read at a time. A write completes when
-both the address and the data have been accepted. Reads and writes are
-independent, and when both complete in one clk_h cycle on the same register
-the read returns the value from before the write. A channel word is the
-exception, because the host interface serves the channel write first and the
-read then returns the new value. ``s_axi_wstrb`` is honoured
-on RW registers, byte by byte. Every response is OKAY (0), except an access to
+AXI4-Lite slave
+---------------
+
+The AXI slave accepts one write and one read at a time. A write completes
+when both the address and the data have been accepted. Reads and writes are
+independent. ``s_axi_wstrb`` is honoured on RW registers, byte by byte.
+Address bits 1:0 are ignored. Every response is OKAY (0), except an access to
 an unmapped address or a write to a read-only register, which returns SLVERR
 (2) and changes nothing. Unmapped are all addresses that the register table
 does not list, among them channel words 6 and 7 and every channel index from
-``NUM_CHANNELS`` on. ``awready``, ``wready``, ``arready``, ``bvalid``,
-``rvalid`` and ``irq`` are 0 from the assertion of ``rst_h_n`` or
-``rst_core_n`` until the first clk_h edge after the clk_h domain is released.
-A transfer that was in flight when the reset came is lost.
-
-A clk_h or clk_q domain is in reset from the first edge of its own clock after
-its port or ``rst_core_n`` falls until the third edge of its own clock after
-both have risen. The specification (section Resets) says which edges count.
-A memory window operation in flight when ``rst_core_n`` falls is either done,
-if the orbit memory served it before its clock stopped, or lost. No request
-from before the reset is served after the release, so an orbit or fix word
-holds its old value or the value written, never another.
-
-After ``rst_core_n`` rises between two ``clk_in`` edges, ``clk_h_out`` first
-rises on the 5th rising edge of ``clk_in`` and ``clk_q_out`` on the 7th (three
-edges for the core reset synchronizer, then the restart of the divider). The
-minimum length of each reset and the release of the core domain, edge by
-edge, are given in the Crepe-HSE specification, section Resets.
+``NUM_CHANNELS`` on. Reads of CMD and MEM_CMD return 0 with OKAY.
 
 Sample ingest
 -------------
@@ -166,6 +155,24 @@ A word is taken at a clk_q edge with ``smp_valid`` and ``smp_ready`` both 1.
 been taken, and 0 otherwise. The words are written to the snapshot in order,
 word 0 first. When the 1,024th word is taken the capture ends, and
 IRQ_STATUS.CAPTURE is set.
+
+A sample word holds 16 samples, the oldest in bits 3:0. Each sample holds I
+in bits 1:0 and Q in bits 3:2. Each of I and Q is sign and magnitude, with
+the sign in the upper bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of I (1:0) or Q (3:2)
+     - Value
+   * - 00
+     - +1
+   * - 01
+     - +3
+   * - 10
+     - -1
+   * - 11
+     - -3
 
 Registers
 ---------
@@ -188,7 +195,7 @@ Addresses are byte addresses. All registers are 32 bits wide.
    * - 0x004
      - CONFIG
      - RO
-     - see text
+     - 8
      - bits 7:0 ``NUM_CHANNELS``
    * - 0x008
      - CTRL
@@ -200,7 +207,7 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - WO
      -
      - bit 0 ARM_CAPTURE, bit 1 START, bit 2 PREDICT, bit 3 PASS, bit 4
-       ABORT (one command a write; write 1 to the bit)
+       ABORT (write 1 to one bit in each write)
    * - 0x010
      - STATUS
      - RO
@@ -260,7 +267,7 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - MEM_ADDR
      - RW
      - 0
-     - bits 10:0 word address: 0 to 1,023 orbit, 1,024 to 1,151 fix
+     - bits 10:0 word address, 0 to 1,023 orbit and 1,024 to 1,151 fix
    * - 0x044
      - MEM_WDATA_LO
      - RW
@@ -275,7 +282,7 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - MEM_CMD
      - WO
      -
-     - bit 0 READ, bit 1 WRITE; MEM_ADDR increments after each
+     - bit 0 READ, bit 1 WRITE
    * - 0x050
      - MEM_RDATA_LO
      - RO
@@ -312,68 +319,42 @@ registers and the geometry rows, without a pass. PASS runs one pass with the
 shadow registers as they stand. ABORT stops the engine after the pass in
 progress, with FAIL_CODE 7.
 
-A command that cannot be taken sets CMD_ERROR and IRQ_STATUS.ERROR and does
-nothing else: ARM_CAPTURE, START, PREDICT or PASS while BUSY, ARM_CAPTURE or
-START while CAPTURING, START or PASS without SNAPSHOT_VALID, a CMD write with
-more than one bit set, and a write to a channel's shadow register while BUSY.
-PASS is refused while CAPTURING because ARM_CAPTURE clears SNAPSHOT_VALID.
-PREDICT is taken while CAPTURING, because it uses neither the ingest nor the
-snapshot, and both run to their ends. So a capture and a pass meet on the
-snapshot only after a reset of the clk_h domain, as described below. A CMD
-write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
-whether the last CMD write with a bit set, or the last channel shadow write,
-was refused.
-STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends, or
-until a reset of the clk_q domain cuts it short or loses its arm.
-IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
-
-A reset of the clk_h domain alone clears SNAPSHOT_VALID, so the snapshot must
-be captured again. A capture in progress in the clk_q domain runs on. If its
-1,024th word is taken on or after the clk_h edge on which the clk_h domain
-leaves reset, the capture sets SNAPSHOT_VALID and IRQ_STATUS.CAPTURE as usual.
-If the word is taken earlier, the capture ends with neither, and it must be
-repeated.
-
-A reset of the clk_h domain alone during a pass stops its report, but the
-core domain replays the pass to its end, up to 4,096 core cycles after the
-reset, and the channels then dump its tap powers. A sample word that the
-ingest takes before that replay ends is counted but not stored, and the
-capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost words, you
-must wait 2,048 clk_h cycles after ``rst_h_n`` rises before ARM_CAPTURE.
-
-A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
-interface passes an accepted arm to the ingest on the first clk_q edge after
-the write response at which the clk_q domain is not in reset, and the ingest
-takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
-falls:
-
-.. list-table::
-   :header-rows: 1
-
-   * - The clk_q domain enters reset
-     - Outcome
-   * - before the arm is passed
-     - The arm waits with CAPTURING at 1, and the capture starts after the
-       reset.
-   * - on the clk_q edge that passes the arm
-     - The ingest is in reset when the arm arrives, so the arm is lost.
-       CAPTURING returns to 0, SNAPSHOT_VALID stays 0, and neither
-       CAPTURE_ERROR nor an interrupt is set, so you see the loss only in
-       STATUS.
-   * - on the clk_q edge that takes the arm, or later
-     - The capture is aborted, CAPTURE_ERROR is set, and SNAPSHOT_VALID
-       stays 0.
-
-CAPTURE_ERROR stays set until the ingest takes the next arm. The host
-interface does not sample it while the clk_q domain is in reset, and
-IRQ_STATUS.ERROR is set only when it sees CAPTURE_ERROR rise. So when a reset
-aborts a capture on the clk_q edge on which the ingest takes its arm, and
-CAPTURE_ERROR is still set from an earlier capture, no new ERROR is raised.
-
 START and PREDICT clear PASS_COUNT, ITERATIONS, SEARCH_RESULT, FAIL_CODE,
 CONVERGED and VERIFIED. FAIL_CODE and CONVERGED take their final values when
 BUSY falls, in the cycle in which IRQ_STATUS.DONE is set. A PASS command sets
 IRQ_STATUS.PASS and not DONE. VERIFIED saturates at 31.
+
+A command that cannot be taken sets CMD_ERROR and IRQ_STATUS.ERROR and does
+nothing else. The table gives when each write is refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Refused
+   * - ARM_CAPTURE
+     - while BUSY, or while CAPTURING (the capture goes on)
+   * - START
+     - while BUSY or CAPTURING, or without SNAPSHOT_VALID
+   * - PREDICT
+     - while BUSY
+   * - PASS
+     - while BUSY, or without SNAPSHOT_VALID
+   * - CMD with more than one bit set
+     - always
+   * - a channel's shadow register
+     - while BUSY (the word keeps its value)
+
+PASS is refused while CAPTURING because ARM_CAPTURE clears SNAPSHOT_VALID.
+PREDICT is taken while CAPTURING, because it uses neither the ingest nor the
+snapshot, and both run to their ends. A capture and a pass therefore meet on
+the snapshot only after a reset of the clk_h domain (section Resets). A CMD
+write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
+whether the last CMD write with a bit set, or the last channel shadow write,
+was refused. IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
+
+STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends, or
+until a reset of the clk_q domain cuts it short or loses its arm.
 
 Memory window and channel window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,16 +370,7 @@ while the clk_q domain is in reset.
 The write response to a channel shadow word comes when the word has been sent
 to pass control. A read of a channel word is answered when pass control
 returns it. A shadow write with a partial strobe reads the word back, merges
-the strobed bytes and writes it. Reads of CMD and MEM_CMD return 0 with OKAY.
-Address bits 1:0 are ignored.
-
-A channel word access waits while the core domain is in reset. The host
-interface holds it until it reads its copy of the core logic reset at 0, and
-sends it to pass control two clk_h cycles after that read. After all three
-reset ports rise together, the host interface reads the copy at 0 on the
-23rd ``clk_in`` edge and sends the first access on the 27th. The
-specification (section Resets) gives the edges when ``rst_h_n`` or
-``rst_q_n`` rises later.
+the strobed bytes and writes it.
 
 Outcome codes
 ~~~~~~~~~~~~~
@@ -435,11 +407,11 @@ Fix memory
    * - Words
      - Content
    * - 0
-     - input fix: x (bits 31:0) and y (bits 63:32), metres, signed
+     - input fix, x (bits 31:0) and y (bits 63:32), metres, signed
    * - 1
-     - input fix: z (bits 31:0) and clock bias (bits 63:32), metres, signed
+     - input fix, z (bits 31:0) and clock bias (bits 63:32), metres, signed
    * - 2
-     - input fix: receiver time of the first sample, units of 2^-16 s
+     - input fix, receiver time of the first sample, units of 2^-16 s
    * - 3
      - bits 7:0 number of visible satellites
    * - 4 to 7
@@ -455,13 +427,92 @@ Interrupt
 ~~~~~~~~~
 
 ``irq`` is 1 while any bit is set in both IRQ_STATUS and IRQ_ENABLE (the OR of
-their bitwise AND), registered in clk_h, so it follows a change of either
-register one clk_h cycle later. It is 0 while the host interface is blocked
-by a reset. A cause that is set in the same cycle as a write of 1 to its
-IRQ_STATUS bit stays set: the new event wins over the clear.
+their bitwise AND). It is registered in clk_h, so it follows a change of
+either register one clk_h cycle later.
+
+Resets
+------
+
+``s_axi_awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and
+``irq`` are 0 from the assertion of ``rst_h_n`` or ``rst_core_n`` until the
+first clk_h edge after the clk_h domain is released. ``smp_ready`` is 0 from
+the assertion of ``rst_q_n`` or ``rst_core_n`` on. A transfer that was in
+flight when the reset came is lost.
+
+A clk_h or clk_q domain is in reset from the first edge of its own clock after
+its port or ``rst_core_n`` falls until the third edge of its own clock after
+both have risen. The Crepe-HSE specification (section Resets) says which edges
+count and gives each port's minimum length.
+
+Block reset
+~~~~~~~~~~~
+
+``rst_core_n`` resets the whole block and stops ``clk_h_out`` and
+``clk_q_out`` low. The release table of the Crepe-HSE specification (section
+Resets, Core reset) gives the ``clk_in`` edges on which the forwarded clocks
+first rise after the release and on which the first channel word access
+reaches pass control.
+
+A memory window operation in flight when ``rst_core_n`` falls is either done,
+if the orbit memory served it before its clock stopped, or lost. No request
+from before the reset is served after the release, so an orbit or fix word
+holds its old value or the value written, never another.
+
+A channel word access waits while the core domain is in reset. The host
+interface holds it until it reads its copy of the core logic reset at 0, and
+sends it to pass control two clk_h cycles after that read.
+
+Reset of the clk_h domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the clk_h domain alone clears SNAPSHOT_VALID, so the snapshot must
+be captured again. A capture in progress in the clk_q domain runs on. If its
+1,024th word is taken on or after the clk_h edge on which the clk_h domain
+leaves reset, the capture sets SNAPSHOT_VALID and IRQ_STATUS.CAPTURE as usual.
+If the word is taken earlier, the capture ends with neither, and it must be
+repeated.
+
+A reset of the clk_h domain alone during a pass stops its report, but the
+core domain replays the pass to its end, up to 4,096 core cycles after the
+reset, and the channels then dump its tap powers. A sample word that the
+ingest takes before that replay ends is counted but not stored, and the
+capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost words, you
+must wait 2,048 clk_h cycles after ``rst_h_n`` rises before ARM_CAPTURE.
+
+Reset of the clk_q domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
+interface passes an accepted arm to the ingest on the first clk_q edge after
+the write response at which the clk_q domain is not in reset, and the ingest
+takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
+falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The clk_q domain enters reset
+     - Outcome
+   * - before the arm is passed
+     - The arm waits with CAPTURING at 1, and the capture starts after the
+       reset.
+   * - on the clk_q edge that passes the arm
+     - The ingest is in reset when the arm arrives, so the arm is lost.
+       CAPTURING returns to 0, SNAPSHOT_VALID stays 0, and neither
+       CAPTURE_ERROR nor an interrupt is set. You see the loss only in
+       STATUS.
+   * - on the clk_q edge that takes the arm, or later
+     - The capture is aborted, CAPTURE_ERROR is set, and SNAPSHOT_VALID
+       stays 0.
+
+CAPTURE_ERROR stays set until the ingest takes the next arm. The host
+interface does not sample it while the clk_q domain is in reset, and
+IRQ_STATUS.ERROR is set only when it sees CAPTURE_ERROR rise. When a reset
+aborts a capture on the clk_q edge on which the ingest takes its arm, and
+CAPTURE_ERROR is still set from an earlier capture, no new ERROR is raised.
 
 Requests that meet
-~~~~~~~~~~~~~~~~~~
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -469,32 +520,25 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI write and read to one register, completing in one cycle
-     - the read returns the old value
+     - The read returns the old value.
    * - AXI write and read to one channel word, completing in one cycle
-     - the write is served first, and the read returns the new value
+     - The write is served first, and the read returns the new value.
    * - host access to an orbit or fix word while the predictor or solver
        uses the memory
-     - the orbit memory serves one access at a time, the solver first, then
+     - The orbit memory serves one access at a time, the solver first, then
        the predictor, then the host. The order between a host access and an
        engine access of the same word is free, so a host read of a word
        that the engine writes returns the old or the new value.
-   * - ARM_CAPTURE while capturing
-     - refused with CMD_ERROR, and the capture goes on
-   * - START or PASS while capturing
-     - refused with CMD_ERROR
-   * - PREDICT while capturing
-     - taken, and both run to their ends
-   * - ARM_CAPTURE while a pass replays
-     - refused with CMD_ERROR
+   * - a command or shadow write while another operation runs or a capture
+       is in progress
+     - refused with CMD_ERROR, or taken, as the table of section Commands
+       gives
    * - ARM_CAPTURE while a pass cut by a clk_h reset still replays
-     - taken, and the words taken before the replay ends are lost
-   * - START, PREDICT or PASS while BUSY
-     - refused with CMD_ERROR
-   * - channel shadow write while BUSY
-     - refused with CMD_ERROR, and the word keeps its value
+     - Taken, and the words taken before the replay ends are lost (section
+       Resets).
    * - channel word read while BUSY
-     - served after any read by the solver. A power word holds the last
+     - Served after any read by the solver. A power word holds the last
        finished pass, and a read that meets the dump at the end of a pass
        returns the old or the new power.
    * - interrupt clear in the cycle of a new event
-     - the event stays set
+     - The event stays set, because the new event wins over the clear.

@@ -7,11 +7,9 @@ of each visible satellite from stored orbit polynomials and the last fix,
 verifies each prediction by correlating it against the snapshot, and refines
 position, clock bias and coarse time by least squares until the fix converges.
 The block is one flat level, ``crepe_hse``, in ASAP7 at SS (0.63 V, 100 C),
-with eight correlator channels (``NUM_CHANNELS`` = 8) and nine SRAMs.
-
-The ports and registers are specified in the interface document. This
-document covers the units, the arithmetic, the clocks and resets, and the
-floorplan.
+with eight correlator channels (``NUM_CHANNELS`` = 8) and nine SRAMs. You find
+its ports and registers, and what the host sees of each operation, in the
+Crepe-HSE interface.
 
 Normal operation
 ----------------
@@ -29,8 +27,8 @@ equations. After the last group of an iteration the solver solves the normal
 equations by Cholesky and updates the working fix. The engine stops with
 success when the update is below CONV_LIMIT, or with a failure code.
 
-Passes run back to back: while pass *g* runs, the predictor prepares group
-*g+1* and the solver consumes the dump of pass *g-1*. A pass takes 4,096 core
+Passes run back to back. While pass *g* runs, the predictor prepares group
+*g+1* and the solver takes in the dump of pass *g-1*. A pass takes 4,096 core
 cycles, so the predictor and the solver each have 2,048 clk_h cycles per
 group.
 
@@ -56,7 +54,8 @@ Units
    * - Core reset copies
      - ``crepe_reset_copy``
      - clk_core
-     - one per channel, snapshot, pass control, host interface and ingest
+     - 12 copies, one for each channel, the snapshot, pass control, the host
+       interface and the ingest
    * - Ingest
      - ``crepe_ingest``
      - clk_q
@@ -100,327 +99,23 @@ Units
      -
      - ``fakeram_256x64``, ``fakeram7_128x64``, ``ICGx1_ASAP7_75t_R``
 
-Every functional register has a synchronous, active-high reset from its
+Every control register (state machines, counters, valid flags and the
+registers that drive ports) has a synchronous, active-high reset from its
 domain's reset synchronizer, or in the core domain from a copy of the core
-logic reset. Only the synchronizers' first two stages have an asynchronous
-reset.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Source
-     - Period
-     - Drives
-   * - clk_core, ungated root
-     - ``clk_in`` through the clock mux
-     - 941.18 ps
-     - core reset synchronizer, phase counter, settle count,
-       ``core_enable``
-   * - clk_core
-     - the root through the core gate
-     - 941.18 ps
-     - core reset copies, snapshot, pass control, channels
-   * - clk_h
-     - half-rate gate
-     - 1,882.35 ps
-     - clk_h reset synchronizer, host interface, sequencer, predictor, solver
-   * - clk_q
-     - quarter-rate gate
-     - 3,764.71 ps
-     - clk_q reset synchronizer, ingest, orbit memory
-   * - scan_clk
-     - ``scan_clk`` through the clock mux
-     - 10 ns
-     - every register in scan shift
-
-The clock mux selects ``scan_clk`` when ``scan_mode`` is 1. Its output is the
-root. The registers on the root belong to clk_core in the SDC, but they are
-clocked ahead of the core gate and run whenever ``clk_in`` does. The phase
-counter ``phase[1:0]`` counts 0, 1, 2, 3 and is held at 0 while ``rst_core``
-is 1. Each gate latches its enable while the root is low:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Enable
-     - Rising edges
-   * - core
-     - ``core_enable``
-     - every root edge that follows one on which ``core_enable`` was loaded
-       with 1
-   * - half-rate
-     - ``phase[0] == 1``
-     - root edges after which ``phase`` is 0 or 2
-   * - quarter-rate
-     - ``phase == 3``
-     - root edges after which ``phase`` is 0
-
-So every clk_q edge is also a clk_h edge and a clk_core edge. In the SDC,
-clk_h and clk_q are generated clocks on the gate outputs with
-``-edges {1 2 5}`` and ``-edges {1 2 9}``. The forwarded clocks ``clk_h_out``
-and ``clk_q_out`` are driven from the gate outputs.
-
-``core_enable`` is a register on the root that is loaded on every root edge
-with ``core_wake | core_busy | rst_core | rst_core_logic``. ``core_wake`` is the OR of the
-levels with which the slower domains call the core domain:
-
-* ``seq_busy``, the sequencer's BUSY (clk_h),
-* ``host_channel_pending``, set by the host interface from the clk_h edge on
-  which it decodes a channel word access until the access is done, and for
-  four more clk_h cycles after a write (clk_h),
-* ``capturing``, set by the ingest from the clk_q edge that takes an arm
-  until the 1,024th word (clk_q).
-
-``core_busy`` is 1 while pass control has work in flight: a queued or running
-pass, a dump, a shadow write or a channel read. A term that rises on a root
-edge sets ``core_enable`` on the next one, and the core gate passes the edge
-after that. So a unit that calls the core domain must raise its term at least
-two root edges before it sends its first event. The host interface sends a
-channel word access to pass control no earlier than three clk_h cycles after
-``host_channel_pending`` rises, the sequencer sends a PASS command's request
-four clk_h cycles after BUSY rises, and the ingest sends its first word one
-clk_q cycle after ``capturing`` rises at the earliest.
-
-After the core synchronizer releases, the divided clocks restart on the second
-root rising edge (``phase`` goes 0 to 1 on the first, and clk_h rises on the
-second). clk_q first rises on the fourth.
-
-Transfers between clocks
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every transfer between clk_core, clk_h and clk_q is register to register, is
-timed with one core period of setup, and uses the phase to decide when the
-receiving domain samples:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Direction
-     - Source register updates
-     - Destination takes an event
-   * - core to h
-     - only when ``phase[0] == 1`` (at an h edge)
-     - every h edge
-   * - h to core
-     - every h edge
-     - only in core cycles with ``phase[0] == 0``
-   * - core to q
-     - only when ``phase == 3``
-     - every q edge
-   * - q to core
-     - every q edge
-     - only in core cycles with ``phase == 0``
-   * - h to q
-     - only in h cycles with ``q_last == 1``
-     - every q edge
-   * - q to h
-     - every q edge
-     - only in h cycles with ``q_last == 0``
-
-``q_last`` is an h-domain register, loaded at every h edge with
-``phase == 1``. It is 1 in the h cycle that ends at a q edge. Each h unit that
-talks to the q domain keeps its own copy. An event from a faster to a slower
-clock is held for one cycle of the slower clock, from one of its edges to the
-next. An event from a slower to a faster clock is one cycle of the slower
-clock long, and the faster domain acts on it only in its first cycle after
-the slower edge. So the destination sees every event exactly once. Data that
-goes with an event is launched from the same edge and held as long. The
-reports of the Resets section below, and the core reset copies that the host
-interface and the ingest read, are levels and not events, so the table does
-not apply to them.
-
-Resets
-------
-
-Each domain has a reset port, asserted asynchronously and released through
-``crepe_reset_sync``: two flip-flops with an asynchronous reset (released
-synchronously), followed by one plain flip-flop whose output is the domain's
-synchronous reset (``rst_core``, ``rst_h``, ``rst_q``). So assertion reaches
-the functional logic synchronously as well, and a reset never reaches a
-register's data input within its setup window. The core synchronizer is
-clocked by the root, and the clk_h and clk_q synchronizers by their own
-clocks. The second stage's inverted output (``block_h``, ``block_q``) is
-asserted at once and gates the host and ingest ports. The domain reset
-register is also the report that other domains read: a domain ignores events
-from a domain whose report is 1. In scan mode the asynchronous resets are held
-off.
-
-The edges of a reset are counted as follows. An edge counts for an assertion
-only if the port fell at least the second stage's clear-to-output delay plus
-the third stage's setup time before it. On an edge closer to the fall the
-third stage can still sample the second stage's old value, so the domain
-reset would be set one clock edge later. A domain reset is set on the first
-counted edge of its own clock after the synchronizer's asynchronous input
-falls, and it falls on the third edge of its own clock after that input
-rises, so every register of the domain takes at least two edges in reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Asynchronous input of the synchronizer
-     - Minimum length
-   * - ``rst_core_n``
-     - ``rst_core_n``
-     - 5 clk_in cycles
-   * - ``rst_h_n``
-     - ``rst_h_n`` and ``rst_core_n``
-     - 4 clk_in cycles
-   * - ``rst_q_n``
-     - ``rst_q_n`` and ``rst_core_n``
-     - 8 clk_in cycles
-
-A minimum length is the number of counted rising ``clk_in`` edges on which
-the port must be low, for the worst alignment of the assertion and with the
-core gate off. The port must stay low until the reset has reached every
-register that it clears and each of them has taken one clock edge in reset.
-The lengths follow from the stages between the port and the registers, with
-the counted edges numbered from 1:
-
-* ``rst_h_n``: ``rst_h`` is set on the first clk_h edge, at the latest the 2nd
-  ``clk_in`` edge, and the clk_h registers take their first reset edge on the
-  next clk_h edge, the 4th.
-* ``rst_q_n``: ``rst_q`` is set on the first clk_q edge, at the latest the 4th,
-  and the clk_q registers take their first reset edge on the 8th.
-* ``rst_core_n``: ``rst_core`` is set on the 1st edge and ``core_enable`` on
-  the 2nd. The 3rd edge is the first that the core gate passes, and it sets
-  ``rst_core_logic``. The 4th sets the copies of the core logic reset, and the
-  core registers take their first reset edge on the 5th.
-
-The clk_h and clk_q domains do not count toward the length of ``rst_core_n``,
-because the core reset stops their clocks. They are cleared in the release
-sequence below.
-
-Core reset
-~~~~~~~~~~
-
-``rst_core_n`` resets the whole block. ``rst_core`` is set on the first
-counted edge, and the phase counter is held at 0 from the second, so clk_h,
-clk_q and the forwarded clocks stop low. The core logic reset
-``rst_core_logic`` is a clk_core register, a leaf of the core tree, set on
-the first core edge after ``rst_core`` rises. ``rst_core`` and
-``rst_core_logic`` are terms of ``core_enable``, so the core gate passes every
-root edge from the second after ``rst_core`` rises to the first after
-``rst_core_logic`` falls. It also drives one copy for each unit (``crepe_reset_copy``), a
-clk_core register that is placed with the unit's registers. Each channel, the
-snapshot and pass control take their reset from their own copy. Every copy is
-one register deep, so all core registers enter and leave reset on the same
-edge. In every unit of the core domain a register group that has both a reset
-and an enable has the reset in its enable, so the clock gate that synthesis
-gives the group opens in reset and the group takes every reset edge that the
-core gate passes.
-
-The host interface (clk_h) and the ingest (clk_q) read their own copy as the
-report that the core domain is in reset. A copy rises only while clk_h and
-clk_q are stopped, and it falls on the root edge after ``rst_core_logic``,
-after which ``phase`` can have any value (2 in the release below). The path
-from each copy is still timed with one core period. The host interface takes
-no channel word access to pass control while its copy is 1. The ingest reads
-its copy only when ``rst_q`` cuts a capture short: with the copy at 1 the
-reset is a block reset, and CAPTURE_ERROR is cleared instead of set. The
-ingest takes no arm and no word while its copy is 1, because the host
-interface sends an arm only while it is out of reset itself and only on a
-clk_q edge after ``rst_q`` has fallen, and the ingest takes the arm one clk_q
-edge later.
-
-On the first two counted edges of the assertion clk_h always takes one edge,
-but clk_q takes one only when ``phase`` is 2 or 3 before the first of them.
-Otherwise ``rst_q`` keeps its value from before the reset, usually
-0, and the first clk_q edge after the release (the 7th) clocks the clk_q
-registers once more from the state in which they stopped. ``rst_h`` is 1 on
-that edge, set by the clk_h edge in the assertion or by the 5th edge at the
-latest, so the orbit memory serves no request, and ``block_q`` keeps
-``smp_ready`` at 0, so the ingest takes neither a word nor an arm. A memory
-window write that the orbit memory served before its clock stopped is
-therefore done, and one that was still waiting is lost. The core registers
-likewise take one functional edge after the divided clocks have stopped,
-with ``phase`` at 0 (the 4th edge with the core gate off, the 3rd with it on).
-They can take a clk_q event a second time on it. The only lasting effect is a
-repeated snapshot SRAM write, which does no harm because the reset clears
-SNAPSHOT_VALID.
-
-When ``rst_core`` falls, the phase counter restarts, and the settle count
-starts to count root edges. The reports may hold stale or power-up values
-until both divided domains have taken their reset edges, so
-``rst_core_logic`` reads them only once the count has reached 16. It falls on
-the later of the 20th edge, which the core gate passes, and the edge after the later report falls, with
-the edges counted from the release as below. The copies fall on the next root
-edge, which the core gate always passes because ``core_enable`` includes
-``rst_core_logic`` delayed by one edge, and the core registers take their first edge
-out of reset one edge later if the core gate is on. When ``rst_core_n`` rises
-between two ``clk_in`` edges, and ``rst_h_n`` and ``rst_q_n`` rise no later,
-the release takes these rising ``clk_in`` edges, counted from the release:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Event
-   * - 3
-     - ``rst_core`` falls
-   * - 5
-     - clk_h first rises
-   * - 7
-     - clk_q first rises
-   * - 9
-     - ``rst_h`` falls
-   * - 15
-     - ``rst_q`` falls
-   * - 19
-     - the settle count reaches 16
-   * - 20
-     - ``rst_core_logic`` falls
-   * - 21
-     - the copies fall, last edge of the core registers in reset
-   * - 22
-     - first edge of the core registers out of reset, if the core gate is on
-   * - 23
-     - the host interface and the ingest read their copies at 0
-   * - 27
-     - earliest channel window request from the host interface to pass
-       control
-
-A later release of ``rst_h_n`` or ``rst_q_n`` delays only its own report,
-which falls on the third edge of its own clock after the port rises. When
-``rst_h_n`` rises after the 15th edge, or ``rst_q_n`` after the 11th, the
-report falls after the 19th edge and the fall of ``rst_core_logic`` follows
-it by one edge. For example, ``rst_h_n`` rising between the 15th and the 16th
-edge makes ``rst_h`` fall on the 21st, ``rst_core_logic`` on the 22nd and the
-copies on the 23rd, and the host interface reads its copy at 0 on the 25th.
-
-Divided domain resets
-~~~~~~~~~~~~~~~~~~~~~
-
-``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
-The dividers keep running. The core domain aborts a pass in progress (the
-dump is not signalled), and the orbit memory drops the h domain's requests.
-The AXI ports are blocked from the assertion on. A capture in progress runs
-on, and the Crepe-HSE interface (section Commands) states when its end sets
-SNAPSHOT_VALID.
-
-``rst_q_n`` alone resets the ingest unit and the orbit memory. A capture in
-progress is aborted (STATUS.CAPTURE_ERROR is set in the h domain). Requests
-from the h domain that were waiting for the orbit memory are answered with
-zero data and an error flag when it leaves reset, so the predictor and solver
-end their operation with a failure. What happens to an ARM_CAPTURE on its way
-to the ingest is stated in the Crepe-HSE interface (section Commands).
+logic reset. Datapath registers that are written before they are read, such
+as a channel's code and carrier registers and its sample buffer, have none. Only the
+synchronizers' first two stages have an asynchronous reset.
 
 Arithmetic of a channel
 -----------------------
 
-Sample format: a 64-bit sample word holds 16 samples, the oldest in bits 3:0.
-A sample holds I in bits 1:0 and Q in bits 3:2. Each is sign and magnitude:
-bit 1 (or 3) is the sign (1 is negative) and bit 0 (or 2) the magnitude
-(0 gives 1, 1 gives 3). A replay cycle carries four samples, ``j = 0..3``,
-from bits ``4j+3:4j`` of a 16-bit quarter word, quarter 0 first.
+The sample word is given in the Crepe-HSE interface (section Sample ingest).
+A replay cycle carries four samples, ``j = 0..3``, from bits ``4j+3:4j`` of a
+16-bit quarter word, quarter 0 first. Each sample's I and Q take the values
+-3, -1, +1 and +3.
 
-Shadow registers (written during a pass, committed at the first sample of the
-next pass):
+The shadow registers are written during a pass and committed at the first
+sample of the next pass.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +170,8 @@ The chip is ``G1 output XOR G2 output``, 1 meaning -1 in the correlation and
 0 meaning +1. A PRN is selected only by ``g2_init``, which the host computes
 from the PRN's G2 delay or phase selection and stores in the orbit slot. The
 generator counts its chip index, and when a step leaves chip ``L - 1`` it
-loads the chip-0 states instead of stepping (this truncates the BeiDou code to
-2,046 chips).
+loads the chip-0 states instead of stepping. This truncates the BeiDou code
+to 2,046 chips.
 
 Code NCO. The channel keeps ``frac`` (32 bits) and the history ``hist[7:0]``
 of chips ``k .. k+7``. In each replay cycle, with ``inc = code_inc``:
@@ -485,14 +180,14 @@ of chips ``k .. k+7``. In each replay cycle, with ``inc = code_inc``:
 * tap ``m`` (``m = 0..7``, offset ``(2m - 7) / 4`` chips) of sample ``j``
   uses history bit ``floor((u_j[33:30] + 2m - 7) / 4) + 2``
 * ``s = frac + 4 * inc`` (34 bits), ``frac <= s[31:0]``, and the history
-  advances by ``a = s[33:32]`` chips (0 to 3): ``hist`` shifts down by ``a``
-  and takes ``a`` new chips from the generator at the top
+  advances by ``a = s[33:32]`` chips (0 to 3), so ``hist`` shifts down by
+  ``a`` and takes ``a`` new chips from the generator at the top
 
 Carrier NCO. The channel keeps ``phase`` (32 bits, 0 at commit). Sample ``j``
 uses ``t_j = (phase[31:16] + j * car_inc[31:16])[15:13]`` (16-bit
 arithmetic), and ``phase <= phase + 4 * car_inc`` each cycle. Wipe-off uses
 the eight-entry table ``cos = 2, 1, -1, -2, -2, -1, 1, 2`` and
-``sin = 1, 2, 2, 1, -1, -2, -2, -1`` indexed by ``t_j``:
+``sin = 1, 2, 2, 1, -1, -2, -2, -1`` indexed by ``t_j``. It gives
 ``I' = I cos + Q sin`` and ``Q' = Q cos - I sin``, each in -12 to 12.
 
 Taps. For each tap ``m`` the cycle's sum over ``j`` of ``chip * I'`` and
@@ -500,7 +195,7 @@ Taps. For each tap ``m`` the cycle's sum over ``j`` of ``chip * I'`` and
 (18 bits, signed, saturating).
 
 Epochs. The prompt chip index is ``k + 2`` (mod ``L``). A cycle in which the
-prompt index passes from ``L - 1`` to 0 closes the fragment: the sums
+prompt index passes from ``L - 1`` to 0 closes the fragment. The sums
 including that cycle are moved to the squarer buffer, and the sums restart at
 0. The last cycle of a pass also closes the fragment. A fragment shorter than
 32 cycles is dropped, so the buffer is always free when a fragment closes.
@@ -512,121 +207,335 @@ pass's powers are copied into the dump bank when the squarer has finished
 the pass's last fragment, and ``power`` then restarts at 0. The dump bank
 holds the eight powers of the last finished pass.
 
-Hand-off by pass control: a pass starts in the core cycle after the previous
-one when the sequencer has requested it, else the channels stop. Pass-done is
+Pass control starts a pass in the core cycle after the previous one when the
+sequencer has requested it. Otherwise the channels stop. Pass-done is
 signalled once every channel has copied its dump bank.
 
-Clock trees
------------
-
-Insertion budget
-~~~~~~~~~~~~~~~~
-
-The specification allows 350 ps of insertion delay on clk_core at the slow
-corner, from the ``clk_in`` pin to the latest register, and 420 ps on the
-divided clocks, with 80 ps of skew within each. The table splits the core
-path into its segments, with the delay of each on the latest register of the
-first routed pass (run pass3, extracted, slow corner) and the delay that the
-segment is given in the budget.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment
-     - pass3 (ps)
-     - Budget (ps)
-   * - ``clk_in`` pin and its buffer
-     - 32.5
-     - 30
-   * - Trunk to the centre (133 um) and the clock mux
-     - 68.9
-     - 60
-   * - Root buffers ahead of the gates
-     - 53.8
-     - 0
-   * - Core gate
-     - 36.1
-     - 35
-   * - Upper tree, centre to the register clusters
-     - 91.8 (three levels)
-     - 150 (four levels)
-   * - Channel gate and its tree (removed at RTL freeze)
-     - 130.7
-     - 0
-   * - Enable gate, as the leaf driver of a cluster
-     - 40.7
-     - 40
-   * - Tree below the enable gate
-     - 160.5 (four levels)
-     - 0
-   * - Total to the latest register
-     - 615.0
-     - 315
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - clk_core, ungated root
+     - ``clk_in`` through the clock mux
+     - 941.18 ps
+     - core reset synchronizer, phase counter, settle count,
+       ``core_enable``
+   * - clk_core
+     - the root through the core gate
+     - 941.18 ps
+     - core logic reset, core reset copies, snapshot, pass control,
+       channels
+   * - clk_h
+     - half-rate gate
+     - 1,882.35 ps
+     - clk_h reset synchronizer, host interface, sequencer, predictor, solver
+   * - clk_q
+     - quarter-rate gate
+     - 3,764.71 ps
+     - clk_q reset synchronizer, ingest, orbit memory
+   * - scan_clk
+     - ``scan_clk`` through the clock mux
+     - 10 ns
+     - every register in scan shift
 
-The budget has no level below an enable gate and none between the mux and
-the gates. Every register hangs on a leaf driver, which is either a clock
-gate or a buffer, and the upper tree crosses from the centre to the farthest
-corner of the core (132 um across and 95 um up) in four buffer levels. At
-about 35 ps a level, 150 ps is what four levels take with light loads and
-short wires. The wires are what breaks the budget: the first H-level crosses
-113 um from the centre to each quarter's centre, and on M5 that arm alone
-adds about 40 ps. So 315 ps is reached only if the longest arms run on wide
-tracks of the upper layers, and the run records give the figure that the
-trees reach.
+The clock mux selects ``scan_clk`` when ``scan_mode`` is 1. Its output is the
+root. The registers on the root belong to clk_core in the SDC, but they are
+clocked ahead of the core gate and run whenever ``clk_in`` does. The phase
+counter ``phase[1:0]`` counts 0, 1, 2, 3 and is held at 0 while ``rst_core``
+is 1. Each gate latches its enable while the root is low.
 
-Structure
-~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-The clock stage builds every tree from the same levels, so that clk_h and
-clk_q track clk_core at both corners:
+   * - Gate
+     - Enable
+     - Rising edges
+   * - core
+     - ``core_enable``
+     - every root edge that follows one on which ``core_enable`` was loaded
+       with 1
+   * - half-rate
+     - ``phase[0] == 1``
+     - root edges after which ``phase`` is 0 or 2
+   * - quarter-rate
+     - ``phase == 3``
+     - root edges after which ``phase`` is 0
 
-1. ``clk_in`` and ``scan_clk`` each have a BUFx16f at their pin that drives
-   the trunk to the mux. The mux and the three divider gates (ICGx4) sit side
-   by side at the core centre, fixed before placement.
-2. Each enable gate's registers are split into clusters of at most 16
-   registers and 30 um, and the gate is copied once for each cluster, with
-   the same enable and test enable, and placed at the cluster's centroid.
-   Registers that hang directly on a divider gate get a leaf buffer for each
-   cluster instead. An SRAM's gate drives its SRAM alone and stays one leaf.
-3. Above the leaves, each divider gate drives one BUFx24 beside it. That
-   drives one BUFx24 at the centre of each quarter of the core that has
-   leaves, which drives one BUFx24 at the centre of each quarter of its
-   quarter. Below these, the leaves of each sixteenth are grouped by at most
-   12 leaves and 40 um, each group with a BUFx16f at its centroid.
-4. Every clock net is routed on M5 to M7, and the trunk and the three upper
-   levels on a non-default rule of double spacing. Wider wires are not used,
-   because M5 to M7 allow only the widths of their width tables and only
-   rectangles, and a double-width trial left violations at its jogs. With
-   M4 allowed as well, the trees' mean arrival was 46 ps later on the
-   global routes of the same database, while M5 to M7 were under 8% used.
-5. The registers on the ungated root (the core reset synchronizer, phase
-   counter, settle count and ``core_enable``) share one buffer beside the mux,
-   behind a chain of delay buffers that brings them to the core tree's mean.
-   The phase counter is read in every domain, so its clock must arrive with
-   the rest. ``rst_core_logic`` is a leaf of the core tree and needs no delay.
-6. Every tree cell is then sized from the mean arrival at the registers below
-   it, one level at a time from the upper levels down to the leaf drivers,
-   toward the mean of all three clocks: a late branch gets a stronger cell and
-   an early one a weaker cell.
-7. The forwarded clocks are driven from the gate outputs to their pins
-   through a chain of buffers, one every 30 um, and delayed to the mean
-   arrival of their domain's registers, so the fabric's and the front end's
-   interface registers see the clock that the block's own registers see.
+Every clk_q edge is therefore also a clk_h edge and a clk_core edge. In the
+SDC, clk_h and clk_q are generated clocks on the gate outputs with
+``-edges {1 2 5}`` and ``-edges {1 2 9}``. The forwarded clocks ``clk_h_out``
+and ``clk_q_out`` are driven from the gate outputs.
 
-Setup is repaired at the slow corner with the functional constraints. Hold
-is repaired at the fast corner, first with the functional constraints and
-then with the shift constraints, each in a session of its own, because with
-both corners loaded the timer gives the divided clocks the slow corner's
-source latency at the fast corner too. Functional hold is reported again
-after the shift repair.
+``core_enable`` is a register on the root that is loaded on every root edge
+with ``core_wake | core_busy | rst_core | rst_core_logic``. ``core_wake`` is
+the OR of the levels with which the slower domains call the core domain:
 
-Inside the core domain a channel register is reached through two levels of
-gating, the core gate and the enable gate of its register group. A channel
-has no gate of its own, because its idle condition is part of the enable of
-every gated group.
+* ``seq_busy``, the sequencer's BUSY (clk_h),
+* ``host_channel_pending``, set by the host interface from the clk_h edge on
+  which it decodes a channel word access until the access is done, and for
+  four more clk_h cycles after a write (clk_h),
+* ``capturing``, set by the ingest from the clk_q edge that takes an arm
+  until the 1,024th word (clk_q).
+
+``core_busy`` is 1 while pass control has work in flight, which is a queued
+or running pass, a dump, a shadow write or a channel read. A term that rises
+on a root edge sets ``core_enable`` on the next one, and the core gate passes
+the edge after that. A unit that calls the core domain must therefore raise
+its term at least two root edges before it sends its first event. The host
+interface sends a channel word access to pass control no earlier than three
+clk_h cycles after ``host_channel_pending`` rises, the sequencer sends a PASS
+command's request four clk_h cycles after BUSY rises, and the ingest sends its
+first word one clk_q cycle after ``capturing`` rises at the earliest.
+
+After the core synchronizer releases, the divided clocks restart on the second
+root rising edge. ``phase`` goes from 0 to 1 on the first, and clk_h rises on
+the second. clk_q first rises on the fourth.
+
+Transfers between clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer between clk_core, clk_h and clk_q is register to register, is
+timed with one core period of setup, and uses the phase to decide when the
+receiving domain samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Source register updates
+     - Destination takes an event
+   * - core to h
+     - only when ``phase[0] == 1`` (at an h edge)
+     - every h edge
+   * - h to core
+     - every h edge
+     - only in core cycles with ``phase[0] == 0``
+   * - core to q
+     - only when ``phase == 3``
+     - every q edge
+   * - q to core
+     - every q edge
+     - only in core cycles with ``phase == 0``
+   * - h to q
+     - only in h cycles with ``q_last == 1``
+     - every q edge
+   * - q to h
+     - every q edge
+     - only in h cycles with ``q_last == 0``
+
+``q_last`` is an h-domain register, loaded at every h edge with
+``phase == 1``. It is 1 in the h cycle that ends at a q edge. Each h unit that
+talks to the q domain keeps its own copy. An event from a faster to a slower
+clock is held for one cycle of the slower clock, from one of its edges to the
+next. An event from a slower to a faster clock is one cycle of the slower
+clock long, and the faster domain acts on it only in its first cycle after
+the slower edge. The destination thus sees every event exactly once. Data
+that goes with an event is launched from the same edge and held as long. The
+reports of the Resets section below, and the core reset copies that the host
+interface and the ingest read, are levels and not events, so the table does
+not apply to them.
+
+Resets
+------
+
+Each domain has a reset port, asserted asynchronously and released through
+``crepe_reset_sync``. The synchronizer has two flip-flops with an
+asynchronous reset, released synchronously, and then one plain flip-flop whose
+output is the domain's synchronous reset (``rst_core``, ``rst_h``,
+``rst_q``). Assertion therefore reaches the functional logic synchronously as
+well, and a reset never reaches a register's data input within its setup
+window. The core synchronizer is clocked by the root, and the clk_h and clk_q
+synchronizers by their own clocks. The second stage's inverted output
+(``block_h``, ``block_q``) is asserted at once and gates the host and ingest
+ports. The domain reset register is also the report that other domains read,
+and a domain ignores events from a domain whose report is 1. In scan mode the
+asynchronous resets are held off.
+
+An edge counts for an assertion only if the port fell at least the second
+stage's clear-to-output delay plus the third stage's setup time before it. On
+an edge closer to the fall the third stage can still sample the second
+stage's old value, and the domain reset would be set one clock edge later. A
+domain reset is set on the first counted edge of its own clock after the
+synchronizer's asynchronous input falls, and it falls on the third edge of
+its own clock after that input rises, so every register of the domain takes
+at least two edges in reset.
+
+You must hold each reset port low for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Asynchronous input of the synchronizer
+     - Minimum length
+   * - ``rst_core_n``
+     - ``rst_core_n``
+     - 5 clk_in cycles
+   * - ``rst_h_n``
+     - ``rst_h_n`` and ``rst_core_n``
+     - 4 clk_in cycles
+   * - ``rst_q_n``
+     - ``rst_q_n`` and ``rst_core_n``
+     - 8 clk_in cycles
+
+A minimum length is the number of counted rising ``clk_in`` edges on which
+the port must be low, for the worst alignment of the assertion and with the
+core gate off. The port must stay low until the reset has reached every
+register that it clears and each of them has taken one clock edge in reset.
+The lengths follow from the stages between the port and the registers, with
+the counted edges numbered from 1.
+
+* For ``rst_h_n``, ``rst_h`` is set on the first clk_h edge, at the latest
+  the 2nd ``clk_in`` edge, and the clk_h registers take their first reset
+  edge on the next clk_h edge, the 4th.
+* For ``rst_q_n``, ``rst_q`` is set on the first clk_q edge, at the latest
+  the 4th, and the clk_q registers take their first reset edge on the 8th.
+* For ``rst_core_n``, ``rst_core`` is set on the 1st edge and ``core_enable``
+  on the 2nd. The 3rd edge is the first that the core gate passes, and it
+  sets ``rst_core_logic``. The 4th sets the copies of the core logic reset,
+  and the core registers take their first reset edge on the 5th.
+
+The clk_h and clk_q domains do not count toward the length of ``rst_core_n``,
+because the core reset stops their clocks. They are cleared in the release
+sequence below.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` resets the whole block. ``rst_core`` is set on the first
+counted edge, and the phase counter is held at 0 from the second, so clk_h,
+clk_q and the forwarded clocks stop low.
+
+The core logic reset ``rst_core_logic`` is a clk_core register in the clock
+generator, a leaf of the core tree. It is set on the first core edge after
+``rst_core`` rises. It drives the core gate's enable register
+``core_enable`` and 12 copies (``crepe_reset_copy``), one for each of the
+eight channels, the snapshot, pass control, the host interface and the
+ingest. Each copy is one clk_core register, placed with the registers of its
+unit. Each channel, the snapshot and pass control take their reset from their
+own copy, and the host interface and the ingest read theirs as a report. Every
+copy is one register deep, so all core registers enter and leave reset on the
+same edge, and the large fanout of the reset is driven from beside each unit
+instead of from the centre of the block. Synthesis must keep the copy module
+as a level of hierarchy, because flattening merges the copies into one
+register.
+
+``rst_core`` and ``rst_core_logic`` are terms of ``core_enable``, so the core
+gate passes every root edge from the second after ``rst_core`` rises to the
+first after ``rst_core_logic`` falls. In every unit of the core domain a
+register group that has both a reset and an enable has the reset in its
+enable. The clock gate that synthesis gives the group then opens in reset,
+and the group takes every reset edge that the core gate passes.
+
+The host interface (clk_h) and the ingest (clk_q) read their own copy as the
+report that the core domain is in reset. A copy rises only while clk_h and
+clk_q are stopped, and it falls on the root edge after ``rst_core_logic``,
+after which ``phase`` can have any value (2 in the release below). The path
+from each copy is still timed with one core period. The host interface takes
+no channel word access to pass control while its copy is 1. The ingest reads
+its copy only when ``rst_q`` cuts a capture short. With the copy at 1 the
+reset is a block reset, and CAPTURE_ERROR is cleared instead of set. The
+ingest takes no arm and no word while its copy is 1, because the host
+interface sends an arm only while it is out of reset itself and only on a
+clk_q edge after ``rst_q`` has fallen, and the ingest takes the arm one clk_q
+edge later.
+
+On the first two counted edges of the assertion clk_h always takes one edge,
+but clk_q takes one only when ``phase`` is 2 or 3 before the first of them.
+Otherwise ``rst_q`` keeps its value from before the reset, usually 0, and the
+first clk_q edge after the release (the 7th) clocks the clk_q registers once
+more from the state in which they stopped. ``rst_h`` is 1 on that edge, set
+by the clk_h edge in the assertion or by the 5th edge at the latest. The
+orbit memory therefore serves no request, and ``block_q`` keeps
+``smp_ready`` at 0, so the ingest takes neither a word nor an arm. A memory
+window write that the orbit memory served before its clock stopped is done,
+and one that was still waiting is lost. The core registers likewise take one
+functional edge after the divided clocks have stopped, with ``phase`` at 0
+(the 4th edge with the core gate off, the 3rd with it on). They can take a
+clk_q event a second time on it. The only lasting effect is a repeated
+snapshot SRAM write, which does no harm because the reset clears
+SNAPSHOT_VALID.
+
+When ``rst_core`` falls, the phase counter restarts, and the settle count
+starts to count root edges. The reports may hold stale or power-up values
+until both divided domains have taken their reset edges, so
+``rst_core_logic`` reads them only once the count has reached 16. It falls on
+the later of the 20th edge, which the core gate passes, and the edge after
+the later report falls, with the edges counted from the release as below.
+The copies fall on the next root edge, which the core gate always passes
+because ``core_enable`` includes ``rst_core_logic`` delayed by one edge. The
+core registers take their first edge out of reset one edge later if the core
+gate is on. When ``rst_core_n`` rises between two ``clk_in`` edges, and
+``rst_h_n`` and ``rst_q_n`` rise no later, the release takes these rising
+``clk_in`` edges, counted from the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 3
+     - ``rst_core`` falls
+   * - 5
+     - clk_h first rises
+   * - 7
+     - clk_q first rises
+   * - 9
+     - ``rst_h`` falls
+   * - 15
+     - ``rst_q`` falls
+   * - 19
+     - the settle count reaches 16
+   * - 20
+     - ``rst_core_logic`` falls
+   * - 21
+     - the copies fall, last edge of the core registers in reset
+   * - 22
+     - first edge of the core registers out of reset, if the core gate is on
+   * - 23
+     - the host interface and the ingest read their copies at 0
+   * - 27
+     - earliest channel window request from the host interface to pass
+       control
+
+A later release of ``rst_h_n`` or ``rst_q_n`` delays only its own report,
+which falls on the third edge of its own clock after the port rises. When
+``rst_h_n`` rises after the 15th edge, or ``rst_q_n`` after the 11th, the
+report falls after the 19th edge and the fall of ``rst_core_logic`` follows
+it by one edge. For example, ``rst_h_n`` rising between the 15th and the 16th
+edge makes ``rst_h`` fall on the 21st, ``rst_core_logic`` on the 22nd and the
+copies on the 23rd, and the host interface reads its copy at 0 on the 25th.
+
+Divided domain resets
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
+The dividers keep running. A pass in progress is replayed by the core domain
+to its end, up to 4,096 core cycles after the reset, and its tap powers are
+dumped without a pass-done report. The orbit memory drops the h domain's
+requests.
+The AXI ports are blocked from the assertion on. A capture in progress runs
+on, and the Crepe-HSE interface (section Resets) states when its end sets
+SNAPSHOT_VALID.
+
+``rst_q_n`` alone resets the ingest unit and the orbit memory. A capture in
+progress is aborted (STATUS.CAPTURE_ERROR is set in the h domain). Requests
+from the h domain that were waiting for the orbit memory are answered with
+zero data and an error flag when it leaves reset, and the predictor and
+solver end their operation with a failure. What happens to an ARM_CAPTURE on
+its way to the ingest is stated in the Crepe-HSE interface (section Resets).
 
 Floorplan
 ---------
+
+Size
+~~~~
 
 The block has eight correlator channels. The specification planned 12 and
 accepted 8 to 16 once a trial synthesis had been made. That synthesis showed
@@ -635,7 +544,7 @@ first size estimate (run record Trial synthesis and channel count, section
 Estimate and choice). The first planned size, about 50,000 placed cells, was
 an estimate made before any synthesis. At RTL freeze the planned size was
 corrected to the size measured in the frozen synthesis (run frz-42c7728),
-154,703 logic cells:
+154,703 logic cells.
 
 .. list-table::
    :header-rows: 1
@@ -713,13 +622,17 @@ placement and repair add later. Its limit is 465,000 logic cells, 1.5 times
 the specification's setting of 310,000 cells, which is about twice the
 planned size.
 
+Outline
+~~~~~~~
+
 The outline was fixed at RTL freeze and does not change with the netlist. It
 was sized from the frozen synthesis, whose 21,872 um2 of standard cells (each
 flop at its scan flop's area), 5,979 um2 of SRAMs (eight 16.72 x 42 um and one
-16.72 x 21.6 um) and 266 um2 of taps need 50,209 um2 of core at a starting
-utilization of 56%. A 1.4:1 landscape rectangle of that area, rounded up to
-whole rows and sites, gives a core of 702 rows of 4,914 sites, and a 1.08 um
-margin on every side gives the die:
+16.72 x 21.6 um) and 266 um2 of taps add up to 28,117 um2. At the starting
+utilization of 56% they need 50,209 um2 of core. A 1.4:1 landscape rectangle
+of that area is 265.1 x 189.4 um. Its height is rounded up to 702 rows of
+0.27 um (189.540 um), and its width is 1.4 times that height, 4,914 sites of
+0.054 um (265.356 um). A 1.08 um margin on every side gives the die.
 
 .. list-table::
    :header-rows: 1
@@ -742,9 +655,23 @@ margin on every side gives the die:
 
 The die area is the specification's die-area goal. The floorplan step draws
 this outline for every netlist and prints the starting utilization that
-results, which is 55.9% for the frozen synthesis.
+results (standard cells, SRAMs and taps over the core).
 
-The SRAMs and units are placed along the data flow:
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Starting utilization
+   * - frozen synthesis (run frz-42c7728)
+     - 55.9% (28,117 um2 over 50,296 um2)
+   * - frozen RTL with the reset copies (run pass4b)
+     - 56.0%
+
+Placement
+~~~~~~~~~
+
+The flow's own scripts place the SRAMs, the pins and the clock generator.
+The units are left to the placer, which puts them along their connections.
 
 .. list-table::
    :header-rows: 1
@@ -761,6 +688,12 @@ The SRAMs and units are placed along the data flow:
      - south-west corner, facing pairs, flush with the south edge, pins
        toward the predictor
      - they serve the predictor, the solver and the host
+   * - ``smp_`` ports and ``clk_q_out``
+     - north edge, above the snapshot bank
+     - the front end is to the north
+   * - every other port
+     - west edge, above the SRAMs on that edge
+     - the control fabric is to the west
    * - channels
      - the east and centre of the core, below the snapshot bank
      - each takes its samples from the broadcast register of its row
@@ -775,17 +708,20 @@ The pin channels between facing SRAMs are 10.8 um wide, room for about five
 hold buffers per input on each side. The macros are never rotated, because
 their pins are on one side edge in M4 and they block M1 to M4.
 
-Power: M1 and M2 followpin rails, M5 and M6 straps over the whole core (the M5
-straps also reach the SRAMs' M4 supply pins), sparse M7 straps that join M6 to
-the M8 and M9 mesh (M6 and M8 run in the same direction, so a direct stack left
-the supply disconnected), and the block's supply pins on M9. Signals and
-clocks use M2 to M7.
+Power
+~~~~~
+
+The grid has M1 and M2 followpin rails and M5 and M6 straps over the whole
+core. The M5 straps also reach the SRAMs' M4 supply pins. Sparse M7 straps
+join M6 to the M8 and M9 mesh, because M6 and M8 run in the same direction
+and a direct stack left the supply disconnected. The block's supply pins are
+on M9. Signals and clocks use M2 to M7.
 
 The IR-drop analysis charges each SRAM with the specification's stated power,
 2.0 mW for a snapshot SRAM and 0.6 mW for an orbit or fix SRAM. The power
 check already counts each SRAM's own Liberty power in the workload, so only
 the rest is added as ``macro_mw``. The Liberty power below is from the
-workload run of pass3 at the typical corner (``power/instances.tsv``):
+workload run of pass3 at the typical corner (``power/instances.tsv``).
 
 .. list-table::
    :header-rows: 1
@@ -806,12 +742,328 @@ workload run of pass3 at the typical corner (``power/instances.tsv``):
 The orbit SRAMs are the same macro as the snapshot SRAMs and take its
 figure, so each of them is charged about 1.9 mW against the 0.6 mW stated.
 This overstates their load on purpose, because ``macro_mw`` is set per macro
-and not per instance.
+and not per instance. With these figures run power3-dc60250 found 44.1 mW in
+the workload and a static drop of 0.83% (5.8 mV) on the pass3 database,
+against the specification's 3% per rail. The SRAM power rests on typical-only
+views, so it is an estimate.
 
-Scan: every functional flop is an SDFH scan flop. Eight chains are stitched
-after global placement, ordered by location within each clock domain and cut
-into equal lengths (2,581 or 2,582 flops). A DLLx1 lockup latch, clocked by
-the earlier domain, sits at each change of domain. The reset synchronizers'
-asynchronous first two stages are left out of the chains. SDFH has only an
-inverting output, so the inversion parity of each chain is written with the
-chain order for the scan shift simulation.
+Scan
+~~~~
+
+Every functional flop is an SDFH scan flop. Eight chains are stitched after
+global placement, ordered by location within each clock domain and cut into
+equal lengths (2,560 or 2,561 flops in run pass4b). A DLLx1 lockup latch,
+clocked by the earlier domain, sits at each change of domain. The reset
+synchronizers' asynchronous first two stages are left out of the chains.
+SDFH has only an inverting output, so the inversion parity of each chain is
+written with the chain order for the scan shift simulation.
+
+Clock trees
+-----------
+
+Structure
+~~~~~~~~~
+
+Every clock is built from the same levels below its divider gate, so clk_h
+and clk_q track clk_core at both corners instead of being padded to match
+it. No tree hangs below a leaf driver. Each register is driven by an enable
+gate or a leaf buffer, each SRAM by its own gate, and everything above the
+leaves is a buffer tree that spans the core in a fixed pattern. The few
+registers on the ungated root have a buffer of their own beside the mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell as built
+     - Fanout limit
+     - Span
+   * - pin buffer of ``clk_in`` and of ``scan_clk``
+     - BUFx16f
+     - the trunk to the mux
+     - about 133 um from the west edge to the centre
+   * - clock mux and divider gates
+     - AO22x2, three ICGx4
+     - one gate for each clock
+     - side by side at the core centre, fixed before placement
+   * - top driver
+     - BUFx24
+     - four H1 buffers
+     - beside its divider gate
+   * - H1
+     - BUFx24
+     - four H2 buffers
+     - centre of a quarter of the core
+   * - H2
+     - BUFx24
+     - the region buffers of its sixteenth
+     - centre of a sixteenth of the core
+   * - region
+     - BUFx16f
+     - 12 leaf drivers
+     - 40 um, at the group's centroid
+   * - leaf, copy of an enable gate
+     - ICGx3, or ICGx2 for 8 registers or fewer
+     - 16 registers
+     - 30 um, at the cluster's centroid
+   * - leaf buffer for ungated registers
+     - BUFx8
+     - 16 registers
+     - 30 um, at the cluster's centroid
+   * - SRAM gate
+     - ICGx4
+     - one SRAM
+     - where placement puts it
+   * - root registers
+     - BUFx8 behind a chain of BUFx4
+     - the 11 root registers and one scan lockup latch
+     - beside the mux
+
+The span of a group is the width plus the height of the box around its
+pins, and a group of four or fewer is kept at any span. The cells are those
+that the clock stage places. The sizing step below changes them.
+
+The clock stage splits the registers of each enable gate into clusters and
+copies the gate once for each cluster, with the same enable and test enable,
+at the cluster's centroid. Each copy drives its cluster directly. Registers
+that hang directly on a divider gate get a leaf buffer for each cluster
+instead. An SRAM's gate drives its SRAM alone and stays one leaf. Run pass4b
+had about 1,650 leaf drivers over the three clocks.
+
+Above the leaves, each divider gate drives a top driver beside it. The top
+driver feeds one H1 buffer at the centre of each quarter of the core that has
+leaves, and each H1 buffer feeds one H2 buffer at the centre of each quarter
+of its quarter that has leaves. Every path thus crosses the same wire lengths
+down to the sixteenth that it serves. Inside a sixteenth the leaves are
+grouped, and each group gets a region buffer at its centroid.
+
+The registers on the ungated root (the core reset synchronizer, the phase
+counter, the settle count and ``core_enable``) share one buffer beside the
+mux. The phase counter is read in every domain, so its clock must arrive
+with the rest. A chain of delay buffers ahead of that buffer brings the root
+registers to the mean arrival of the core tree. Its length is computed from
+the delay of one buffer and corrected once, and it was 11 buffers in run
+pass4b. ``rst_core_logic`` is a leaf of the core tree and needs no delay.
+
+Every tree cell below the top driver is then sized from the mean arrival at
+the registers below it, toward the mean of all three clocks. The sizing runs
+one level at a time from H1 down to the leaf drivers, and then once more over
+the region and leaf levels. A branch that arrives late gets a stronger cell
+and an early one a weaker cell, by up to three sizes at a time. The SRAM
+gates are sized with their SRAMs.
+
+The forwarded clocks are taken from the divider gate outputs, beside the top
+drivers, and driven to their pins through a chain of BUFx4 buffers, one every
+30 um. Delay buffers at the start of the chain bring the arrival at the pin to
+the mean arrival of the domain's registers, so the fabric's and the front
+end's interface registers see the clock that the block's own registers see.
+
+Every clock net is routed on M5 to M7. The ``clk_in`` trunk and the nets of
+the top, H1 and H2 levels have a non-default rule of double spacing
+(0.048 um) to keep coupling off the long nets. Wider wires are not used,
+because M5 to M7 allow only the widths of their width tables and only
+rectangles, and the double-width nets of run pass4b left 18 violations at
+their jogs. With M4 allowed as well, the trees' mean arrival was 46 ps later
+on the global routes of the same database, while M5 to M7 were under 8% used.
+
+Every copy of an enable gate shares the gate's enable and test-enable nets,
+which then reach clusters across a channel. The clock stage repairs slew and
+capacitance on these nets right after cloning, under the flow constraints.
+Both sign-off modes hold the test enable constant, so no later repair sees
+those nets. No routed run has this repair yet.
+
+Setup is repaired at the slow corner with the functional constraints. Hold
+is repaired at the fast corner, first with the functional constraints and
+then with the shift constraints, each in a session of its own, because with
+both corners loaded the timer gives the divided clocks the slow corner's
+source latency at the fast corner too. Functional hold is reported again
+after the shift repair.
+
+Inside the core domain a channel register is reached through two levels of
+gating, the core gate and the enable gate of its register group. A channel
+has no gate of its own, because its idle condition is part of the enable of
+every gated group.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The specification allows 350 ps of insertion delay on clk_core at the slow
+corner, from the ``clk_in`` pin to the latest register, and 420 ps on the
+divided clocks, with 80 ps of skew within each. The budget splits the core
+path into its segments. The table gives each segment's budget and the delay
+of the same segment on the latest register of the first routed pass (run
+pass3, extracted, slow corner), whose trees had the levels that are marked as
+removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+     - pass3 (ps)
+   * - ``clk_in`` pin and its buffer
+     - 30
+     - 32.5
+   * - trunk to the centre (133 um) and the clock mux
+     - 60
+     - 68.9
+   * - root buffers ahead of the gates (removed)
+     - 0
+     - 53.8
+   * - core gate
+     - 35
+     - 36.1
+   * - upper tree, from the centre to the leaf drivers
+     - 150 (four levels)
+     - 91.8 (three levels)
+   * - channel gate and its tree (removed at RTL freeze)
+     - 0
+     - 130.7
+   * - leaf driver (enable gate or buffer)
+     - 40
+     - 40.7
+   * - tree below the leaf driver (removed)
+     - 0
+     - 160.5 (four levels)
+   * - total to the latest register
+     - 315
+     - 615.0
+
+The upper tree crosses from the centre to the farthest corner of the core
+(132 um across and 95 um up) in four levels. At about 35 ps a level, 150 ps
+is what four levels take with light loads and short wires. The wires are
+what breaks the budget. The first H-level crosses 113 um from the centre to
+each quarter's centre, and on M5 that arm alone adds about 40 ps. The
+total of 315 ps is reached only if the longest arms run on wide tracks of
+the upper layers. On the present trees about 140 ps pass before
+the tree starts (pin buffer, trunk, mux and gate, against 125 ps in the
+budget), and the four levels that cross to the farthest corner take about
+250 ps (run pass4c, global-route estimate, 449.2 ps to the latest register).
+
+Clock figures
+~~~~~~~~~~~~~
+
+Run pass4b built these trees with clock wires allowed on M4 to M7 and the
+upper levels at double width. The project's clock report on its
+detailed-routed database, with the parasitics that the ECO stage extracted,
+gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit (ps)
+     - clk_core (ps)
+     - clk_h (ps)
+     - clk_q (ps)
+   * - insertion, latest register or SRAM at SS
+     - 350, 420, 420
+     - 452.7
+     - 474.7
+     - 466.8 (SRAM)
+   * - skew at SS
+     - 80
+     - 69.4
+     - 72.9
+     - 104.4
+   * - skew at FF
+     - 80
+     - 41.9
+     - 50.6
+     - 62.7
+
+At every register pair that crosses a ratio, the capture clock's arrival
+less the launch clock's is within 80 ps at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Register pairs
+     - Worst at SS (ps)
+     - Worst at FF (ps)
+   * - clk_core
+     - clk_h
+     - 1,327
+     - 59.8
+     - 35.1
+   * - clk_core
+     - clk_q
+     - 1
+     - 6.1
+     - -10.5
+   * - clk_h
+     - clk_core
+     - 203
+     - -49.2
+     - -32.7
+   * - clk_h
+     - clk_q
+     - 1,420
+     - 45.7
+     - -38.7
+   * - clk_q
+     - clk_core
+     - 92
+     - 75.0
+     - 60.5
+   * - clk_q
+     - clk_h
+     - 1,755
+     - 62.3
+     - 47.5
+
+Insertion misses its limit on all three clocks, and the clk_q skew misses at
+SS. The 298 clk_q registers hang on 32 leaf drivers, and the earliest of
+them (338.0 ps) are the ingest's capture registers on small clusters whose
+gates reached the smallest size. The flow as it now stands, with clock wires
+on M5 to M7 only, double spacing and the SRAM gates sized, has been run only
+through global routing (run pass4c).
+
+Port budgets
+~~~~~~~~~~~~
+
+The fabric and the front end clock their interface registers with
+``clk_h_out`` and ``clk_q_out``, and each port budget counts from the
+forwarded clock at its pin. The forwarded clocks are delayed to the mean
+arrival of their domain's registers, so the budgets count in effect from
+that mean, as the sign-off timing check does. The time left inside the block
+for the path between a pin and its port register is the period less the
+budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock, period
+     - Budget
+     - Setup uncertainty
+     - Left inside the block
+   * - AXI4-Lite inputs and outputs
+     - clk_h, 1,882.35 ps
+     - 850 ps
+     - 56 ps
+     - 976 ps
+   * - ``irq``
+     - clk_h, 1,882.35 ps
+     - 940 ps
+     - 56 ps
+     - 886 ps
+   * - ``smp_data``, ``smp_valid``, ``smp_ready``
+     - clk_q, 3,764.71 ps
+     - 1,500 ps
+     - 113 ps
+     - 2,152 ps
+   * - ``scan_in``, ``scan_out`` and every port in shift mode
+     - scan_clk, 10 ns
+     - 4,000 ps
+     - 113 ps
+     - 5,887 ps
+
+A port register whose clock arrives away from its domain's mean gains or
+loses the difference, depending on the direction of the path. No register
+can be further from the mean than the skew of its domain, so with the skews
+of run pass4b at SS (section Clock figures) at least 903 ps remain for the
+AXI paths, 813 ps for ``irq`` and 2,047 ps for the sample ports. A port path
+is one register, one port buffer and the wire between them.

@@ -12,7 +12,8 @@ Operation
 ---------
 
 The sequencer pulses ``start`` with the group's parameters. They are taken
-with the pulse and held until ``done``, so you may change them afterwards. A
+with the pulse and held until ``done``, so the sequencer may change them
+afterwards. A
 pulse while the predictor is busy is ignored.
 
 .. list-table::
@@ -63,7 +64,10 @@ cycles, most of them in the square root (33) and the reciprocal (17).
      - 1,432 clk_h cycles
      - 986 clk_h cycles
 
-A pass leaves 2,048 clk_h cycles for a group.
+A group holds at most ``NUM_CHANNELS`` satellites, eight in this design, and
+the column for 12 shows the margin at the channel count first planned. Both
+fit in the time that a pass leaves for a group (Crepe-HSE specification,
+section Normal operation).
 
 Orbit slot
 ----------
@@ -212,10 +216,11 @@ ratio is rounded to the nearest integer.
 Gold generator start
 ~~~~~~~~~~~~~~~~~~~~
 
-The start state follows the shadow words of the channel section of the
-specification: ``hist`` holds chips ``k0`` to ``k0 + 7`` and ``g1``, ``g2``
-are the generator states at chip ``k0 + 8``, stepped from the chip-0 states
-(G1 chip-0 state and ``g2_init``) with the reload after chip ``L - 1``. The
+The start state follows the shadow words of the Crepe-HSE specification
+(section Arithmetic of a channel). ``hist`` holds chips ``k0`` to ``k0 + 7``,
+and ``g1`` and ``g2`` are the generator states at chip ``k0 + 8``, stepped
+from the chip-0 states (the G1 chip-0 state and ``g2_init``) with the reload
+after chip ``L - 1``. The
 design reaches chip ``k0`` in eleven cycles by constant matrices, the powers
 A^(2^j) of each register's step matrix over GF(2), applied for each bit ``j``
 of ``k0`` that is set. It then takes eight single steps.

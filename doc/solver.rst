@@ -94,26 +94,11 @@ with ``CHIP`` from the table of constants.
 Geometry row
 ------------
 
-The predictor writes three words per channel at fix word
-32 + 48 ``buffer`` + 3 ``c``. A row with ``valid`` = 0 is skipped and is not
-counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Word
-     - Bits 63:32
-     - Bits 31:0
-   * - 0
-     - uy
-     - ux
-   * - 1
-     - rr
-     - uz
-   * - 2
-     - bit 63 ``valid``, the rest is not read
-     - bits 30:24 of ``P0`` for the grid offset (BeiDou), the rest is not
-       read
+The predictor writes a geometry row of three words for each channel at fix
+word 32 + 48 ``buffer`` + 3 ``c`` (Predictor, section Outputs). The solver
+reads the line of sight (ux, uy, uz), the range rate rr, the valid bit
+(bit 63 of word 2) and, for BeiDou, bits 30:24 of ``P0`` (word 2) for the
+grid offset. A row with ``valid`` = 0 is skipped and is not counted.
 
 (ux, uy, uz) is the unit vector from the receiver to the satellite, signed
 Q1.30. rr is the range rate in 2^-16 m/s, signed, and must be smaller than
@@ -230,8 +215,10 @@ A channel takes eight channel reads, one at a time, and when it is verified
 three geometry reads, one interpolation division and 21 products through the
 pipelined multiplier. The division overlaps the geometry reads. In a unit
 simulation with a channel read taking 3 clk_h cycles and a memory access
-2 clk_q cycles, a group of 12 verified channels took 1,082 clk_h cycles, which
-is within the 2,048 cycles that a pass allows. A solve takes about 700 clk_h
-cycles (five square roots of 26 steps, twenty divisions of 16 steps and six
-memory accesses). These figures rest on behavioural models of pass control and
-the orbit memory, so they are estimates.
+2 clk_q cycles, a group of 12 verified channels took 1,082 clk_h cycles. That
+is more channels than the eight of this design, and within the time that a
+pass leaves for a group (Crepe-HSE specification, section Normal operation).
+A solve takes about 700 clk_h cycles (five square roots of 26 steps, twenty
+divisions of 16 steps and six memory accesses). These figures rest on
+behavioural models of pass control and the orbit memory, so they are
+estimates.

@@ -130,6 +130,20 @@ measured. The records below the table give the cause and the fix.
      - 0
      - not run
      - as pass4b
+   * - pass5
+     - f549d66 and ed7af4b, 8b6cff8 for the threshold swaps (RTL of
+       43f4740 and 9e3600c)
+     - GDS and a whole ``make signoff`` (``closure-pass5.rst``)
+     - -6.2 after global route (estimate); -26.7 routed, +1.6 after the ECO
+       repairs, -63.8 after the ECO routing, +5.0 after the threshold swaps
+       (sign-off, SS)
+     - 0 after the swaps
+     - 3,780 hold cells and 582 in the ECO stage; sign-off func +2.6 at FF,
+       shift -60.2 at SS
+     - 0
+     - 0 router violations in both routings (47.6 and 51.3 min, 24.0 and
+       25.7 GB); sign-off's DRC failed on lost router patches, fixed
+     - 23,989 (59.9% of the core)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -161,3 +175,7 @@ Records
   halved memory and time of pass4b
 - ``cross-ratio-pass4b.txt``: the cross-ratio alignment summary of pass4b's
   routed database at both corners
+- ``closure-pass5.rst``: the enable-net repair, the ECO stage's routing, the
+  threshold swaps and the whole sign-off run of pass5
+- ``cross-ratio-pass5.txt``: the cross-ratio alignment report of pass5's
+  final database at both corners
