@@ -444,7 +444,7 @@ Hand-off views
    * - ``crepe_hse.gds``
      - final layout, with fillers in the empty sites and empty SRAM cells
      - the KLayout line below prints ``crepe_hse (0,0;267.516,191.7)``
-     - 252.5 MB
+     - 274.8 MB
    * - ``crepe_hse.lef``
      - abstract, with the layers that the block uses obstructed
      - ``openroad``, as below, prints 267.516 x 191.7 um and 200 pins

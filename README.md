@@ -10,22 +10,20 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the detailed-routed database of run pass4b,
-each channel in its own colour, with the snapshot SRAMs along the north edge
-and the orbit and fix SRAMs in the south-west.
+The picture shows the cells of the final database of run pass5, each channel
+in its own colour, with the snapshot SRAMs along the north edge and the orbit
+and fix SRAMs in the south-west.
 
-The design is not signed off. The last whole `signoff run` (pass3,
-`runs/full-pass.rst`) ended in SIGNOFF FAIL on size, rtl, slack and
-electrical. Since then the specification's size ceiling was corrected
-(size now passes at 154,919 logic cells), the core reset is distributed
-through one registered copy per unit, the BeiDou residual was fixed, every
-signal port has a buffer, and the clock trees were rebuilt to an insertion
-budget. Run pass4b took that design through detailed routing (18 rect-only
-router violations left on three clock nets) and the ECO stage's repairs,
-whose last step, detailed routing of the changed nets, failed with 266 nets
-left open, so pass4b has no GDS and no whole `signoff run` has been made on
-it. Each known miss is a row of
-`signoff/pending`.
+The design is not signed off. The last whole `make signoff` (run pass5,
+`runs/closure-pass5.rst`) ended in SIGNOFF FAIL, with 21 checks passed and
+rtl, routing, drc, lvs, slack, clocks, electrical and record failed. Setup
+and hold in func mode pass at every corner, and size, gatesim, equiv, power
+and IR pass. Routing, drc and lvs failed because the ECO stage wrote its
+database after extraction, which drops the router's patches. That is fixed,
+and on the routed database with the patches kept, `signoff run --only
+drc,lvs,routing` passes all three (run pass5-layout). Still open are shift hold on eight scan inputs, slew on a
+few dozen pins, clock pin slew at TT, and the clock insertion and skew
+targets. Each known miss is a row of `signoff/pending`.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -43,41 +41,39 @@ placement or global routes, not extracted ones.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `signoff run`, both modes | SIGNOFF PASS | SIGNOFF FAIL: size, rtl, slack, electrical (24 passed); not yet run on pass4b | pass3, 4aff1cd |
-| bench on RTL, 12 runs | all pass | all pass | testgaps, 7f5021c |
-| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | testgaps, 7f5021c |
-| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | testgaps, 7f5021c |
-| mutants caught, all modules / control | 85% / 70% | 28 of 30 / 17 of 20; the five survivors cannot change an output (`runs/bench.rst`) | testgaps, 7f5021c |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | testgaps, 7f5021c |
-| gatesim, equiv | all pass | pass on pass3; not run on the current RTL | pass3, 4aff1cd |
-| RTL against the routed netlist (`rtl`) | pass | fail on pass3 (RTL of 0f6ca96); not run on the current RTL | pass3, 4aff1cd |
-| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass4b synthesis, 43f4740 |
+| whole `make signoff`, both modes | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, drc, lvs, slack, clocks, electrical, record (21 passed) | pass5, 8b6cff8 |
+| bench on RTL, 12 runs | all pass | all pass (sign-off's bench, 16 of 16 items) | pass5, 8b6cff8 |
+| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | pass5, 8b6cff8 |
+| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | pass5, 8b6cff8 |
+| mutants caught, all modules / control | 85% / 70% | pass (sign-off's mutants check); 28 of 30 / 17 of 20 in testgaps, the five survivors cannot change an output (`runs/bench.rst`) | pass5, 8b6cff8; testgaps, 7f5021c |
+| coverage, lines / branches | 90% / 90% | pass (sign-off's coverage check); 98.6% / 97.3% in testgaps | pass5, 8b6cff8; testgaps, 7f5021c |
+| gatesim, equiv | all pass | pass (24 of 24, 6 of 6) | pass5, 8b6cff8 |
+| RTL against the routed netlist (`rtl`) | pass | every register paired; the check fails only because the pending row for it was still listed, now removed | pass5, 8b6cff8 |
+| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass5, 8b6cff8 |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| setup WNS, SS | 0 ps | +9.5 ps after the ECO stage (-42.1 ps over 27 endpoints before), the flow's extraction | pass4b, 4bc38f7 with c80e105's ECO fix |
-| hold WNS at FF | 0 ps | +5.0 ps func after the ECO stage (-12.3 ps on 183 endpoints before), +12.8 ps shift with no repair, the flow's extraction; 3,343 hold cells before routing | pass4b, 4bc38f7 with c80e105's ECO fix |
-| slew, capacitance, port buffers | none over | 1,986 slew pins at SS and 2,234 at FF after the ECO stage, mostly SE pins of cloned enable gates (repair does not see them on its estimate); 0 capacitance pins; every switching port buffered (flow's own check) | pass4b, 4bc38f7 with c80e105's ECO fix |
-| router violations | 0 | 18 rect-only, on three double-width clock nets | pass4b, 4bc38f7 |
-| DRC, LVS | clean | 0 in 108 windows, pass; not run on pass4b | pass3, 4aff1cd |
-| detailed routing, 8 threads | fits the machine | 73 min, 23.9 GB peak (pass3: 2 h 25 min, 47.5 GB) | pass4b, 4bc38f7 (`runs/route-memory.rst`) |
-| static IR drop | 3% per rail | 0.83% (5.8 mV), SRAM power an estimate | power3-dc60250 |
-| power in the workload, TT | none | 44.1 mW, SRAM power an estimate | power3-dc60250 |
-| SLVT share of cells | at most 25% | 16.4% | pass3, 4aff1cd |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 452.7 / 474.7 / 466.8 ps (core / h / q), extracted, missed after three designs; design C 449.2 ps (estimate) | pass4b, 4bc38f7; pass4c (`runs/closure-clocks.rst`) |
-| skew within a domain | 80 ps at both corners | SS 69.4 / 72.9 / 104.4 ps, FF 41.9 / 50.6 / 62.7 ps (core / h / q), extracted; clk_q at SS missed | pass4b, 4bc38f7 |
-| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 75.0 ps (clk_q to clk_core, SS), extracted (`runs/cross-ratio-pass4b.txt`) | pass4b, 4bc38f7 |
-| scan shift simulation, 8 chains | every bit after the chain length | pass on pass3; not run on pass4b | pass3, 4aff1cd |
-| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | resetsim-43f4740 (netlist of pass4b) |
+| setup WNS, SS | 0 ps | +5.0 ps in func (sign-off); -63.8 ps before the threshold swaps | pass5, 8b6cff8 |
+| hold WNS | 0 ps | func +9.6 / +7.5 / +2.6 ps at SS / TT / FF, pass; shift -60.2 / -46.1 / -37.3 ps on scan_in[4] to SI pins, fail | pass5, 8b6cff8 |
+| slew, capacitance, port buffers | none over | slew 26 / 52 / 138 pins at SS / TT / FF (worst 331 ps at SS against 320); capacitance and port buffers pass | pass5, 8b6cff8 |
+| clock pin slew at TT | 60 ps (kit) | 118 ps on 1,671 of 20,491 pins, fail | pass5, 8b6cff8 |
+| router violations, DRC, LVS | 0, clean | in the whole run routing, drc and lvs failed on router patches lost at extraction; with the patches kept all three pass (0 router violations, 0 DRC markers judged in 108 windows, LVS traced to the cell pins) | pass5, 8b6cff8; pass5-layout, ccb85fd |
+| detailed routing, 8 threads | fits the machine | 47.6 min and 24.0 GB (first routing), 51.3 min and 25.7 GB (ECO routing) | pass5, 8b6cff8 |
+| static IR drop | 3% per rail | 0.60% (4.2 mV), SRAM power an estimate | pass5, 8b6cff8 |
+| power in the workload, TT | none | 41.1 mW, SRAM power an estimate | pass5, 8b6cff8 |
+| SLVT share of cells | at most 25% | 16.6% | pass5, 8b6cff8 |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 430.6 / 426.6 / 414.0 ps (core / h / q); core and h missed after three tree designs | pass5, 8b6cff8 |
+| skew within a domain | 80 ps at both corners | SS 84.1 / 69.9 / 88.7 ps, FF 39.3 / 47.5 / 60.0 ps (core / h / q); core and q missed at SS | pass5, 8b6cff8 |
+| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 71.0 ps (clk_q to clk_core, SS) (`runs/cross-ratio-pass5.txt`) | pass5, 8b6cff8 |
+| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | pass5, 8b6cff8 |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | pass5, 8b6cff8 |
 
-Open: insertion delay misses its target in all three tree designs (the
-trunk, mux and gate take about 140 ps before the tree starts, and the tree
-must cross 227 um to the farthest corner), and clk_q's skew at SS misses by
-24 ps. The ECO stage's final routing leaves nets open on a routed database. pass4b's routed database carries
-18 rect-only violations, which the flow avoids from pass4c on (not yet
-routed), and slew misses on the cloned gates' test-enable nets, which neither the
-clock stage nor the ECO stage's repair sees on its own estimate. The whole
-sign-off run, gatesim, equiv, rtl, the clock report at both corners and the
-scan simulation wait for a routed pass of the current flow. A clk_h reset
-during a pass can lose a capture armed right after it (review row R19).
+Open: shift hold on eight scan inputs into channel 2, slew on a few dozen
+pins, clock pin slew at TT (the leaf drivers take up to 16 registers), and
+insertion delay and skew. Insertion misses its target in all three tree
+designs (the trunk, mux and gate take about 140 ps before the tree starts,
+and the tree must cross 227 um to the farthest corner). The ECO stage routes
+every net again, which moved setup by 81 ps in pass5, and threshold swaps on
+the routed database then recover it. A clk_h reset during a pass can lose a
+capture armed right after it (review row R19).
 
 ## Using the repository
 
@@ -99,7 +95,7 @@ Python 3 with NumPy runs the reference model.
 | `make scan-sim` | flushes a pattern through every scan chain of the final netlist |
 | `make reset-sim` | four-state reset simulation of the RTL and a netlist (`RESET_SIM_NETLIST`, default the synthesized one) |
 | `make targets` | insertion, skew, cross-ratio alignment, utilization and SLVT share at both corners |
-| `make views` | the hand-off views: timing models of both corners, abstract, netlist, SPEF, SDC |
+| `make views` | the hand-off views: GDS, abstract, netlist, SPEF and timing models of both corners, both SDCs and the cross-ratio report |
 | `make image` | draws `runs/layout.png` from a database (`IMAGE_DB`) |
 
 `make test` runs `scripts/ci.sh`: `signoff run signoff/crepe_hse.toml --only
