@@ -72,9 +72,11 @@ targets:
 
 # Sign the design off from the GDS
 # Each check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	$(call timed_as,signoff_run) signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(call timed_as,signoff_run) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(call timed_as,scan_sim) $(MAKE) scan-sim || status=1; \
 	$(call timed_as,reset_sim) $(MAKE) reset-sim || status=1; \
 	$(call timed_as,targets) $(MAKE) targets || status=1; \

@@ -9,9 +9,9 @@ set flow_corners {slow}
 read_db $::env(DESIGN_DIR)/4_1_clock_tree.odb
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_constraints constraints/crepe_hse_func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_constraints constraints/crepe_hse_func.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -155,6 +155,17 @@ proc output_term {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
+# Worst slew at a tree cell's loads, in ps at SS
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[output_term $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Collect the register and SRAM clock pins below a tree cell
 proc subtree_pins {inst} {
   set pins {}
@@ -189,16 +200,22 @@ set all_pins {}
 foreach clock {clk_core clk_h clk_q} {
   lappend all_pins {*}[dict get $clock_pins $clock]
 }
+# A cell is made weaker only while its loads see under 45 ps at SS, so that
+# sizing keeps within the clock pin slew limit below.
 set tolerance 6.0
+set weaken_limit 45.0
+set slew_limit 75.0
 foreach {level rounds} {h1 2 h2 3 region 4 leaf 5 region 2 leaf 2} {
   for {set round 0} {$round < $rounds} {incr round} {
     set target [mean_arrival $all_pins]
     set offsets {}
+    set slews {}
     foreach cell [dict get $levels $level] {
       lappend offsets [expr {[mean_arrival [lindex $cell 1]] - $target}]
+      lappend slews [load_slew [lindex $cell 0]]
     }
     set changed 0
-    foreach cell [dict get $levels $level] offset $offsets {
+    foreach cell [dict get $levels $level] offset $offsets slew $slews {
       if {abs($offset) <= $tolerance} continue
       set inst [lindex $cell 0]
       set master [[$inst getMaster] getName]
@@ -206,6 +223,7 @@ foreach {level rounds} {h1 2 h2 3 region 4 leaf 5 region 2 leaf 2} {
       if {$steps == 0} {
         set steps [expr {$offset > 0 ? 1 : -1}]
       }
+      if {$steps < 0 && $slew >= $weaken_limit} continue
       foreach ladder $ladders {
         set index [lsearch -exact $ladder $master]
         if {$index < 0} continue
@@ -223,6 +241,50 @@ foreach {level rounds} {h1 2 h2 3 region 4 leaf 5 region 2 leaf 2} {
   }
 }
 report_arrivals sized
+
+# Hold the clock pins' slew
+# Sizing toward the mean left 354 enable gates at ICGx1, some driving 16
+# registers, and run pass5 failed sign-off's clock pin slew on 1,671 pins
+# (118 ps at TT against the kit's 60 ps). On pass5 those pins read at least
+# 88.6 ps at SS, and their TT slew was 0.67 times their SS slew, so any tree
+# cell whose loads see more than 75 ps at SS on the placement estimate is
+# made one size stronger, round by round, at the cost of some skew.
+for {set round 0} {$round < 4} {incr round} {
+  sta::find_timing
+  set changed 0
+  set over 0
+  set worst 0.0
+  dict for {level cells} $levels {
+    foreach cell $cells {
+      set inst [lindex $cell 0]
+      set slew [load_slew $inst]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $slew_limit} continue
+      incr over
+      set master [[$inst getMaster] getName]
+      foreach ladder $ladders {
+        set index [lsearch -exact $ladder $master]
+        if {$index < 0 || $index == [llength $ladder] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+        incr changed
+      }
+    }
+  }
+  puts [format "cts: clock slew round %d, worst %.1f ps, %d cells over %.0f ps, %d made stronger" \
+    $round $worst $over $slew_limit $changed]
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+dict for {level cells} $levels {
+  foreach cell $cells {
+    set slew [load_slew [lindex $cell 0]]
+    if {$slew > $slew_limit} {
+      puts [format "cts: %s (%s) still drives loads at %.1f ps at SS" \
+        [[lindex $cell 0] getName] [[[lindex $cell 0] getMaster] getName] $slew]
+    }
+  }
+}
+report_arrivals slew
 
 # Drive the forwarded clocks to their pins
 # Each port takes its clock from the root of its tree through a chain of

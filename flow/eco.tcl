@@ -6,13 +6,17 @@
 # clocks the slow corner's source latency at the fast corner too, so the
 # repairs would chase hold misses that sign-off, one corner at a time, does
 # not see. Setup, slew and capacitance are repaired at the slow corner, hold
-# at the fast corner in each mode. Slew and capacitance are repaired first
+# at the fast corner in each mode, and shift hold at the slow corner too: the
+# scan inputs reach their first registers without a clock, and the late leaf
+# clocks of the slow corner made it the worst (run pass5: -60.2 ps at SS,
+# -37.3 ps at FF). Slew and capacitance are repaired first
 # under the flow SDC, which leaves the scan enable free: both sign-off modes
 # hold it constant, and repair skips a constant net. Repair sizes a net's
 # buffers from its own estimate, which runs shorter than the routed wires
 # (222 pins stayed up to 46 ps over on run pass4b without a margin), so it
-# works to a margin of 20%. Hold repair at the fast corner alone does
-# not see setup at the slow one, and on the global-routed database its
+# works to a margin of 20%, in the hold steps at the fast corner too (138
+# pins over at FF on pass5 without it). Hold repair at the fast corner alone
+# does not see setup at the slow one, and on the global-routed database its
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
 set step $::env(ECO_STEP)
@@ -21,7 +25,8 @@ set steps {
   design {slow crepe_hse_func.sdc 5_3_eco_electrical.odb 5_3_eco_design.odb}
   hold   {fast crepe_hse_func.sdc 5_3_eco_design.odb 5_3_eco_hold.odb}
   shift  {fast crepe_hse_shift.sdc 5_3_eco_hold.odb 5_3_eco_shift.odb}
-  setup  {slow crepe_hse_func.sdc 5_3_eco_shift.odb 5_3_eco_setup.odb}
+  shift_slow {slow crepe_hse_shift.sdc 5_3_eco_shift.odb 5_3_eco_shift_slow.odb}
+  setup  {slow crepe_hse_func.sdc 5_3_eco_shift_slow.odb 5_3_eco_setup.odb}
   route  {slow crepe_hse_func.sdc 5_3_eco_setup.odb 5_3_eco.odb}
 }
 if {![dict exists $steps $step]} {
@@ -47,14 +52,19 @@ read_db $::env(DESIGN_DIR)/$input
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 
-# Read the mode's constraints
-# Shift mode holds most of the functional logic constant by case analysis,
-# which leaves its endpoints unconstrained, so that SDC skips the flow's
-# endpoint check.
-if {$step eq "shift"} {
-  read_sdc constraints/$sdc
-} else {
-  read_constraints constraints/$sdc
+# Read the mode's constraints once the wires are annotated
+# The SDC sets each port's delay from the register nearest the mean clock
+# arrival, as sign-off does after reading its SPEF, so the constraints are
+# read after the parasitics. Shift mode holds most of the functional logic
+# constant by case analysis, which leaves its endpoints unconstrained, so
+# that SDC skips the flow's endpoint check.
+proc read_mode_constraints {} {
+  global step sdc
+  if {[string match shift* $step]} {
+    read_sdc constraints/$sdc
+  } else {
+    read_constraints constraints/$sdc
+  }
 }
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -95,6 +105,7 @@ proc report_eco {label} {
 if {$step eq "route"} {
   if {$dry_run} {
     estimate_parasitics -global_routing
+    read_mode_constraints
     report_eco final
     report_check_types -max_slew -max_capacitance -violators
     error "dry run stopped ahead of detailed_route, $output not written"
@@ -141,6 +152,7 @@ if {$step eq "route"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+  read_mode_constraints
   report_eco routed
   report_check_types -max_slew -max_capacitance -violators
   progress "extraction and report"
@@ -163,7 +175,8 @@ if {$dry_run} {
   read_spef $spef
   est::set_parasitics_src placement
 }
-progress "parasitics"
+read_mode_constraints
+progress "parasitics and $sdc"
 report_eco before
 report_check_types -max_slew -max_capacitance -violators
 
@@ -204,8 +217,8 @@ for {set round 1} {$round <= 2} {incr round} {
       repair_timing -setup -setup_margin 0
       progress "round $round, repair_timing -setup"
     }
-    hold - shift {
-      repair_design
+    hold - shift - shift_slow {
+      repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
       repair_timing -hold -hold_margin 5
       progress "round $round, repair_timing -hold"

@@ -19,17 +19,18 @@ read_db $::env(DESIGN_DIR)/$input
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 
-# Read the mode's constraints
-# Shift mode holds most of the functional logic constant by case analysis,
-# which leaves its endpoints unconstrained, so that SDC skips the flow's
-# endpoint check.
+# Read the mode's constraints once the wires are estimated
+# The ports' reference register is chosen from the clock arrivals, which
+# need the wires. Shift mode holds most of the functional logic constant by
+# case analysis, which leaves its endpoints unconstrained, so that SDC skips
+# the flow's endpoint check.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 if {$step eq "shift"} {
   read_sdc constraints/$sdc
 } else {
   read_constraints constraints/$sdc
 }
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 proc report_hold {label} {
   puts [format "hold: %s %s, WNS %.2f ps, TNS %.2f ps, %d endpoints" $label $::step \

@@ -12,10 +12,43 @@ set corner_libs [dict create slow SS fast FF]
 if {[llength $flow_corners] > 1} {
   define_corners {*}$flow_corners
 }
+
+# Take the condition off the clock gates' clock arcs
+# The kit's ICG cells pass the clock only under "(ENA) + (!ENA * SE)", and
+# OpenSTA passes no rising edge through a gate whose SE is held at 1, so in
+# shift mode every register behind a gate was untimed in the flow (run pass5:
+# the ECO stage's shift step saw hold met, sign-off -60.2 ps at SS from
+# scan_in[4]). The stage reads a run-time copy of each sequential library
+# with that condition removed, as sign-off times the gates, written once
+# into the build folder.
+proc unconditional_gates {lib} {
+  set folder $::env(BUILD_DIR)/liberty
+  set copy $folder/[file tail [regsub {\.gz$} $lib {}]]
+  if {![file exists $copy]} {
+    file mkdir $folder
+    set in [open [expr {[string match *.gz $lib] ? "|gzip -dc $lib" : $lib}]]
+    set text [read $in]
+    close $in
+    set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+    if {$count == 0} {
+      error "$lib: no clock gate condition found"
+    }
+    set temporary $copy.[pid]
+    set out [open $temporary w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $temporary $copy
+  }
+  return $copy
+}
+
 foreach corner $flow_corners {
   set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
   foreach flavour {L R SL} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_[dict get $corner_libs $corner]_nldm_2[12]*]] {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib [unconditional_gates $lib]
+      }
       read_liberty {*}$corner_option $lib
     }
   }

@@ -35,8 +35,8 @@ puts -nonewline $sdc $text
 close $sdc
 # The forwarded clock ports are left as plain outputs here, with only their
 # delay from clk_in, so the endpoint check of read_constraints does not apply.
-read_sdc $view_sdc
 read_spef $design_dir/6_final.spef
+read_sdc $view_sdc
 
 # Write the timing model
 set corner [lindex $flow_corners 0]

@@ -50,8 +50,10 @@ if {$step eq "apply"} {
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_constraints constraints/crepe_hse_func.sdc
+# The SPEF goes first, so that the ports' reference register is chosen on
+# the extracted wires, as in sign-off.
 read_spef $design_dir/5_3_eco_route.spef
+read_constraints constraints/crepe_hse_func.sdc
 
 proc report_swap {label} {
   puts [format "vt_swap: %-6s setup WNS %8.2f ps, %4d endpoints | max slew %d pins, max capacitance %d pins" \
