@@ -394,12 +394,16 @@ module crepe_hse_tb;
 
       // Take the response
       while (!lost && !response_taken) begin
+        bit         response_fire;
+        logic [1:0] response_sample;
         #(settle_ns);
-        if (s_axi_bvalid === 1'b1) begin
-          response = s_axi_bresp;
+        response_fire = s_axi_bvalid === 1'b1;
+        response_sample = s_axi_bresp;
+        h_tick();
+        if (response_fire) begin
+          response = response_sample;
           response_taken = 1'b1;
         end
-        h_tick();
         if (h_reset_count != resets)
           lost = 1'b1;
         cycles++;
@@ -460,13 +464,19 @@ module crepe_hse_tb;
 
       // Take the data
       while (!lost && !data_taken) begin
+        bit          data_fire;
+        logic [31:0] data_sample;
+        logic [1:0]  response_sample;
         #(settle_ns);
-        if (s_axi_rvalid === 1'b1) begin
-          data = s_axi_rdata;
-          response = s_axi_rresp;
+        data_fire = s_axi_rvalid === 1'b1;
+        data_sample = s_axi_rdata;
+        response_sample = s_axi_rresp;
+        h_tick();
+        if (data_fire) begin
+          data = data_sample;
+          response = response_sample;
           data_taken = 1'b1;
         end
-        h_tick();
         if (h_reset_count != resets)
           lost = 1'b1;
         cycles++;
@@ -539,11 +549,15 @@ module crepe_hse_tb;
         h_tick();
         #(settle_ns);
         if (irq === 1'b1) begin
-          rise_core_cycle = irq_rise_core_cycle;
-          read_register(IRQ_STATUS_ADDRESS, causes);
-          causes = causes & enable & IRQ_ALL;
-          if (causes != 0)
-            write_register(IRQ_STATUS_ADDRESS, causes);
+          longint      rise;
+          logic [31:0] status;
+          rise = irq_rise_core_cycle;
+          read_register(IRQ_STATUS_ADDRESS, status);
+          status = status & enable & IRQ_ALL;
+          if (status != 0)
+            write_register(IRQ_STATUS_ADDRESS, status);
+          rise_core_cycle = rise;
+          causes = status;
         end
         if (h_cycle - start > limit_h_cycles)
           fail($sformatf("no interrupt within %0d clk_h cycles", limit_h_cycles));
@@ -883,13 +897,13 @@ module crepe_hse_tb;
           h_tick();
           axi_read_now(SEARCH_WINDOW_ADDRESS, data, response, lost);
         end
-        if (!lost && h_reset_count == resets) begin
-          expect_equal("SEARCH_WINDOW read in traffic", data & 32'h3FF, value & 32'h3FF);
-          traffic_checks++;
-        end
         if (lost) begin
           wait (rst_h_n && rst_core_n);
           h_ticks(6);
+        end
+        if (!lost && h_reset_count == resets) begin
+          expect_equal("SEARCH_WINDOW read in traffic", data & 32'h3FF, value & 32'h3FF);
+          traffic_checks++;
         end
       end
     endtask
