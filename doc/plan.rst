@@ -852,6 +852,14 @@ the region and leaf levels. A branch that arrives late gets a stronger cell
 and an early one a weaker cell, by up to three sizes at a time. The SRAM
 gates are sized with their SRAMs.
 
+A cell is made weaker only while its loads see under 45 ps at SS, and a last
+pass makes every cell stronger whose loads see more than 75 ps. The kit's
+limit for clock pin slew is 60 ps at TT, and a clock pin's slew at TT is
+about 0.67 times its slew at SS, so 75 ps at SS leaves about 10 ps for the
+routed wires. Without these two rules the sizing left 354 enable gates at
+ICGx1 with up to 16 registers each, and run pass5 missed the limit on 1,671
+clock pins.
+
 The forwarded clocks are taken from the divider gate outputs, beside the top
 drivers, and driven to their pins through a chain of BUFx4 buffers, one every
 30 um. Delay buffers at the start of the chain bring the arrival at the pin to
