@@ -164,8 +164,10 @@ covered" or "Open" has no run that shows the fix.
      - low
      - Accepted, because the tree depth of R6 needs it. The power check
        measures it on the next routed pass.
-     - Not covered yet. The ``power`` check has run only on pass3, whose
-       channels still had their gate.
+     - ``power`` on run pass5, the first routed pass of the frozen RTL
+       (41.1 mW in the workload at TT, SRAM power an estimate). The check
+       gives the block's total, so the idle channels' share is not shown
+       apart.
    * - R8
      - The enables of the channel's new clock gates are longer than the old
        channel gate's. The enable of the ``u_gold`` gate is 13 cells and
@@ -173,10 +175,11 @@ covered" or "Open" has no run that shows the fix.
        at SS, ideal clocks), and the launching flops are now one gate deeper
        than the gate they feed.
      - medium
-     - None yet. The gating checks are read on the next placed and routed
-       databases.
-     - Not covered yet. The clock gating checks of ``slack`` have not been
-       read on a placed or routed database of the frozen RTL.
+     - None needed. The flow repairs the enable paths with the rest, and
+       they meet timing on the routed database.
+     - ``slack`` on run pass5. Each gate's enable is a setup and hold
+       endpoint of the timing checks, and func setup (+5.0 ps at SS) and
+       hold (+9.6 / +7.5 / +2.6 ps at SS / TT / FF) pass.
    * - R9
      - A BeiDou snapshot holds exactly two samples a chip (4.092 Msps against
        2,046 chips a millisecond), so every BeiDou peak has the same shape and
