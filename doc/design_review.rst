@@ -332,8 +332,8 @@ covered" or "Open" has no run that shows the fix.
      - After a clk_h reset during a pass, the pass is muted but the core
        replays it to the end. BUSY is 0, so ARM_CAPTURE is accepted, and the
        snapshot drops every word taken while the replay runs, yet
-       SNAPSHOT_VALID is set at the end of the capture. In a lockstep run of
-       the bench with an arm at the first cycle after the reset, 913 of
+       SNAPSHOT_VALID is set at the end of the capture. With the capture
+       armed 8 clk_h cycles after an h reset 200 cycles into a pass, 913 of
        1,024 words were lost with no error.
      - medium
      - Open. The interface states a host rule, a wait after ``rst_h_n``
