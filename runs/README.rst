@@ -144,6 +144,36 @@ measured. The records below the table give the cause and the fix.
      - 0 router violations in both routings (47.6 and 51.3 min, 24.0 and
        25.7 GB); sign-off's DRC failed on lost router patches, fixed
      - 23,989 (59.9% of the core)
+   * - pass5-shift
+     - 5832862's ECO stage on pass5's ``5_3_eco_hold.odb``
+     - the shift and shift_slow steps (``release-1.0.rst``)
+     - not measured
+     - not measured
+     - shift -37.8 at FF before, +1.3 after; -39.9 at SS before, +5.1 after
+     - not measured
+     - not run
+     - as pass5
+   * - pass5-balance
+     - 5832862's balance and hold stages on pass5's clock tree
+     - balance and hold (``release-1.0.rst``)
+     - +0.0 after repair (placement estimate)
+     - 0
+     - 3,309 hold cells (func), 21 (shift)
+     - not measured
+     - not run
+     - as pass5
+   * - release 1.0
+     - 5832862 (RTL of 43f4740 and 9e3600c), clean clone
+     - GDS, views and a whole ``make signoff`` (``release-1.0.rst``)
+     - -3.8 after global route (estimate); +10.5 routed, -62.7 after the
+       ECO routing, +8.6 after the threshold swaps (sign-off, SS)
+     - 0 after the swaps
+     - 3,309 hold cells and 559 in the ECO stage; sign-off func +2.3 at FF,
+       shift -5.4 at SS and -10.7 at FF (``clk_h_out``)
+     - 0
+     - 0 router violations in both routings (46.1 and 49.0 min, 23.8 and
+       25.2 GB); sign-off's DRC and LVS pass
+     - 23,954 (59.9% of the core)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -179,3 +209,7 @@ Records
   threshold swaps and the whole sign-off run of pass5
 - ``cross-ratio-pass5.txt``: the cross-ratio alignment report of pass5's
   final database at both corners
+- ``release-1.0.rst``: the shift timing, shift hold and clock slew fixes,
+  and release 1.0's clean-checkout ``make signoff``
+- ``cross-ratio-release-1.0.txt``: the cross-ratio alignment report of
+  release 1.0's final database at both corners
