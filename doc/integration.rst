@@ -153,8 +153,8 @@ so both forwarded clocks then carry ``scan_clk``. Hold ``scan_mode`` and
 
 No port budget counts from ``clk_in``, so you need not balance ``clk_in``
 against your clock trees. Its insertion delay enters only the block's internal
-timing and the timing model. In run pass5 it was 430.6 ps to the latest core
-register at SS, over the specification's 350 ps.
+timing and the timing model. In release 1.0 it was 432.3 ps to the latest
+core register at SS, over the specification's 350 ps.
 
 Port budgets
 ------------
@@ -234,12 +234,13 @@ in one direction and lost in the other.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_R`` drives each input and
 that each output drives 5 fF. Each switching signal port has a buffer beside
-its pin (sign-off's port buffer check passes on run pass5). With a weaker driver or a heavier load, time the block
-again with yours.
+its pin (sign-off's port buffer check passes in release 1.0). With a weaker
+driver or a heavier load, time the block again with yours.
 
-The block is not signed off. In run pass5 its side of these budgets met
-setup and hold in func mode at SS, TT and FF. Shift hold missed by up to
-60 ps on eight scan inputs at SS.
+The block is not signed off. In release 1.0 its side of these budgets met
+setup and hold in func mode at SS, TT and FF. In shift mode hold missed by
+5.4 ps at SS on ``scan_in[7]``, and output hold on ``clk_h_out`` missed by
+10.7 ps at FF.
 
 Resets
 ------
@@ -317,7 +318,7 @@ mux, opens the divider and clock gates and holds the asynchronous resets off,
 so all flops shift on ``scan_clk``.
 
 The chains are ordered by location within each clock domain and cut into
-equal lengths over all domains. In run pass5 they held 2,560 or 2,561 flops,
+equal lengths over all domains. In release 1.0 they held 2,560 or 2,561 flops,
 and the scan shift simulation passed on its final netlist. The lengths
 change with the netlist. The stitching step writes them to
 ``build/crepe_hse/reports/scan_chains.txt`` (chain, length, inversion parity,
@@ -372,7 +373,8 @@ The specification allows a static IR drop of 3% per rail from the chip supply
 to the cells of the block. The block's drop and the chip grid's drop to the M9
 pins add, so the chip grid may use only the part that the block leaves. These
 figures are from the sign-off power and drop checks on the final database of
-run pass5 (4.2 mV of drop), in the functional workload at the typical corner:
+release 1.0 (4.45 mV of drop), in the functional workload at the typical
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +382,11 @@ run pass5 (4.2 mV of drop), in the functional workload at the typical corner:
    * - Figure
      - Value
    * - power in the workload
-     - 41.1 mW
+     - 41.0 mW
    * - static IR drop inside the block, worse rail
-     - 0.60%
+     - 0.64%
    * - left to the chip grid up to the M9 pins, of the 3%
-     - 2.40%
+     - 2.36%
 
 These figures rest on the SRAMs' stated power, so they are estimates (see
 SRAMs below).
@@ -444,7 +446,7 @@ Hand-off views
    * - ``crepe_hse.gds``
      - final layout, with fillers in the empty sites and empty SRAM cells
      - the KLayout line below prints ``crepe_hse (0,0;267.516,191.7)``
-     - 274.8 MB
+     - 274.7 MB
    * - ``crepe_hse.lef``
      - abstract, with the layers that the block uses obstructed
      - ``openroad``, as below, prints 267.516 x 191.7 um and 200 pins
@@ -454,17 +456,17 @@ Hand-off views
      - final netlist, flat, with fillers and taps
      - ``sta`` session below, ``link_design`` makes black boxes only of
        fillers and taps
-     - 64.8 MB
+     - 64.9 MB
    * - ``crepe_hse_slow.spef``
      - parasitics of the final database
      - ``sta`` session below, unannotated drivers only on the unread
        ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` and on outputs
        without a load
-     - 271.8 MB
+     - 271.5 MB
    * - ``crepe_hse_fast.spef``
      - the same parasitics, because the kit has one extraction rule set
      - as above
-     - 271.8 MB
+     - 271.5 MB
    * - ``crepe_hse_slow.lib``
      - timing model at SS in func mode
      - ``sta``, ``read_liberty`` and ``report_lib_cell crepe_hse`` list the
@@ -488,7 +490,7 @@ Hand-off views
      - cross-ratio alignment per clock pair at SS and FF, with the worst
        register pairs
      - ``grep -c ' PASS$'`` prints 12 (six pairs at two corners)
-     - 13.9 kB
+     - 13.7 kB
 
 Check the layout and the abstract from the views folder:
 
@@ -536,11 +538,13 @@ with the models, define ``clk_h_out`` and ``clk_q_out`` as generated clocks
 scan shift at the chip level with the netlist, the parasitics and the shift
 constraints.
 
-The table compares the slow model at a 5 fF load and an ideal input edge
-with the block's own timing in the same session (run pass5, SS, its
-extracted parasitics). The block's figures include the constraints' 5%
-derates, which the models leave out, so they differ by about 5% of the
-clock-to-output and of the clock latency.
+The table compares the slow model at a 5 fF load with the block's own
+timing under the models' constraints (release 1.0, SS, the final database
+with its extracted parasitics). The block's clock-to-output is the arrival at the pin,
+and its setup is the period less the input delay, the slack and the setup
+uncertainty. The block's figures include the constraints' 5% derates, which
+the models leave out, so they differ by about 5% of the clock-to-output and
+of the clock latency.
 
 .. list-table::
    :header-rows: 1
@@ -549,14 +553,14 @@ clock-to-output and of the clock latency.
      - Slow model (ps)
      - Block timing at SS (ps)
    * - ``clk_in`` to ``s_axi_rdata[0]``, clock to output
-     - 562.3 rise, 555.9 fall
-     - 591.6
+     - 614.0 rise, 594.7 fall
+     - 646.0
    * - ``clk_in`` to ``irq``, clock to output
-     - 599.4 rise, 622.3 fall
-     - 654.2
+     - 583.3 rise, 608.6 fall
+     - 639.8
    * - ``s_axi_awaddr[2]``, setup to ``clk_in``
-     - -201.0 rise, -199.5 fall
-     - -175.3
+     - -176.7 rise, -170.1 fall
+     - -153.1 rise, -145.8 fall
    * - ``smp_data[0]``, setup to ``clk_in``
-     - -206.5 rise, -205.5 fall
-     - -186.6
+     - -193.7 rise, -192.0 fall
+     - -176.0 rise, -173.9 fall
