@@ -19,11 +19,15 @@
 # does not see setup at the slow one, and on the global-routed database its
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
+# The electrical step also hangs registers on the nearest clone of their
+# clock gate, and the forwarded step delays the forwarded clocks for their
+# output hold in shift mode (both described with their procedures below).
 set step $::env(ECO_STEP)
 set steps {
   electrical {slow crepe_hse_flow.sdc 5_2_route.odb 5_3_eco_electrical.odb}
   design {slow crepe_hse_func.sdc 5_3_eco_electrical.odb 5_3_eco_design.odb}
-  hold   {fast crepe_hse_func.sdc 5_3_eco_design.odb 5_3_eco_hold.odb}
+  forwarded {fast crepe_hse_shift.sdc 5_3_eco_design.odb 5_3_eco_forwarded.odb}
+  hold   {fast crepe_hse_func.sdc 5_3_eco_forwarded.odb 5_3_eco_hold.odb}
   shift  {fast crepe_hse_shift.sdc 5_3_eco_hold.odb 5_3_eco_shift.odb}
   shift_slow {slow crepe_hse_shift.sdc 5_3_eco_shift.odb 5_3_eco_shift_slow.odb}
   setup  {slow crepe_hse_func.sdc 5_3_eco_shift_slow.odb 5_3_eco_setup.odb}
@@ -166,19 +170,187 @@ if {$step eq "route"} {
 # other net keeps its extracted values. The global routes read back with a
 # routed database do not reach every pin of a net (RSZ-0074 in run pass4b),
 # so they cannot serve as the estimate.
+# The nets that an earlier step changed have no wires until the last step
+# routes them, so the extraction leaves them out of the SPEF, and until
+# release 1.0 every later step timed them as ideal wires: 1,535 nets in that
+# run's shift_slow step, among them the reset net rst_h (16.1 fF of wire
+# read as none). Every net is therefore estimated from placement first, and
+# the SPEF then replaces the estimate on each net that it holds.
 if {$dry_run} {
   estimate_parasitics -global_routing
 } else {
   set spef $design_dir/5_3_eco_$step.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  estimate_parasitics -placement
   read_spef $spef
   est::set_parasitics_src placement
+  puts "eco: [llength $unwired] nets without wires keep their placement estimate"
 }
+# In this state a netlist edit made outside the resizer stops the next
+# repair with EST-0104 (inconsistent parasitics state) unless a repair ran
+# first, so each step that edits by script repairs before it edits.
 read_mode_constraints
 progress "parasitics and $sdc"
 report_eco before
 report_check_types -max_slew -max_capacitance -violators
+
+# Hang each register on the nearest clone of its clock gate
+# The tree stage clones an enable gate where its registers are spread and
+# gives each clone the registers nearest to it, but the later sizing and
+# repair moved some of them: in release 1.0 one ICGx5 clone in channel 6
+# drove 4 registers across 145 um (x 33.8 to 178.9 um), and those 4 clock
+# pins read 77.0 ps at TT against the kit's 60 ps. The clones of one gate
+# share its enable, test enable and clock, so a register may take its clock
+# from any of them. A register moves to another clone that stands at least
+# 20 um nearer, once it is over 30 um from its own; a clone left without a
+# register is removed. A clone that takes registers is made stronger, one
+# size at a time up to ICGx5, while its registers see over 45 ps at SS, the
+# limit that the tree stage sizes to.
+proc rehome_clock_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    dict lappend groups [regsub {_clone_[0-9]+$} [$inst getName] {}] $inst
+  }
+  set moved 0
+  set receivers [dict create]
+  dict for {base gates} $groups {
+    if {[llength $gates] < 2} continue
+    foreach gate $gates {
+      set net [[$gate findITerm GCLK] getNet]
+      if {$net eq "NULL"} continue
+      lassign [$gate getLocation] gate_x gate_y
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set own [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set best $own
+        set best_gate $gate
+        foreach other $gates {
+          if {$other eq $gate || [[$other findITerm GCLK] getNet] eq "NULL"} continue
+          lassign [$other getLocation] other_x other_y
+          set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+          if {$distance < $best} {
+            set best $distance
+            set best_gate $other
+          }
+        }
+        if {$own > 30.0 && $best < $own - 20.0} {
+          puts [format "eco: %s from %s (%.1f um) to %s (%.1f um)" \
+            [[$load getInst] getName] [$gate getName] $own [$best_gate getName] $best]
+          $load disconnect
+          $load connect [[$best_gate findITerm GCLK] getNet]
+          dict set receivers [$best_gate getName] $best_gate
+          incr moved
+        }
+      }
+    }
+  }
+
+  # Remove the clones left without a register
+  set removed 0
+  dict for {base gates} $groups {
+    foreach gate $gates {
+      set net [[$gate findITerm GCLK] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
+      puts "eco: [$gate getName] drives no register and is removed"
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+
+  # Size the clones that took registers
+  set resized 0
+  dict for {name gate} $receivers {
+    if {[catch {$gate getName}]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    while {[regexp {^ICGx([1-4])_(.*)$} [[$gate getMaster] getName] -> size suffix]} {
+      set slew 0.0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$slew <= 45.0} break
+      set master [[ord::get_db] findMaster ICGx[expr {$size + 1}]_$suffix]
+      if {$master eq "NULL"} break
+      $gate swapMaster $master
+      est::estimate_parasitic_net [get_nets [$net getName]]
+      incr resized
+    }
+  }
+  puts "eco: $moved registers moved to a nearer gate clone, $removed clones removed, $resized sizes raised"
+}
+
+# Delay the forwarded clocks for their output hold in shift mode
+# Shift mode times each forwarded clock port as data against the mean clock
+# arrival of all registers, and the tree stage delays each port only to the
+# mean of its own clock, which lies below it: in release 1.0 clk_h_out missed
+# its output hold by 10.7 ps at FF and clk_q_out met it by 1.4 ps. Each port
+# takes one delay buffer at a time ahead of the first buffer of its chain
+# until its output hold at this step's fast corner has 10 ps to spare. In
+# functional mode the ports are the clocks of the AXI and sample interfaces,
+# whose output hold had 46.9 ps and more at FF and whose input setup had over
+# 600 ps at SS in release 1.0, so a later clock there costs nothing that is
+# short.
+set forwarded_ports [dict create clk_h_out u_clkgen/u_gate_h/u_icg clk_q_out u_clkgen/u_gate_q/u_icg]
+proc port_hold_slack {port} {
+  set slack ""
+  foreach path_end [find_timing_paths -to [get_ports $port] -path_delay min -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+  }
+  if {$slack eq ""} {
+    error "forwarded: no hold path reaches $port"
+  }
+  return $slack
+}
+proc delay_forwarded_clock {port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set slack [port_hold_slack $port]
+  set before $slack
+  set added 0
+  while {$slack < 10.0} {
+    if {$added == 8} {
+      error "forwarded: $port still short by [expr {10.0 - $slack}] ps after $added delay buffers"
+    }
+    set index 0
+    while {[$block findInst ${port}_eco_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set drive [$block findInst ${port}_drive_0]
+    set input [$drive findITerm A]
+    set net [$input getNet]
+    set inst [odb::dbInst_create $block $master ${port}_eco_delay_$index]
+    $inst setLocation {*}[$drive getLocation]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${port}_eco_delay_${index}_clock]
+    $new_net setSigType CLOCK
+    $input disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    $input connect $new_net
+    global_connect
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets [$new_net getName]]
+    incr added
+    set slack [port_hold_slack $port]
+  }
+  puts [format "eco: %s output hold %.1f ps, %.1f ps after %d delay buffers" $port $before $slack $added]
+}
 
 # Repair in two rounds
 # Legalizing the new cells and routing their nets again can undo part of a
@@ -210,22 +382,40 @@ for {set round 1} {$round <= 2} {incr round} {
     electrical {
       repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
+      rehome_clock_sinks
+      progress "round $round, clock sinks on their nearest gate clone"
     }
     design {
-      repair_design
+      repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
       repair_timing -setup -setup_margin 0
       progress "round $round, repair_timing -setup"
     }
-    hold - shift - shift_slow {
+    forwarded {
+      repair_design -slew_margin 20 -cap_margin 20
+      progress "round $round, repair_design"
+      foreach port [dict keys $forwarded_ports] {
+        delay_forwarded_clock $port
+      }
+      progress "round $round, forwarded clocks"
+    }
+    hold - shift {
       repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
       repair_timing -hold -hold_margin 5
       progress "round $round, repair_timing -hold"
     }
+    shift_slow {
+      repair_design -slew_margin 20 -cap_margin 20
+      progress "round $round, repair_design"
+      repair_timing -hold -hold_margin 10
+      progress "round $round, repair_timing -hold"
+    }
     setup {
       repair_timing -setup -setup_margin 0 -skip_buffer_removal
       progress "round $round, repair_timing -setup"
+      repair_design -slew_margin 20 -cap_margin 20
+      progress "round $round, repair_design"
     }
   }
   global_connect
