@@ -71,6 +71,23 @@ proc read_mode_constraints {} {
   }
 }
 set_wire_rc -clock -layer M5
+
+# Estimate signal wires at twice the platform's resistance
+# The nets that the repairs change are estimated until the last step routes
+# them. In run pass6 the 1,557 such nets of the setup step read a median
+# load slew within 1% of their routed value at the platform's resistance, but
+# the 107 of them whose routed slew exceeded 200 ps read a median of 1.81
+# times less (up to 2.59): all were repeater nets of 56 to 105 loads that the
+# first step's repair had made, and one of them, with 96 loads and 348 ps
+# routed (136 ps estimated), cost the worst setup path 97 ps. At twice the
+# resistance those 107 read a median of 1.15 times less and all 1,557 a
+# median of 0.99; at three times the estimate ran 17% over on them and found
+# 768 slew misses that routing does not show. The fan-out limit below bounds
+# the rest of the error.
+set scene [sta::cmd_scene]
+set_wire_rc -signal \
+  -resistance [expr {2.0 * [est::wire_signal_resistance $scene] * 1e-9}] \
+  -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e9}]
 set block [ord::get_db_block]
 set reports $design_dir/reports
 progress "step $step, $input read at the $flow_corners corner with $sdc[expr {$dry_run ? ", dry run" : ""}]"
@@ -199,6 +216,13 @@ if {$dry_run} {
 # repair with EST-0104 (inconsistent parasitics state) unless a repair ran
 # first, so each step that edits by script repairs before it edits.
 read_mode_constraints
+# Repair to a fan-out of 40 at most
+# The estimate's error grows with the number of loads (above), so the
+# repairs split every net of more than 40 loads into a tree. On the routed
+# database of release 1.0 this took 1,703 buffers in 359 nets in the first
+# step, against 246 in 196 nets without the limit. The limit is the flow's
+# own: the SDC sets none, and sign-off checks none.
+set_max_fanout 40 [current_design]
 progress "parasitics and $sdc"
 report_eco before
 report_check_types -max_slew -max_capacitance -violators
