@@ -14,8 +14,8 @@
 # hold it constant, and repair skips a constant net. Repair sizes a net's
 # buffers from its own estimate, which runs shorter than the routed wires
 # (222 pins stayed up to 46 ps over on run pass4b without a margin), so it
-# works to a margin of 20%, in the hold steps at the fast corner too (138
-# pins over at FF on pass5 without it). Hold repair at the fast corner alone
+# works to a margin of 20% (30% in the first step, below), in the hold steps
+# at the fast corner too (138 pins over at FF on pass5 without it). Hold repair at the fast corner alone
 # does not see setup at the slow one, and on the global-routed database its
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
@@ -82,8 +82,12 @@ set_wire_rc -clock -layer M5
 # routed (136 ps estimated), cost the worst setup path 97 ps. At twice the
 # resistance those 107 read a median of 1.15 times less and all 1,557 a
 # median of 0.99; at three times the estimate ran 17% over on them and found
-# 768 slew misses that routing does not show. The fan-out limit below bounds
-# the rest of the error.
+# 768 slew misses that routing does not show. A few nets stay far under
+# (one of 96 loads at 1.73 times less), so the first step repairs slew with
+# a margin of 30%: on release 1.0's routed database that inserted 768
+# buffers in 468 nets, against 246 in 196 at 20%. A fan-out limit of 40
+# (1,703 buffers) was tried in run pass7 and left -228.5 ps of setup, and
+# its repair stopped with GRT-0703 while removing a buffer.
 set scene [sta::cmd_scene]
 set_wire_rc -signal \
   -resistance [expr {2.0 * [est::wire_signal_resistance $scene] * 1e-9}] \
@@ -216,13 +220,6 @@ if {$dry_run} {
 # repair with EST-0104 (inconsistent parasitics state) unless a repair ran
 # first, so each step that edits by script repairs before it edits.
 read_mode_constraints
-# Repair to a fan-out of 40 at most
-# The estimate's error grows with the number of loads (above), so the
-# repairs split every net of more than 40 loads into a tree. On the routed
-# database of release 1.0 this took 1,703 buffers in 359 nets in the first
-# step, against 246 in 196 nets without the limit. The limit is the flow's
-# own: the SDC sets none, and sign-off checks none.
-set_max_fanout 40 [current_design]
 progress "parasitics and $sdc"
 report_eco before
 report_check_types -max_slew -max_capacitance -violators
@@ -404,7 +401,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   switch $step {
     electrical {
-      repair_design -slew_margin 20 -cap_margin 20
+      repair_design -slew_margin 30 -cap_margin 20
       progress "round $round, repair_design"
       rehome_clock_sinks
       progress "round $round, clock sinks on their nearest gate clone"
@@ -412,7 +409,7 @@ for {set round 1} {$round <= 2} {incr round} {
     design {
       repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
-      repair_timing -setup -setup_margin 0
+      repair_timing -setup -setup_margin 0 -skip_buffer_removal
       progress "round $round, repair_timing -setup"
     }
     forwarded {
