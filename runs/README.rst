@@ -174,6 +174,40 @@ measured. The records below the table give the cause and the fix.
      - 0 router violations in both routings (46.1 and 49.0 min, 23.8 and
        25.2 GB); sign-off's DRC and LVS pass
      - 23,954 (59.9% of the core)
+   * - pass6
+     - 9a88bd7 (sign-off with bc72709's pending list), the ECO stage and all
+       after it redone on release 1.0's routed database
+     - GDS and a whole ``make signoff`` (``closure-eco.rst``)
+     - -68.6 after the ECO routing, +10.8 after the threshold swaps
+       (sign-off, SS)
+     - 0 after the swaps
+     - 569 in the ECO stage; sign-off func +3.4 at FF, shift -3.9 at SS on
+       one scan input
+     - 0
+     - 0 router violations (ECO routing 48.8 min, 25.2 GB); sign-off's DRC
+       and LVS pass
+     - 23,955 (59.9% of the core)
+   * - pass7
+     - b0eb1a7, the ECO stage on release 1.0's routed database
+     - ECO design step, stopped (GRT-0703) (``closure-eco.rst``)
+     - -228.5 at the design step (estimate)
+     - -23,418 over 311 endpoints
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+   * - pass8
+     - 5cd7a3d (sign-off with f239740's pending list), the ECO stage and all
+       after it redone on release 1.0's routed database
+     - GDS, views and a whole sign-off run, SIGNOFF PASS (``closure-eco.rst``)
+     - +6.8 before the ECO routing (estimate), +9.2 routed, no swap needed
+     - 0
+     - 568 in the ECO stage; sign-off func +3.3 at FF, shift +4.1 at SS and
+       +1.9 at FF
+     - 0
+     - 0 router violations (ECO routing 50.2 min, 25.4 GB); sign-off's DRC
+       and LVS pass
+     - 24,027 (60.0% of the core)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -213,3 +247,9 @@ Records
   and release 1.0's clean-checkout ``make signoff``
 - ``cross-ratio-release-1.0.txt``: the cross-ratio alignment report of
   release 1.0's final database at both corners
+- ``closure-eco.rst``: the ECO stage's estimate of the nets it changes, the
+  moved clock sinks, the forwarded clocks' shift hold, and passes 6 to 8
+- ``cross-ratio-pass6.txt``: the cross-ratio alignment report of pass6's
+  final database at both corners
+- ``cross-ratio-pass8.txt``: the cross-ratio alignment report of pass8's
+  final database at both corners
