@@ -153,8 +153,8 @@ so both forwarded clocks then carry ``scan_clk``. Hold ``scan_mode`` and
 
 No port budget counts from ``clk_in``, so you need not balance ``clk_in``
 against your clock trees. Its insertion delay enters only the block's internal
-timing and the timing model. In release 1.0 it was 432.3 ps to the latest
-core register at SS, over the specification's 350 ps.
+timing and the timing model. In pass8 it was 431.5 ps to the latest core
+register at SS, over the specification's 350 ps.
 
 Port budgets
 ------------
@@ -234,13 +234,11 @@ in one direction and lost in the other.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_R`` drives each input and
 that each output drives 5 fF. Each switching signal port has a buffer beside
-its pin (sign-off's port buffer check passes in release 1.0). With a weaker
+its pin (sign-off's port buffer check passes in pass8). With a weaker
 driver or a heavier load, time the block again with yours.
 
-The block is not signed off. In release 1.0 its side of these budgets met
-setup and hold in func mode at SS, TT and FF. In shift mode hold missed by
-5.4 ps at SS on ``scan_in[7]``, and output hold on ``clk_h_out`` missed by
-10.7 ps at FF.
+The block is signed off in pass8: its side of these budgets met setup and
+hold in func and shift mode at SS, TT and FF.
 
 Resets
 ------
@@ -318,7 +316,7 @@ mux, opens the divider and clock gates and holds the asynchronous resets off,
 so all flops shift on ``scan_clk``.
 
 The chains are ordered by location within each clock domain and cut into
-equal lengths over all domains. In release 1.0 they held 2,560 or 2,561 flops,
+equal lengths over all domains. In pass8 they held 2,560 or 2,561 flops,
 and the scan shift simulation passed on its final netlist. The lengths
 change with the netlist. The stitching step writes them to
 ``build/crepe_hse/reports/scan_chains.txt`` (chain, length, inversion parity,
@@ -373,7 +371,7 @@ The specification allows a static IR drop of 3% per rail from the chip supply
 to the cells of the block. The block's drop and the chip grid's drop to the M9
 pins add, so the chip grid may use only the part that the block leaves. These
 figures are from the sign-off power and drop checks on the final database of
-release 1.0 (4.45 mV of drop), in the functional workload at the typical
+pass8 (4.44 mV of drop), in the functional workload at the typical
 corner:
 
 .. list-table::
@@ -384,9 +382,9 @@ corner:
    * - power in the workload
      - 41.0 mW
    * - static IR drop inside the block, worse rail
-     - 0.64%
+     - 0.63%
    * - left to the chip grid up to the M9 pins, of the 3%
-     - 2.36%
+     - 2.37%
 
 These figures rest on the SRAMs' stated power, so they are estimates (see
 SRAMs below).
@@ -434,7 +432,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
-``build/crepe_hse/views/``, writing each corner in a separate session.
+``build/crepe_hse/views/``, writing each corner in a separate session. The
+sizes below are those of pass8's views; the checks in the table and the
+model arcs further down were run on release 1.0's views and not run again
+on pass8's.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +447,7 @@ Hand-off views
    * - ``crepe_hse.gds``
      - final layout, with fillers in the empty sites and empty SRAM cells
      - the KLayout line below prints ``crepe_hse (0,0;267.516,191.7)``
-     - 274.7 MB
+     - 274.8 MB
    * - ``crepe_hse.lef``
      - abstract, with the layers that the block uses obstructed
      - ``openroad``, as below, prints 267.516 x 191.7 um and 200 pins
@@ -456,17 +457,17 @@ Hand-off views
      - final netlist, flat, with fillers and taps
      - ``sta`` session below, ``link_design`` makes black boxes only of
        fillers and taps
-     - 64.9 MB
+     - 64.8 MB
    * - ``crepe_hse_slow.spef``
      - parasitics of the final database
      - ``sta`` session below, unannotated drivers only on the unread
        ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` and on outputs
        without a load
-     - 271.5 MB
+     - 271.7 MB
    * - ``crepe_hse_fast.spef``
      - the same parasitics, because the kit has one extraction rule set
      - as above
-     - 271.5 MB
+     - 271.7 MB
    * - ``crepe_hse_slow.lib``
      - timing model at SS in func mode
      - ``sta``, ``read_liberty`` and ``report_lib_cell crepe_hse`` list the

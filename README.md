@@ -10,20 +10,23 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the final database of release 1.0, each
-channel in its own colour, with the snapshot SRAMs along the north edge and
-the orbit and fix SRAMs in the south-west.
+The picture shows the cells of the final database of pass8, each channel in
+its own colour, with the snapshot SRAMs along the north edge and the orbit
+and fix SRAMs in the south-west.
 
-The design is not signed off. Release 1.0 (`runs/release-1.0.rst`) is one
-`make signoff` on a clean checkout of commit 5832862, and it ended in
-SIGNOFF FAIL with 25 checks passed, slack and record failed, and clocks and
-electrical open. Setup and hold in func mode pass at every corner, and
-routing, DRC, LVS, size, gatesim, equiv, power and IR pass. Slack fails on
-two shift-mode paths, one scan input at -5.4 ps at SS and the forwarded
-`clk_h_out` at -10.7 ps at FF, and record failed only because its pending
-row had nothing left under it. Slew on a few dozen pins, clock pin slew on 4
-pins, and clk_core's insertion and skew stay open. Each known miss is a row
-of `signoff/pending`.
+The design is signed off. In pass8 (`runs/closure-eco.rst`), on commit
+5cd7a3d, `make final` redid the ECO stage and all after it, reusing the
+earlier stages of release 1.0 because their inputs did not change, and the
+commands of `make signoff` then ran on its final database: `signoff run
+signoff/crepe_hse.toml --record` ended in SIGNOFF PASS with 28 checks
+passed, and the scan shift and reset simulations passed beside it. Setup
+and hold pass in both modes at SS, TT and FF, and slew, clock pin slew,
+routing, DRC, LVS, size, gatesim, equiv, power and IR pass. The project's
+own clock report (`make targets`) still fails on clk_core's insertion delay
+and skew at SS, two targets that `signoff` does not measure, each a row of
+`signoff/pending` after three tree designs. Release 1.0
+(`runs/release-1.0.rst`), a clean-checkout `make signoff` of 5832862, ended
+in SIGNOFF FAIL; pass8 was not made from a clean checkout.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -41,42 +44,40 @@ placement or global routes, not extracted ones.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `make signoff`, both modes | SIGNOFF PASS | SIGNOFF FAIL: slack, record failed; clocks, electrical open (25 passed) | release 1.0, 5832862 |
-| bench on RTL, 12 runs | all pass | all pass (sign-off's bench, 16 of 16 items) | release 1.0, 5832862 |
-| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | release 1.0, 5832862 |
-| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | release 1.0, 5832862 |
-| mutants caught, all modules / control | 85% / 70% | 93.3% / 85.0% (sign-off's draw); the five survivors of testgaps cannot change an output (`runs/bench.rst`) | release 1.0, 5832862; testgaps, 7f5021c |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | release 1.0, 5832862 |
-| gatesim, equiv | all pass | pass (24 of 24, 6 of 6) | release 1.0, 5832862 |
-| RTL against the routed netlist (`rtl`) | pass | pass | release 1.0, 5832862 |
-| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | release 1.0, 5832862 |
+| whole `make signoff`, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable) | pass8, 5cd7a3d (pending list of f239740) |
+| bench on RTL, 12 runs | all pass | all pass (sign-off's bench, 16 of 16 items) | pass8, 5cd7a3d |
+| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | pass8, 5cd7a3d |
+| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | pass8, 5cd7a3d |
+| mutants caught, all modules / control | 85% / 70% | 93.3% / 85.0% (sign-off's draw); the five survivors of testgaps cannot change an output (`runs/bench.rst`) | pass8, 5cd7a3d; testgaps, 7f5021c |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | pass8, 5cd7a3d |
+| gatesim, equiv | all pass | pass (24 of 24, 6 of 6) | pass8, 5cd7a3d |
+| RTL against the routed netlist (`rtl`) | pass | pass | pass8, 5cd7a3d |
+| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass8, 5cd7a3d |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| setup WNS, SS | 0 ps | +8.6 ps in func (sign-off); -62.7 ps before the threshold swaps | release 1.0, 5832862 |
-| hold WNS | 0 ps | func +6.2 / +6.4 / +2.3 ps at SS / TT / FF, pass; shift -5.4 ps at SS on one scan input and -10.7 ps at FF on `clk_h_out`, fail | release 1.0, 5832862 |
-| slew, capacitance, port buffers | none over | slew 34 / 62 / 125 pins at SS / TT / FF (worst 339 ps at SS against 320); capacitance and port buffers pass | release 1.0, 5832862 |
-| clock pin slew at TT | 60 ps (kit) | 77.0 ps on 4 of 20,491 pins, fail (pass5: 1,671 pins) | release 1.0, 5832862 |
-| router violations, DRC, LVS | 0, clean | 0 router violations, 0 DRC markers judged in 108 windows, LVS traced to the cell pins, all pass | release 1.0, 5832862 |
-| detailed routing, 8 threads | fits the machine | 46.1 min and 23.8 GB (first routing), 49.0 min and 25.2 GB (ECO routing) | release 1.0, 5832862 |
-| static IR drop | 3% per rail | 0.64% (4.45 mV) on VDD, 0.56% on VSS, SRAM power an estimate | release 1.0, 5832862 |
-| power in the workload, TT | none | 41.0 mW, SRAM power an estimate | release 1.0, 5832862 |
-| SLVT share of cells | at most 25% | 16.6% | release 1.0, 5832862 |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 432.3 / 399.4 / 399.3 ps (core / h / q); core missed after three tree designs | release 1.0, 5832862 |
-| skew within a domain | 80 ps at both corners | SS 90.5 / 55.7 / 78.2 ps, FF 46.3 / 42.6 / 56.8 ps (core / h / q); core missed at SS | release 1.0, 5832862 |
-| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 72.1 ps (clk_q to clk_core, SS) (`runs/cross-ratio-release-1.0.txt`) | release 1.0, 5832862 |
-| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | release 1.0, 5832862 |
-| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | release 1.0, 5832862 |
-| hand-off views (`make views`) | every view from the final database | built in 446 s, listed in `doc/integration.rst` | release 1.0, 5832862 |
+| setup WNS, SS | 0 ps | func +9.2 / +171.5 / +222.2 ps at SS / TT / FF (sign-off); no threshold swap needed after the ECO routing | pass8, 5cd7a3d |
+| hold WNS | 0 ps | func +10.5 / +6.9 / +3.3 ps, shift +4.1 / +5.5 / +1.9 ps, shift output hold +58.5 / +31.2 / +13.9 ps at SS / TT / FF, all pass | pass8, 5cd7a3d |
+| slew, capacitance, port buffers | none over | none over at any corner (worst slew 309.6 ps at FF against 320); port buffers pass | pass8, 5cd7a3d |
+| clock pin slew at TT | 60 ps (kit) | 53.6 ps, pass (release 1.0: 77.0 ps on 4 pins) | pass8, 5cd7a3d |
+| router violations, DRC, LVS | 0, clean | 0 router violations, 0 DRC markers judged in 108 windows, LVS traced to the cell pins, all pass | pass8, 5cd7a3d |
+| detailed routing, 8 threads | fits the machine | 46.1 min and 23.8 GB (first routing, release 1.0, 5832862), 50.2 min and 25.4 GB (ECO routing, pass8, 5cd7a3d) | release 1.0; pass8 |
+| static IR drop | 3% per rail | 0.63% (4.44 mV) on VDD, 0.56% on VSS, SRAM power an estimate | pass8, 5cd7a3d |
+| power in the workload, TT | none | 41.0 mW, SRAM power an estimate | pass8, 5cd7a3d |
+| SLVT share of cells | at most 25% | 16.6% | pass8, 5cd7a3d |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 431.5 / 399.0 / 398.9 ps (core / h / q); core missed after three tree designs | pass8, 5cd7a3d |
+| skew within a domain | 80 ps at both corners | SS 88.9 / 55.7 / 78.5 ps, FF 42.3 / 42.9 / 57.0 ps (core / h / q); core missed at SS | pass8, 5cd7a3d |
+| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 63.8 ps (clk_q to clk_core, SS) (`runs/cross-ratio-pass8.txt`) | pass8, 5cd7a3d |
+| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | pass8, 5cd7a3d |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | pass8, 5cd7a3d |
+| hand-off views (`make views`) | every view from the final database | built in 579 s, listed in `doc/integration.rst` | pass8, 5cd7a3d |
 
-Open: shift hold on one scan input at SS and on `clk_h_out` at FF, slew on
-a few nets that the ECO stage's routing lengthened, clock pin slew on the 4
-loads of one cloned enable gate, and clk_core's insertion delay and skew.
-Insertion misses its target in all three tree designs (the trunk, mux and
-gate take about 140 ps before the tree starts, and the tree must cross
-227 um to the farthest corner). The ECO stage routes every net again, which
-moved setup by about 70 ps in pass5 and in release 1.0, and threshold swaps
-on the routed database then recover it. A clk_h reset during a pass can lose
-a capture armed right after it (review row R19). The repository keeps no
-tags, so release 1.0 is marked by this table and its record.
+Open: clk_core's insertion delay and skew at SS (the project's own clock
+report). Insertion misses its target in all three tree designs (the trunk,
+mux and gate take about 140 ps before the tree starts, and the tree must
+cross 227 um to the farthest corner). A clk_h reset during a pass can lose a
+capture armed right after it (review row R19). The forwarded clocks meet
+their shift output hold by delay buffers that the ECO stage adds, not by the
+balance stage's own target. The repository keeps no tags, so pass8 and
+release 1.0 are marked by this table and their records.
 
 ## Using the repository
 
