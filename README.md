@@ -44,7 +44,7 @@ placement or global routes, not extracted ones.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `make signoff`, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable) | pass8, 5cd7a3d (pending list of f239740) |
+| whole `make signoff`, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); `make final`, then the commands of `make signoff` run side by side | pass8, 5cd7a3d (pending list of f239740) |
 | bench on RTL, 12 runs | all pass | all pass (sign-off's bench, 16 of 16 items) | pass8, 5cd7a3d |
 | pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | pass8, 5cd7a3d |
 | iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | pass8, 5cd7a3d |
