@@ -237,8 +237,10 @@ that each output drives 5 fF. Each switching signal port has a buffer beside
 its pin (sign-off's port buffer check passes in pass8). With a weaker
 driver or a heavier load, time the block again with yours.
 
-The block is signed off in pass8: its side of these budgets met setup and
-hold in func and shift mode at SS, TT and FF.
+The block's side of these budgets met setup and hold in func and shift mode
+at SS, TT and FF in pass8's sign-off run. The block is not signed off: its
+clock report still misses clk_core's insertion and skew targets, and pass8
+was not made from a clean checkout.
 
 Resets
 ------

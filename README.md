@@ -14,19 +14,22 @@ The picture shows the cells of the final database of pass8, each channel in
 its own colour, with the snapshot SRAMs along the north edge and the orbit
 and fix SRAMs in the south-west.
 
-The design is signed off. In pass8 (`runs/closure-eco.rst`), on commit
-5cd7a3d, `make final` redid the ECO stage and all after it, reusing the
-earlier stages of release 1.0 because their inputs did not change, and the
-commands of `make signoff` then ran on its final database: `signoff run
-signoff/crepe_hse.toml --record` ended in SIGNOFF PASS with 28 checks
-passed, and the scan shift and reset simulations passed beside it. Setup
-and hold pass in both modes at SS, TT and FF, and slew, clock pin slew,
-routing, DRC, LVS, size, gatesim, equiv, power and IR pass. The project's
-own clock report (`make targets`) still fails on clk_core's insertion delay
-and skew at SS, two targets that `signoff` does not measure, each a row of
-`signoff/pending` after three tree designs. Release 1.0
-(`runs/release-1.0.rst`), a clean-checkout `make signoff` of 5832862, ended
-in SIGNOFF FAIL; pass8 was not made from a clean checkout.
+The design is not signed off. By the requirements (Verification and
+sign-off) it is signed off only when one `make signoff` from a clean
+checkout gives SIGNOFF PASS and the project's own scripts pass, and neither
+holds yet. The project's own clock report (`make targets`) fails on
+clk_core's insertion delay (431.5 ps at SS against 350) and skew (88.9 ps at
+SS against 80), two targets that `signoff` does not measure, each a row of
+`signoff/pending`. The sign-off command itself passes: in pass8
+(`runs/closure-eco.rst`), on commit 5cd7a3d, `make final` redid the ECO
+stage and all after it, reusing the earlier stages of release 1.0 because
+their inputs did not change, and `signoff run signoff/crepe_hse.toml
+--record` on its final database ended in SIGNOFF PASS with 28 checks passed,
+with the scan shift and reset simulations passing beside it. Setup and hold
+pass in both modes at SS, TT and FF, and slew, clock pin slew, routing, DRC,
+LVS, size, gatesim, equiv, power and IR pass. Pass8 was not made from a
+clean checkout. Release 1.0 (`runs/release-1.0.rst`), a clean-checkout
+`make signoff` of 5832862, ended in SIGNOFF FAIL.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
