@@ -6,15 +6,7 @@ set ::clock_tree_built 1
 read_constraints constraints/crepe_hse_func.sdc
 set_wire_rc -clock -layer M5
 
-# Keep tracks free for the detailed router, most on the lowest layers
-# With 0.25 on every layer the global router put 46% of M2's and 33% of M3's
-# resource to use but under 7% of M5 to M7, and the detailed router was left
-# with 49,423 violations, mostly end-of-line and shorts on M2. The larger
-# reserve on M2 and M3 moves the longer wires up.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
-set_routing_layers -signal M2-M7 -clock M5-M7
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # Route, and stop on overflow
 # The congestion report is kept for the layout review.

@@ -67,7 +67,9 @@ foreach file [list $final_db $sdc_file {*}$liberty_files] {
 # Pick the parasitics
 # The sign-off run's extraction is preferred, and either file must be newer
 # than the database. PARASITICS=placement estimates them from placement
-# instead, for a database that is not routed yet.
+# instead, and PARASITICS=global_route from a global routing made in this
+# session with the flow's layers and reserves, for a database that is not
+# routed yet.
 set signoff_spef [setting SIGNOFF_SPEF build/signoff/crepe_hse/parasitics/$kit_corner.spef]
 set final_spef [setting FINAL_SPEF $design_dir/6_final.spef]
 set parasitics [setting PARASITICS extracted]
@@ -82,8 +84,8 @@ if {$parasitics eq "extracted"} {
   if {$spef_file eq ""} {
     missing "no parasitics newer than $final_db at $signoff_spef or $final_spef"
   }
-} elseif {$parasitics ne "placement"} {
-  missing "PARASITICS is '$parasitics', not extracted or placement"
+} elseif {$parasitics ni {placement global_route}} {
+  missing "PARASITICS is '$parasitics', not extracted, placement or global_route"
 }
 
 # Read one corner per session
@@ -104,10 +106,17 @@ if {$block eq "NULL"} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-if {$spef_file eq ""} {
+if {$parasitics eq "placement"} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
   puts "note  parasitics estimated from placement, not extracted"
+} elseif {$parasitics eq "global_route"} {
+  source $platform/setRC.tcl
+  set_dont_use [setting DONT_USE_CELLS {}]
+  source [file join [file dirname [info script]] .. flow routing_layers.tcl]
+  global_route
+  estimate_parasitics -global_routing
+  puts "note  parasitics estimated from this session's global routing, not extracted"
 } else {
   puts "clock_report: parasitics from $spef_file"
   read_spef -corner $corner $spef_file
@@ -278,7 +287,7 @@ puts "clock_report: crossing register pairs"
 file mkdir $report_dir
 set report_file $report_dir/cross_ratio_$corner.txt
 set report [open $report_file w]
-puts $report "Cross-ratio clock alignment, $corner corner ($kit_corner Liberty, [expr {$spef_file eq {} ? {parasitics estimated from placement} : $spef_file}])"
+puts $report "Cross-ratio clock alignment, $corner corner ($kit_corner Liberty, [expr {$spef_file eq {} ? "parasitics estimated from $parasitics" : $spef_file}])"
 puts $report "Arrivals are late rising-edge clock arrivals from clk_in, in ps. The difference is capture minus launch, limit $alignment_limit ps."
 puts $report ""
 puts $report [format "%-9s %-9s %9s %7s %9s %9s  %s" launch capture endpoints pairs worst_ps limit_ps result]
