@@ -80,7 +80,15 @@ signoff: final
 	$(call timed_as,scan_sim) $(MAKE) scan-sim || status=1; \
 	$(call timed_as,reset_sim) $(MAKE) reset-sim || status=1; \
 	$(call timed_as,targets) $(MAKE) targets || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
+
+# List the worst setup and hold paths of each mode at SS and FF from the sign-off run
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+.PHONY: worst-paths
+worst-paths:
+	set -o pipefail; python3 scripts/worst_paths.py $(SIGNOFF_OUT) | tee $(BUILD)/reports/worst_paths.txt
 
 include flow/flow.mk
 
