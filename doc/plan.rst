@@ -771,6 +771,17 @@ gate or a leaf buffer, each SRAM by its own gate, and everything above the
 leaves is a buffer tree that spans the core in a fixed pattern. The few
 registers on the ungated root have a buffer of their own beside the mux.
 
+Every cell on a clock path is an SLVT cell: the pin buffers, the clock mux,
+the divider gates, every tree level, the leaf drivers, and the chains of
+the root registers and the forwarded clocks. At SS the SLVT buffers, enable
+gates and mux are 15% to 20% faster than their LVT twins at the trees' slews
+and loads, and cell delay is about 82% of the latest clock arrival at SS
+(section Insertion budget). The tree adds about 2,000 SLVT cells, about 1.3% of the
+cells, to a share that the specification caps at 25%. All three clocks use
+the one threshold, so the divided trees still track the core tree at both
+corners. This is the fourth tree design; the designs tried are listed in
+section Tree designs.
+
 .. list-table::
    :header-rows: 1
 
@@ -819,8 +830,13 @@ registers on the ungated root have a buffer of their own beside the mux.
      - the 11 root registers and one scan lockup latch
      - beside the mux
 
+All cells in the table are SLVT cells.
+
 The span of a group is the width plus the height of the box around its
-pins, and a group of four or fewer is kept at any span. The cells are those
+pins, and a group of four or fewer may reach twice the span. Until the
+fourth design such a group was kept at any span, and one copy of an enable
+gate drove 4 registers of channel 6 spread over 155 um, 9 ps after every
+other core register on the global-route estimate. The cells are those
 that the clock stage places. The sizing step below changes them.
 
 The clock stage splits the registers of each enable gate into clusters and
@@ -841,9 +857,20 @@ The registers on the ungated root (the core reset synchronizer, the phase
 counter, the settle count and ``core_enable``) share one buffer beside the
 mux. The phase counter is read in every domain, so its clock must arrive
 with the rest. A chain of delay buffers ahead of that buffer brings the root
-registers to the mean arrival of the core tree. Its length is computed from
-the delay of one buffer and corrected once, and it was 11 buffers in run
-pass4b. ``rst_core_logic`` is a leaf of the core tree and needs no delay.
+registers to the mean arrival of the core tree. The tree stage computes its
+length on the placement estimate from the delay of one buffer and corrects
+it once (11 buffers in pass8). That estimate reads the tree's long wires
+slower than extraction does, while the chain is nearly all cell delay, so
+in pass8 the 12 root sinks landed 17.5 ps late on the estimate and about
+37 ps after every other core register on the extracted wires (431.5 ps
+against 393.2 ps at SS), and clk_core's skew was 88.9 ps instead of about
+51 ps. The ECO stage's design step, on the extracted wires at SS, therefore
+takes buffers off the end of the chain, or adds them, until the root
+registers' mean arrival is within half a buffer's delay of the mean of the
+other core registers; its hold step reports both means at FF. On pass8's
+final database that took 2 buffers off and moved the root registers from
+430.5 ps to 379.2 ps against a mean of 372.3 ps. ``rst_core_logic`` is a
+leaf of the core tree and needs no delay.
 
 Every tree cell below the top driver is then sized from the mean arrival at
 the registers below it, toward the mean of all three clocks. The sizing runs
@@ -947,6 +974,131 @@ the upper layers. On the present trees about 140 ps pass before
 the tree starts (pin buffer, trunk, mux and gate, against 125 ps in the
 budget), and the four levels that cross to the farthest corner take about
 250 ps (run pass4c, global-route estimate, 449.2 ps to the latest register).
+
+Where the time goes in pass8
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table splits the clock path of the latest tree register of pass8
+(``g_chan[6].u_channel/car_inc[26]``, 393.2 ps at SS, an LVT tree) into its
+segments, on pass8's final database with sign-off's extracted parasitics
+of each corner and the functional constraints (5% late derate). A cell's
+figure is its own arc plus the wire from its output to the next cell's
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Load (fF)
+     - Slew at the next input, SS (ps)
+     - SS (ps)
+     - FF (ps)
+   * - ``clk_in`` pin and BUFx16f pin buffer
+     - 16.5
+     - 47.1
+     - 35.4
+     - 18.9
+   * - trunk wire, 133 um
+     -
+     -
+     - 14.2
+     - 13.7
+   * - clock mux AO22x2
+     - 7.2
+     - 52.1
+     - 50.1
+     - 28.4
+   * - core gate ICGx4
+     - 2.4
+     - 15.2
+     - 30.8
+     - 16.5
+   * - top driver BUFx24
+     - 44.3
+     -
+     - 31.8
+     - 17.6
+   * - arm from the centre to the quarter's centre, 113 um
+     -
+     - 76.3
+     - 22.3
+     - 22.3
+   * - H1 BUFx24
+     - 29.5
+     - 41.8
+     - 56.0
+     - 36.5
+   * - H2 BUFx24, 14 region buffers
+     - 53.8
+     - 61.4
+     - 57.6
+     - 39.8
+   * - region BUFx24, 12 leaf drivers
+     - 31.5
+     - 33.6
+     - 48.8
+     - 31.0
+   * - leaf ICGx5, 15 registers
+     - 12.2
+     - 41.4
+     - 46.2
+     - 27.3
+   * - total
+     -
+     -
+     - 393.2
+     - 252.0
+
+Wires take 69 ps of the 393 ps at SS and 70 ps at FF, so cell delay is 82%
+of the arrival at SS and 72% at FF. The largest cell delays are the mux
+(50 ps, on a 47 ps input slew after the trunk), H1 (47 ps on the 76 ps slew
+at the end of the top driver's arm) and H2 with its 14 region buffers.
+Against the budget above, the path before the top driver takes 130.5 ps
+(budget 125), and the four levels from the top driver to the leaf drivers
+take 216.5 ps (budget 150). The root registers of pass8 add their own tail:
+their chain of 11 BUFx4 delay buffers took 295 ps after the mux at SS and
+put them at 431.5 ps, 38 ps after this register.
+
+Tree designs
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Runs
+     - What it is
+     - clk_core, latest register at SS (ps)
+   * - 1
+     - pass1 to pass3
+     - the tool's tree builder below the divider gates, with a gate and tree
+       per channel and four levels below each leaf driver
+     - 615.0 (pass3, extracted)
+   * - 2
+     - pass4b
+     - the H-tree of section Structure in LVT, clock wires on M4 to M7, upper
+       levels at double width
+     - 452.7 (extracted)
+   * - 3
+     - pass4c to pass8
+     - the same H-tree on M5 to M7 with double spacing, SRAM gates sized,
+       root registers sized on the placement estimate
+     - 431.5 (pass8, extracted; the tree's own latest register 393.2)
+   * - 4
+     - this plan
+     - the same H-tree with every clock cell in SLVT, small leaf groups
+       split beyond twice the span, and the root register chain aligned on
+       the extracted wires at both corners in the ECO stage
+     - see section Clock figures
+
+Designs 2 and 3 are one tree on two layer ranges. One more structure was
+tried on the global-route estimate and left out: the top driver removed, and
+the four H1 buffers placed beside the divider gate, each driving its arm to
+its quarter's H2 buffers (one stage less). With SLVT cells it was 22 ps
+faster than design 4 (367.1 against 388.9 ps, before the small groups were
+split), but its arms to the few leaves of clk_q could not be slowed enough:
+clk_q's skew was 97.4 ps at SS and 83.6 ps at FF, and clk_q to clk_core
+alignment 89.9 ps at SS.
 
 Clock figures
 ~~~~~~~~~~~~~

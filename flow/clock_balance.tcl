@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_constraints constraints/crepe_hse_func.sdc
+source [file join [file dirname [info script]] clock_cells.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -125,7 +126,7 @@ for {set round 0} {$round < 2} {incr round} {
   set before [mean_arrival $root_pins]
   set count [expr {int(round(($core_mean - $before) / $step))}]
   for {set index 0} {$index < $count} {incr index} {
-    insert_clock_buffer [list [$root_buffer findITerm A]] BUFx4_ASAP7_75t_L root_delay_$added $root_location
+    insert_clock_buffer [list [$root_buffer findITerm A]] [clock_cell BUFx4] root_delay_$added $root_location
     incr added
   }
   global_connect
@@ -145,11 +146,9 @@ puts [format "cts: %d root registers behind %d delay buffers at a mean of %.1f p
 # stronger cell, one that arrives early a weaker one, by up to three sizes
 # for 12 ps each, toward the mean of all three clocks. Skew within each clock and the
 # alignment between them close together.
-set ladders {
-  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-}
+set ladders [list \
+  [lmap size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {clock_cell $size}] \
+  [lmap size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {clock_cell $size}]]
 
 proc output_term {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
@@ -291,8 +290,8 @@ report_arrivals slew
 # buffers along the way to the pin, one every 30 um, and is then delayed to
 # the mean arrival of its domain's registers, so the interface registers
 # outside see the clock that the block's own registers see.
-set chain_cell BUFx4_ASAP7_75t_L
-set delay_cell BUFx4_ASAP7_75t_L
+set chain_cell [clock_cell BUFx4]
+set delay_cell [clock_cell BUFx4]
 set db [ord::get_db]
 set chain_master [$db findMaster $chain_cell]
 dict for {port gate} $forwarded {

@@ -3,6 +3,7 @@
 read_db $::env(DESIGN_DIR)/3_place.odb
 source [file join [file dirname [info script]] setup.tcl]
 read_constraints constraints/crepe_hse_flow.sdc
+source [file join [file dirname [info script]] clock_cells.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -32,14 +33,18 @@ proc centroid {items} {
 
 # Split pins into clusters of at most a count and a span
 # Each item is {iterm x y}. The cut runs across the longer side, at the count
-# that gives both halves whole clusters of similar size.
+# that gives both halves whole clusters of similar size. A group of four or
+# fewer may reach twice the span, and is split beyond that: in the fourth tree
+# design's first build, one clone of an enable gate kept 4 registers of
+# channel 6 on 30.6 fF of wire, and they arrived 9 ps after every other
+# core register on the global-route estimate.
 proc partition {items max_count max_span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $items]
-  if {$count <= $max_count && ($width + $height <= $max_span || $count <= 4) || $count == 1} {
+  if {$count <= $max_count && ($width + $height <= $max_span || $count <= 4 && $width + $height <= 2 * $max_span) || $count == 1} {
     return [list $items]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
@@ -100,6 +105,14 @@ proc buffer_loads {net master_name name location} {
   return $buffer
 }
 
+# Take the clock mux and the divider gates to the clock threshold
+# The floorplan stage sized and placed them in their LVT versions, whose
+# footprints the SLVT cells share.
+foreach name {u_clkgen/u_clock_mux u_clkgen/u_gate_core/u_icg u_clkgen/u_gate_h/u_icg u_clkgen/u_gate_q/u_icg} {
+  set inst [$block findInst $name]
+  $inst swapMaster [$db findMaster [clock_cell [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]]]
+}
+
 # Buffer the clock ports
 # The trunks from the west edge to the mux at the centre are driven from
 # the pins rather than by the outside driver.
@@ -108,7 +121,7 @@ set mux_point [list [expr {double([$mux_box xMin]) / $dbu}] [expr {double([$mux_
 foreach port {clk_in scan_clk} {
   set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
   set pin_point [list [expr {double([$pin_box xMax]) / $dbu + 1.0}] [expr {double([$pin_box yMin]) / $dbu}]]
-  buffer_loads [[$block findBTerm $port] getNet] BUFx16f_ASAP7_75t_L ${port}_buffer $pin_point
+  buffer_loads [[$block findBTerm $port] getNet] [clock_cell BUFx16f] ${port}_buffer $pin_point
 }
 
 # Take the forwarded clock ports off the gates
@@ -124,9 +137,9 @@ delete_generated_clock [get_clocks [dict keys $forwarded]]
 # at both corners. Below the gate at the centre come one driver, two
 # H-levels over the core, a region level and the leaf level, where each
 # leaf driver (an enable gate or a buffer) drives one cluster of registers.
-set tree_cells [dict create top BUFx24_ASAP7_75t_L h1 BUFx24_ASAP7_75t_L h2 BUFx24_ASAP7_75t_L \
-  region BUFx16f_ASAP7_75t_L leaf BUFx8_ASAP7_75t_L gate ICGx3_ASAP7_75t_L small_gate ICGx2_ASAP7_75t_L \
-  macro_gate ICGx4_ASAP7_75t_L]
+set tree_cells [dict create top [clock_cell BUFx24] h1 [clock_cell BUFx24] h2 [clock_cell BUFx24] \
+  region [clock_cell BUFx16f] leaf [clock_cell BUFx8] gate [clock_cell ICGx3] small_gate [clock_cell ICGx2] \
+  macro_gate [clock_cell ICGx4]]
 set leaf_count 16
 set leaf_span 30.0
 set region_count 12
@@ -308,7 +321,7 @@ foreach iterm [clock_loads $mux_net] {
     lappend root_registers [list $iterm {*}[pin_point $iterm]]
   }
 }
-set buffer [make_cell BUFx8_ASAP7_75t_L root_registers [list [lindex $mux_point 0] [expr {[lindex $mux_point 1] + 0.27}]]]
+set buffer [make_cell [clock_cell BUFx8] root_registers [list [lindex $mux_point 0] [expr {[lindex $mux_point 1] + 0.27}]]]
 set net [make_clock_net root_registers_clock]
 [$buffer findITerm Y] connect $net
 move_loads $root_registers $net

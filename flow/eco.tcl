@@ -20,11 +20,13 @@
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
 # The electrical step also hangs registers on the nearest clone of their
-# clock gate, and the forwarded step delays the forwarded clocks for their
-# output hold in shift mode (both described with their procedures below).
+# clock gate, the root_fast and design steps align the root registers with
+# the core tree, and the forwarded step delays the forwarded clocks for their
+# output hold in shift mode (all described with their procedures below).
 set step $::env(ECO_STEP)
 set steps {
   electrical {slow crepe_hse_flow.sdc 5_2_route.odb 5_3_eco_electrical.odb}
+  root_fast {fast crepe_hse_func.sdc 5_3_eco_electrical.odb {}}
   design {slow crepe_hse_func.sdc 5_3_eco_electrical.odb 5_3_eco_design.odb}
   forwarded {fast crepe_hse_shift.sdc 5_3_eco_design.odb 5_3_eco_forwarded.odb}
   hold   {fast crepe_hse_func.sdc 5_3_eco_forwarded.odb 5_3_eco_hold.odb}
@@ -54,6 +56,7 @@ proc progress {message} {
 
 read_db $::env(DESIGN_DIR)/$input
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_cells.tcl]
 set ::clock_tree_built 1
 
 # Read the mode's constraints once the wires are annotated
@@ -222,6 +225,23 @@ if {$dry_run} {
 read_mode_constraints
 progress "parasitics and $sdc"
 report_eco before
+if {$step in {design hold}} {
+  report_root_alignment before
+}
+
+# Measure the root registers at FF for the design step
+if {$step eq "root_fast"} {
+  lassign [root_alignment] core_mean root_mean step_delay
+  if {$step_delay <= 0.0} {
+    error "root: no delay buffer drives root_registers, or its delay reads $step_delay ps"
+  }
+  report_root_alignment measured
+  set channel [open $reports/root_fast.txt w]
+  puts $channel [list $core_mean $root_mean $step_delay]
+  close $channel
+  progress "root registers measured at FF"
+  exit
+}
 report_check_types -max_slew -max_capacitance -violators
 
 # Hang each register on the nearest clone of its clock gate
@@ -340,7 +360,7 @@ proc port_hold_slack {port} {
 }
 proc delay_forwarded_clock {port} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster [clock_cell BUFx4]]
   set slack [port_hold_slack $port]
   set before $slack
   set added 0
@@ -371,6 +391,147 @@ proc delay_forwarded_clock {port} {
     set slack [port_hold_slack $port]
   }
   puts [format "eco: %s output hold %.1f ps, %.1f ps after %d delay buffers" $port $before $slack $added]
+}
+
+# Align the root registers with the core tree on the extracted wires
+# The phase counter, the settle count, the core gate enable and the core
+# reset synchronizer run on the ungated root, behind a chain of delay buffers
+# that the tree stage sizes to the core tree's mean on the placement
+# estimate. That estimate reads the tree's wires slower than extraction
+# does, while the chain is nearly all cell delay: in pass8 the chain landed
+# 17.5 ps late on the estimate and its 12 registers about 37 ps after every
+# other core register on the extracted wires (431.5 ps against 393.2 ps at
+# SS), which made clk_core's skew 88.9 ps. The tree's wires do not shrink at
+# FF while the chain does, so one chain length cannot sit on the mean at both
+# corners. The root_fast step measures the two means and one buffer's delay
+# at FF, and the design step takes buffers off the end of the chain, or adds
+# them, to the length whose larger offset from the mean of the other core
+# registers, at SS or at FF, is smallest. The hold step reports the means at
+# FF again.
+proc root_register_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach iterm [[[[$block findInst root_registers] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+proc mean_clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "root: no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Give the core and root means and the delay of the chain's last buffer
+proc root_alignment {} {
+  set root_pins [root_register_pins]
+  set root_names [lmap pin $root_pins {get_full_name $pin}]
+  set core_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_full_name $pin] in $root_names} continue
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "clk_core"} {
+        lappend core_pins $pin
+        break
+      }
+    }
+  }
+  sta::find_timing
+  set driver [[[[ord::get_db_block] findInst root_registers] findITerm A] getNet]
+  set driver [$driver getFirstOutput]
+  set step 0.0
+  if {$driver ne "NULL" && [string match root_delay_* [[$driver getInst] getName]]} {
+    set name [[$driver getInst] getName]
+    set step [expr {[mean_clock_arrival [get_pins $name/Y]] - [mean_clock_arrival [get_pins $name/A]]}]
+  }
+  return [list [mean_clock_arrival $core_pins] [mean_clock_arrival $root_pins] $step [llength $core_pins] [llength $root_pins]]
+}
+proc report_root_alignment {label} {
+  lassign [root_alignment] core_mean root_mean step core_count root_count
+  puts [format "eco: root %s, %d root registers at a mean of %.1f ps, %d other core registers at %.1f ps, offset %+.1f ps, one chain buffer %.1f ps (%s corner)" \
+    $label $root_count $root_mean $core_count $core_mean [expr {$root_mean - $core_mean}] $step $::flow_corners]
+}
+proc align_root_registers {} {
+  global design_dir
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [clock_cell BUFx4]]
+  set root_input [[$block findInst root_registers] findITerm A]
+  lassign [root_alignment] core_mean root_mean step
+  if {$step <= 0.0} {
+    error "root: no delay buffer drives root_registers, or its delay reads $step ps"
+  }
+  set file $design_dir/reports/root_fast.txt
+  if {![file readable $file]} {
+    error "root: $file from the root_fast step is missing"
+  }
+  set channel [open $file]
+  lassign [read $channel] fast_core fast_root fast_step
+  close $channel
+
+  # Count the chain and pick the length
+  set chain 0
+  set net [$root_input getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match root_delay* [[$driver getInst] getName]]} {
+    incr chain
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  for {set change [expr {-$chain}]} {$change <= 8} {incr change} {
+    set slow_offset [expr {$root_mean - $core_mean + $change * $step}]
+    set fast_offset [expr {$fast_root - $fast_core + $change * $fast_step}]
+    set worst [expr {max(abs($slow_offset), abs($fast_offset))}]
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $change $worst $slow_offset $fast_offset]
+    }
+  }
+  lassign $best change worst slow_offset fast_offset
+  set before $root_mean
+
+  # Take buffers off the end of the chain
+  for {set removed 0} {$removed < -$change} {incr removed} {
+    set driver [[$root_input getNet] getFirstOutput]
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [$driver getNet]
+    $root_input disconnect
+    $root_input connect $input_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    est::estimate_parasitic_net [get_nets [$input_net getName]]
+  }
+
+  # Add buffers at the end of the chain
+  for {set added 0} {$added < $change} {incr added} {
+    set index 0
+    while {[$block findInst root_delay_eco_$index] ne "NULL"} {
+      incr index
+    }
+    set net [$root_input getNet]
+    set inst [odb::dbInst_create $block $master root_delay_eco_$index]
+    $inst setLocation {*}[[$block findInst root_registers] getLocation]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block root_delay_eco_${index}_clock]
+    $new_net setSigType CLOCK
+    $root_input disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    $root_input connect $new_net
+    global_connect
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets [$new_net getName]]
+  }
+  lassign [root_alignment] core_mean root_mean
+  puts [format "eco: root registers from %.1f ps to %.1f ps at SS against %.1f ps (offset %+.1f, expected %+.1f), expected offset at FF %+.1f ps, chain of %d changed by %+d buffers" \
+    $before $root_mean $core_mean [expr {$root_mean - $core_mean}] $slow_offset $fast_offset $chain $change]
 }
 
 # Repair in two rounds
@@ -409,6 +570,8 @@ for {set round 1} {$round <= 2} {incr round} {
     design {
       repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
+      align_root_registers
+      progress "round $round, root registers aligned"
       repair_timing -setup -setup_margin 0 -skip_buffer_removal
       progress "round $round, repair_timing -setup"
     }
@@ -517,6 +680,9 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[dict size $changed_nets] == 0} break
 }
 report_check_types -max_slew -max_capacitance -violators
+if {$step in {design hold}} {
+  report_root_alignment after
+}
 
 check_macros
 check_supplies

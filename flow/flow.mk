@@ -82,22 +82,22 @@ $(SIGNATURES)/detail_place.sha: $(DESIGN_DIR)/3_2_scan_stitch.odb flow/detail_pl
 $(SIGNATURES)/report_timing.sha: $(DESIGN_DIR)/3_place.odb flow/report_timing.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/cts.sha: $(DESIGN_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/cts.sha: $(DESIGN_DIR)/3_place.odb flow/cts.tcl flow/clock_cells.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/clock_balance.sha: $(DESIGN_DIR)/4_1_clock_tree.odb flow/clock_balance.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/clock_balance.sha: $(DESIGN_DIR)/4_1_clock_tree.odb flow/clock_balance.tcl flow/clock_cells.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/hold.sha: $(DESIGN_DIR)/4_2_clock_balance.odb flow/hold.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/global_route.sha: $(DESIGN_DIR)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/detail_route.sha: $(DESIGN_DIR)/5_1_global_route.odb flow/detail_route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
-$(SIGNATURES)/eco.sha: $(DESIGN_DIR)/5_2_route.odb flow/eco.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc constraints/crepe_hse_flow.sdc $(STAGE_SCRIPTS) FORCE
+$(SIGNATURES)/eco.sha: $(DESIGN_DIR)/5_2_route.odb flow/eco.tcl flow/clock_cells.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc constraints/crepe_hse_flow.sdc $(STAGE_SCRIPTS) FORCE
 	$(call signature)
 
 $(SIGNATURES)/vt_swap.sha: $(DESIGN_DIR)/5_3_eco.odb flow/vt_swap.tcl constraints/crepe_hse_func.sdc $(STAGE_SCRIPTS) FORCE
@@ -167,7 +167,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(SIGNATURES)/detail_route.sha
 # ECO on the routed database
 # Each step is a session of its own with one corner loaded, and writes a
 # database for the next.
-ECO_STEPS = electrical design forwarded hold shift shift_slow setup route
+ECO_STEPS = electrical root_fast design forwarded hold shift shift_slow setup route
 $(DESIGN_DIR)/5_3_eco.odb: $(SIGNATURES)/eco.sha
 	for step in $(ECO_STEPS); do \
 	  ECO_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/5_3_eco_$$step.log flow/eco.tcl || { rm -f $@; exit 1; }; \
