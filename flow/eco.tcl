@@ -460,8 +460,9 @@ proc report_root_alignment {label} {
   puts [format "eco: root %s, %d root registers at a mean of %.1f ps, %d other core registers at %.1f ps, offset %+.1f ps, one chain buffer %.1f ps (%s corner)" \
     $label $root_count $root_mean $core_count $core_mean [expr {$root_mean - $core_mean}] $step $::flow_corners]
 }
+set root_chain_change 0
 proc align_root_registers {} {
-  global design_dir
+  global design_dir root_chain_change
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [clock_cell BUFx4]]
   set root_input [[$block findInst root_registers] findITerm A]
@@ -478,6 +479,8 @@ proc align_root_registers {} {
   close $channel
 
   # Count the chain and pick the length
+  # The FF figures belong to the chain as it was before the first round.
+  set fast_root [expr {$fast_root + $root_chain_change * $fast_step}]
   set chain 0
   set net [$root_input getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL" && [string match root_delay* [[$driver getInst] getName]]} {
@@ -529,6 +532,7 @@ proc align_root_registers {} {
     est::estimate_parasitic_net [get_nets [$net getName]]
     est::estimate_parasitic_net [get_nets [$new_net getName]]
   }
+  incr root_chain_change $change
   lassign [root_alignment] core_mean root_mean
   puts [format "eco: root registers from %.1f ps to %.1f ps at SS against %.1f ps (offset %+.1f, expected %+.1f), expected offset at FF %+.1f ps, chain of %d changed by %+d buffers" \
     $before $root_mean $core_mean [expr {$root_mean - $core_mean}] $slow_offset $fast_offset $chain $change]
