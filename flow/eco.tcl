@@ -225,23 +225,6 @@ if {$dry_run} {
 read_mode_constraints
 progress "parasitics and $sdc"
 report_eco before
-if {$step in {design hold}} {
-  report_root_alignment before
-}
-
-# Measure the root registers at FF for the design step
-if {$step eq "root_fast"} {
-  lassign [root_alignment] core_mean root_mean step_delay
-  if {$step_delay <= 0.0} {
-    error "root: no delay buffer drives root_registers, or its delay reads $step_delay ps"
-  }
-  report_root_alignment measured
-  set channel [open $reports/root_fast.txt w]
-  puts $channel [list $core_mean $root_mean $step_delay]
-  close $channel
-  progress "root registers measured at FF"
-  exit
-}
 report_check_types -max_slew -max_capacitance -violators
 
 # Hang each register on the nearest clone of its clock gate
@@ -536,6 +519,24 @@ proc align_root_registers {} {
   lassign [root_alignment] core_mean root_mean
   puts [format "eco: root registers from %.1f ps to %.1f ps at SS against %.1f ps (offset %+.1f, expected %+.1f), expected offset at FF %+.1f ps, chain of %d changed by %+d buffers" \
     $before $root_mean $core_mean [expr {$root_mean - $core_mean}] $slow_offset $fast_offset $chain $change]
+}
+
+if {$step in {design hold}} {
+  report_root_alignment before
+}
+
+# Measure the root registers at FF for the design step
+if {$step eq "root_fast"} {
+  lassign [root_alignment] core_mean root_mean step_delay
+  if {$step_delay <= 0.0} {
+    error "root: no delay buffer drives root_registers, or its delay reads $step_delay ps"
+  }
+  report_root_alignment measured
+  set channel [open $reports/root_fast.txt w]
+  puts $channel [list $core_mean $root_mean $step_delay]
+  close $channel
+  progress "root registers measured at FF"
+  exit
 }
 
 # Repair in two rounds
