@@ -20,14 +20,15 @@
 # buffers on shared drivers cost up to 80 ps of setup in the channels, so
 # setup is repaired once more after it, with the hold buffers kept.
 # The electrical step also hangs registers on the nearest clone of their
-# clock gate, the root_fast and design steps align the root registers with
+# clock gate, the root_fast and root steps align the root registers with
 # the core tree, and the forwarded step delays the forwarded clocks for their
 # output hold in shift mode (all described with their procedures below).
 set step $::env(ECO_STEP)
 set steps {
   electrical {slow crepe_hse_flow.sdc 5_2_route.odb 5_3_eco_electrical.odb}
   root_fast {fast crepe_hse_func.sdc 5_3_eco_electrical.odb {}}
-  design {slow crepe_hse_func.sdc 5_3_eco_electrical.odb 5_3_eco_design.odb}
+  root   {slow crepe_hse_func.sdc 5_3_eco_electrical.odb 5_3_eco_root.odb}
+  design {slow crepe_hse_func.sdc 5_3_eco_root.odb 5_3_eco_design.odb}
   forwarded {fast crepe_hse_shift.sdc 5_3_eco_design.odb 5_3_eco_forwarded.odb}
   hold   {fast crepe_hse_func.sdc 5_3_eco_forwarded.odb 5_3_eco_hold.odb}
   shift  {fast crepe_hse_shift.sdc 5_3_eco_hold.odb 5_3_eco_shift.odb}
@@ -387,10 +388,12 @@ proc delay_forwarded_clock {port} {
 # SS), which made clk_core's skew 88.9 ps. The tree's wires do not shrink at
 # FF while the chain does, so one chain length cannot sit on the mean at both
 # corners. The root_fast step measures the two means and one buffer's delay
-# at FF, and the design step takes buffers off the end of the chain, or adds
+# at FF, and the root step takes buffers off the end of the chain, or adds
 # them, to the length whose larger offset from the mean of the other core
 # registers, at SS or at FF, is smallest. The hold step reports the means at
-# FF again.
+# FF again. The root step runs no repair: a repair_design after a buffer was
+# deleted by script in the same session crashed in pass9 (a stale pin in
+# repairDriver).
 proc root_register_pins {} {
   set block [ord::get_db_block]
   set pins {}
@@ -521,7 +524,7 @@ proc align_root_registers {} {
     $before $root_mean $core_mean [expr {$root_mean - $core_mean}] $slow_offset $fast_offset $chain $change]
 }
 
-if {$step in {design hold}} {
+if {$step in {root hold}} {
   report_root_alignment before
 }
 
@@ -572,11 +575,13 @@ for {set round 1} {$round <= 2} {incr round} {
       rehome_clock_sinks
       progress "round $round, clock sinks on their nearest gate clone"
     }
+    root {
+      align_root_registers
+      progress "round $round, root registers aligned"
+    }
     design {
       repair_design -slew_margin 20 -cap_margin 20
       progress "round $round, repair_design"
-      align_root_registers
-      progress "round $round, root registers aligned"
       repair_timing -setup -setup_margin 0 -skip_buffer_removal
       progress "round $round, repair_timing -setup"
     }
@@ -685,7 +690,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[dict size $changed_nets] == 0} break
 }
 report_check_types -max_slew -max_capacitance -violators
-if {$step in {design hold}} {
+if {$step in {root hold}} {
   report_root_alignment after
 }
 

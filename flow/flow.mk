@@ -167,7 +167,7 @@ $(DESIGN_DIR)/5_2_route.odb: $(SIGNATURES)/detail_route.sha
 # ECO on the routed database
 # Each step is a session of its own with one corner loaded, and writes a
 # database for the next.
-ECO_STEPS = electrical root_fast design forwarded hold shift shift_slow setup route
+ECO_STEPS = electrical root_fast root design forwarded hold shift shift_slow setup route
 $(DESIGN_DIR)/5_3_eco.odb: $(SIGNATURES)/eco.sha
 	for step in $(ECO_STEPS); do \
 	  ECO_STEP=$$step $(OPENROAD) -log $(DESIGN_DIR)/logs/5_3_eco_$$step.log flow/eco.tcl || { rm -f $@; exit 1; }; \
