@@ -70,8 +70,11 @@ if {$step eq "find"} {
   # Swap cells on the failing paths
   # The resizer's callbacks stop the session (signal 11 in GRT addDirtyNet)
   # unless the global router follows the changes.
+  # The last gasp of repair_timing sizes cells up even in the vt_swap
+  # sequence, which changes footprints (pass9: INVx4 to INVx6), so it is
+  # skipped.
   global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin 5
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp
   report_swap setup
 
   # Swap the drivers of nets over the slew limit
