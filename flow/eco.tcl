@@ -331,6 +331,24 @@ proc rehome_clock_sinks {} {
 # whose output hold had 46.9 ps and more at FF and whose input setup had over
 # 600 ps at SS in release 1.0, so a later clock there costs nothing that is
 # short.
+# Put a delay buffer ahead of an input pin, at a location
+proc insert_delay_buffer {input name location} {
+  set block [ord::get_db_block]
+  set net [$input getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [clock_cell BUFx4]] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_clock]
+  $new_net setSigType CLOCK
+  $input disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  $input connect $new_net
+  global_connect
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  est::estimate_parasitic_net [get_nets [$new_net getName]]
+}
+
 set forwarded_ports [dict create clk_h_out u_clkgen/u_gate_h/u_icg clk_q_out u_clkgen/u_gate_q/u_icg]
 proc port_hold_slack {port} {
   set slack ""
@@ -344,7 +362,6 @@ proc port_hold_slack {port} {
 }
 proc delay_forwarded_clock {port} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [clock_cell BUFx4]]
   set slack [port_hold_slack $port]
   set before $slack
   set added 0
@@ -357,20 +374,7 @@ proc delay_forwarded_clock {port} {
       incr index
     }
     set drive [$block findInst ${port}_drive_0]
-    set input [$drive findITerm A]
-    set net [$input getNet]
-    set inst [odb::dbInst_create $block $master ${port}_eco_delay_$index]
-    $inst setLocation {*}[$drive getLocation]
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block ${port}_eco_delay_${index}_clock]
-    $new_net setSigType CLOCK
-    $input disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $new_net
-    $input connect $new_net
-    global_connect
-    est::estimate_parasitic_net [get_nets [$net getName]]
-    est::estimate_parasitic_net [get_nets [$new_net getName]]
+    insert_delay_buffer [$drive findITerm A] ${port}_eco_delay_$index [$drive getLocation]
     incr added
     set slack [port_hold_slack $port]
   }
@@ -450,7 +454,6 @@ set root_chain_change 0
 proc align_root_registers {} {
   global design_dir root_chain_change
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [clock_cell BUFx4]]
   set root_input [[$block findInst root_registers] findITerm A]
   lassign [root_alignment] core_mean root_mean step
   if {$step <= 0.0} {
@@ -504,19 +507,7 @@ proc align_root_registers {} {
     while {[$block findInst root_delay_eco_$index] ne "NULL"} {
       incr index
     }
-    set net [$root_input getNet]
-    set inst [odb::dbInst_create $block $master root_delay_eco_$index]
-    $inst setLocation {*}[[$block findInst root_registers] getLocation]
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block root_delay_eco_${index}_clock]
-    $new_net setSigType CLOCK
-    $root_input disconnect
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $new_net
-    $root_input connect $new_net
-    global_connect
-    est::estimate_parasitic_net [get_nets [$net getName]]
-    est::estimate_parasitic_net [get_nets [$new_net getName]]
+    insert_delay_buffer $root_input root_delay_eco_$index [[$block findInst root_registers] getLocation]
   }
   incr root_chain_change $change
   lassign [root_alignment] core_mean root_mean
