@@ -224,7 +224,9 @@ with the flow's own extraction (``6_final.spef``):
      -
      - 63.8
 
-The SLVT share is 17.8% of the standard cells (pass8: 16.6%). The scan
+The clock report gives the same figures with the parasitics that sign-off
+extracted for SS and FF (run below), and passes at both corners. The SLVT
+share is 17.8% of the standard cells (pass8: 16.6%). The scan
 shift simulation passed on 8 chains of 2,560 or 2,561 flops and the reset
 simulation passed 8 runs.
 
@@ -308,6 +310,58 @@ the gain is 19 ps, because wires are a larger share there. The 22 leaves of
 one or two registers that the tree has (R22 of the review) sit at most
 22.6 ps before their domain's mean at SS and 31.3 ps at FF, inside both
 skews.
+
+Sign-off on pass9
+-----------------
+
+``signoff run signoff/crepe_hse.toml --only slack,clocks,electrical`` on
+pass9's final database, 00:15 to 00:48 UTC (1,935 s, 5.1 GB)::
+
+  PASS  electrical   13 of 13 items passed, 1140 s
+  PASS  slack        39 of 39 items passed, 1141 s
+  PASS  clocks       13 of 13 items passed, 1933 s
+  SIGNOFF PARTIAL crepe_hse (not signed off): 3 passed; not run: lock, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - pass8 SS / TT / FF
+   * - func setup
+     - +10.1
+     - +174.0
+     - +221.7
+     - +9.2 / +171.5 / +222.2
+   * - func hold
+     - +13.3
+     - +8.4
+     - +1.3
+     - +10.5 / +6.9 / +3.3
+   * - shift hold
+     - +13.3
+     - +8.4
+     - +1.3
+     - +4.1 / +5.5 / +1.9
+   * - shift output hold
+     - +45.9
+     - +25.1
+     - +12.3
+     - +58.5 / +31.2 / +13.9
+   * - worst slew (limit 320)
+     - 261.9
+     - 257.4
+     - 267.8
+     - worst 309.6 at FF
+
+Clock pin slew is 52.4 ps at TT against the kit's 60 ps (pass8: 53.6 ps),
+and port skew at most 56.2 ps. The five worst setup and hold paths of each
+mode at SS and FF are in ``worst-paths-pass9.txt``. The worst functional
+setup path runs from channel 3's reset copy into its gold code generator,
+and the worst hold paths at FF are scan paths inside channel 2, met by
+1.3 ps.
 
 Still open after pass9
 ----------------------

@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--corners", default="SS,FF")
     args = parser.parse_args()
 
+    print(f"Worst paths from the sign-off reports under {args.signoff_out}, written by scripts/worst_paths.py")
+    print()
     try:
         for mode in args.modes.split(","):
             for corner in args.corners.split(","):
