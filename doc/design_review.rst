@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it (rows DR1 to DR9). A second review added
 the cases R1 to R4. The rows from R5 on record faults found later in the
 specification and the design. R10 to R18 come from a review of the core reset
-sequence with its reset copies, and R19 from a probe of requests that meet.
+sequence with its reset copies, R19 from a probe of requests that meet, and
+R20 to R25 from a review of the fourth clock tree design before it was built.
 
 Each row gives the failing case, its severity, the fix that the specification
 now carries, and the bench run or flow run that covers it. Bench runs are
@@ -345,3 +346,70 @@ covered" or "Open" has no run that shows the fix.
        snapshot's tap powers, and a copy of the bench that waits 8 clk_h
        cycles fails it. The loss itself is shown in a scratch run, not in
        the bench.
+   * - R20
+     - The plan gave no figure for the fourth tree design against the
+       350 ps insertion target other than 388.9 ps on the global-route
+       estimate, without naming the sink. Scaling pass8's latest path by the
+       SLVT delays gave about 336 ps, and taking the estimate less pass8's
+       root chain offset gave about 368 ps.
+     - medium
+     - The estimate is calibrated sink by sink against pass8's extracted
+       arrivals (at least 47.8 ps high on the latest 1% of clk_core sinks),
+       and the design was routed and extracted in pass9.
+     - pass9's clock report (``runs/clock-tree-4.rst``): clk_core 336.9 ps
+       at SS (an SRAM; latest register 334.1 ps, also with sign-off's SS
+       parasitics), clk_h 337.7 ps, clk_q 334.5 ps
+   * - R21
+     - The root register chain is nearly all cell delay and the tree is not,
+       so a chain aligned at SS alone lands early at FF (about 13 to 33 ps
+       by the Liberty scaling), which costs hold on paths from the phase
+       counter and the core reset and uses part of the 80 ps alignment.
+     - medium
+     - The ECO stage measures both means at FF (step ``root_fast``) and the
+       root step picks the chain length whose larger offset at SS or FF is
+       smallest. The hold and shift steps repair hold after it.
+     - pass9: the root step took 1 buffer off, +29.0 to +7.5 ps at SS and
+       +6.1 to -7.7 ps at FF, and the hold step repaired after it (372
+       cells). clk_core skew 49.1 / 40.7 ps and worst alignment 53.9 /
+       47.7 ps at SS / FF
+   * - R22
+     - Splitting a spread group of four registers can leave leaves of one
+       or two registers whose gate cannot be made weaker than ICGx1, about
+       20 ps before the domain mean at SS.
+     - medium
+     - None in the design. The leaves of one or two registers are measured
+       against their domain means on the final database.
+     - pass9: 22 such leaves, the farthest 22.6 ps before its domain's mean
+       at SS and 31.3 ps at FF (an ICGx1 copy in channel 1), inside the
+       skews of 49.1 and 40.7 ps
+   * - R23
+     - SLVT clock cells raise the clock tree's leakage about tenfold by the
+       Liberty figures (about 9 to 94 uW at TT for about 1,900 cells), in a
+       battery part, whether the clocks run or not.
+     - medium
+     - Kept: the tree's speed is needed for the insertion target. The
+       specification sets no power limit. The cost is stated in the plan
+       from the sign-off power figure.
+     - Open. Sign-off's power check was not run on pass9; release 1.1's
+       sign-off run measures the leakage
+   * - R24
+     - A BUFx24 pin buffer at its 16.5 fF load is about 3 ps slower than a
+       BUFx16f and gives the mux no sharper slew.
+     - low
+     - The pin buffers stay BUFx16f, in SLVT.
+     - tree-split against tree-pass9 on the global-route estimate: clk_core
+       mean 363.7 ps with BUFx24, 360.2 ps with BUFx16f
+   * - R25
+     - The forwarded clocks are delayed in the tree stage on the placement
+       estimate and then in the ECO stage for shift output hold, so their
+       pins do not sit at their domains' mean arrival as the plan and the
+       integration notes stated (pass8, SS: clk_h_out 61.9 ps and clk_q_out
+       68.9 ps after the mean).
+     - low
+     - The integration notes give the measured offsets. Sign-off's port
+       budget checks time the ports from the forwarded clocks as built.
+     - pass9: ``clk_h_out`` 51.8 ps and ``clk_q_out`` 58.1 ps after their
+       means at SS (18.6 and 31.2 ps at FF), given in the plan and the
+       integration notes. Sign-off's slack check on pass9 (``--only``) met
+       every port path, output setup by 545 ps at SS and output hold by 13.6 ps
+       at FF

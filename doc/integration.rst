@@ -141,10 +141,11 @@ of ``clk_in`` in each of its periods, so use only its rising edge.
 Clock the fabric's AXI4-Lite registers and the input of the interrupt
 controller from ``clk_h_out``, and the front end's sample registers from
 ``clk_q_out``. Do not make these clocks from ``clk_in`` yourself, because the
-phase of the block's divider after a reset is known only inside the block. The
-clock stage delays each forwarded clock to the mean arrival of its domain's
-registers, so your interface registers see the edge that the block's
-registers see.
+phase of the block's divider after a reset is known only inside the block.
+Each forwarded clock leaves the block a little after the mean arrival of its
+domain's registers, because the flow delays it for its output hold in shift
+mode: in pass9, ``clk_h_out`` by 51.8 ps at SS and 18.6 ps at FF, and
+``clk_q_out`` by 58.1 ps and 31.2 ps.
 
 Both forwarded clocks stop low while ``rst_core_n`` holds the block in reset.
 In scan mode the clock mux selects ``scan_clk`` and the dividers are bypassed,
@@ -153,8 +154,8 @@ so both forwarded clocks then carry ``scan_clk``. Hold ``scan_mode`` and
 
 No port budget counts from ``clk_in``, so you need not balance ``clk_in``
 against your clock trees. Its insertion delay enters only the block's internal
-timing and the timing model. In pass8 it was 431.5 ps to the latest core
-register at SS, over the specification's 350 ps.
+timing and the timing model. In pass9 it was 336.9 ps to the latest core
+sink at SS (an SRAM clock pin), within the specification's 350 ps.
 
 Port budgets
 ------------
@@ -214,11 +215,10 @@ The scan ports carry data only while shifting, so the functional constraints
 cut them from the core clock. The reset ports are asynchronous, and inside the
 block each is bounded to one core period to its synchronizers.
 
-Every budget counts from the mean arrival of its clock at the block's
-registers. For the AXI4-Lite, interrupt and sample ports that point is the
-forwarded clock's edge at its pin, because the constraints time these ports
-against ``clk_h_out`` and ``clk_q_out`` as generated clocks on those output
-ports, and the clock stage brings each of them to its domain's mean. The delay
+Every budget counts from a clock edge that you can see. For the AXI4-Lite,
+interrupt and sample ports it is the forwarded clock's edge at its pin,
+because the constraints time these ports against ``clk_h_out`` and
+``clk_q_out`` as generated clocks on those output ports. The delay
 of your clock wiring from ``clk_h_out`` or ``clk_q_out`` to your registers
 therefore counts in your share. It comes out of an input budget and adds to an
 output budget. Because an output may change right at the edge, your wiring

@@ -1103,10 +1103,9 @@ alignment 89.9 ps at SS.
 Clock figures
 ~~~~~~~~~~~~~
 
-Run pass4b built these trees with clock wires allowed on M4 to M7 and the
-upper levels at double width. The project's clock report on its
-detailed-routed database, with the parasitics that the ECO stage extracted,
-gives these figures.
+Pass9 built the fourth design on pass8's placement. The project's clock
+report on its final database gives these figures, with the flow's
+extraction and with sign-off's alike (``runs/clock-tree-4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1118,19 +1117,24 @@ gives these figures.
      - clk_q (ps)
    * - insertion, latest register or SRAM at SS
      - 350, 420, 420
-     - 452.7
-     - 474.7
-     - 466.8 (SRAM)
+     - 336.9 (SRAM)
+     - 337.7
+     - 334.5 (SRAM)
+   * - mean arrival at SS
+     -
+     - 316.2
+     - 322.8
+     - 311.7
    * - skew at SS
      - 80
-     - 69.4
-     - 72.9
-     - 104.4
+     - 49.1
+     - 48.1
+     - 67.1
    * - skew at FF
      - 80
-     - 41.9
-     - 50.6
-     - 62.7
+     - 40.7
+     - 40.0
+     - 51.6
 
 At every register pair that crosses a ratio, the capture clock's arrival
 less the launch clock's is within 80 ps at both corners.
@@ -1146,51 +1150,54 @@ less the launch clock's is within 80 ps at both corners.
    * - clk_core
      - clk_h
      - 1,327
-     - 59.8
-     - 35.1
+     - 29.0
+     - 19.3
    * - clk_core
      - clk_q
      - 1
-     - 6.1
-     - -10.5
+     - -3.2
+     - -8.2
    * - clk_h
      - clk_core
      - 203
-     - -49.2
-     - -32.7
+     - -27.1
+     - -17.6
    * - clk_h
      - clk_q
      - 1,420
-     - 45.7
-     - -38.7
+     - -29.2
+     - -26.2
    * - clk_q
      - clk_core
      - 92
-     - 75.0
-     - 60.5
+     - 53.9
+     - 47.7
    * - clk_q
      - clk_h
      - 1,755
-     - 62.3
-     - 47.5
+     - 39.4
+     - 30.4
 
-Insertion misses its limit on all three clocks, and the clk_q skew misses at
-SS. The 298 clk_q registers hang on 32 leaf drivers, and the earliest of
-them (338.0 ps) are the ingest's capture registers on small clusters whose
-gates reached the smallest size. The flow as it now stands, with clock wires
-on M5 to M7 only, double spacing and the SRAM gates sized, has been run only
-through global routing (run pass4c).
+The 303 clk_q registers hang on few, small leaves, and the earliest of them
+are the ingest's capture registers, so clk_q has the largest skew of the
+three clocks. The forwarded clocks arrive after their domains' means,
+because the ECO stage delays them for their shift output hold (pass9 at SS:
+``clk_h_out`` 51.8 ps and ``clk_q_out`` 58.1 ps after the mean, at FF 18.6
+and 31.2 ps).
 
 Port budgets
 ~~~~~~~~~~~~
 
 The fabric and the front end clock their interface registers with
 ``clk_h_out`` and ``clk_q_out``, and each port budget counts from the
-forwarded clock at its pin. The forwarded clocks are delayed to the mean
-arrival of their domain's registers, so the budgets count in effect from
-that mean, as the sign-off timing check does. The time left inside the block
-for the path between a pin and its port register is the period less the
-budget and the setup uncertainty.
+forwarded clock at its pin, as the sign-off timing check counts them. The
+tree stage delays each forwarded clock to the mean arrival of its domain's
+registers, and the ECO stage then delays it further for its output hold in
+shift mode, so in pass9 the pins arrive 51.8 ps (``clk_h_out``) and 58.1 ps
+(``clk_q_out``) after their domains' means at SS. The time left inside the
+block for the path between a pin and its port register is the period less
+the budget and the setup uncertainty, less that offset for an input and
+plus it for an output.
 
 .. list-table::
    :header-rows: 1
@@ -1223,7 +1230,8 @@ budget and the setup uncertainty.
 
 A port register whose clock arrives away from its domain's mean gains or
 loses the difference, depending on the direction of the path. No register
-can be further from the mean than the skew of its domain, so with the skews
-of run pass4b at SS (section Clock figures) at least 903 ps remain for the
-AXI paths, 813 ps for ``irq`` and 2,047 ps for the sample ports. A port path
-is one register, one port buffer and the wire between them.
+can be further from the mean than the skew of its domain, so with pass9's
+skews and forwarded clock offsets at SS (section Clock figures) at least
+876 ps remain for the AXI inputs, 980 ps for the AXI outputs, 890 ps for
+``irq`` and 2,027 ps for the sample inputs. A port path is one register, one
+port buffer and the wire between them.

@@ -208,6 +208,31 @@ measured. The records below the table give the cause and the fix.
      - 0 router violations (ECO routing 50.2 min, 25.4 GB); sign-off's DRC
        and LVS pass
      - 24,027 (60.0% of the core)
+   * - tree-pass8, tree-slvt, tree-notop, tree-split, tree-pass9
+     - pass8's clock-tree database, then 7aec2c0 and its forerunners from
+       the clock-tree stage on pass8's placement
+     - clock-tree database read on a global route in the clock report, no
+       detailed routing (``clock-tree-4.rst``)
+     - clk_core latest sink 455.5 / 388.9 / 367.1 / 380.2 / 376.6 (estimate,
+       clock insertion, not slack); tree-notop failed clk_q skew
+     - not measured
+     - 2,822 cells before routing in tree-pass9 (pass8: 3,309)
+     - 0 in tree-pass9's global-route stage
+     - not reached
+     - not recorded
+   * - pass9
+     - c1ba315 from the clock-tree stage on, on pass8's placement
+     - GDS; ``signoff run --only slack,clocks,electrical``, all three pass;
+       clock report all pass (``clock-tree-4.rst``)
+     - -2.06 at global route (estimate), +12.6 before the ECO routing
+       (estimate), -17.6 routed, +10.1 after 12 threshold swaps (sign-off)
+     - 0
+     - 2,822 + 18 before routing, 372 in the ECO stage; sign-off func +1.3
+       at FF, shift +13.3 at SS and +1.3 at FF
+     - 0
+     - 0 router violations (first routing 39.8 min, 24.0 GB; ECO routing
+       38.9 min, 25.1 GB); DRC and LVS not run
+     - not recorded
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -253,3 +278,5 @@ Records
   final database at both corners
 - ``cross-ratio-pass8.txt``: the cross-ratio alignment report of pass8's
   final database at both corners
+- ``clock-tree-4.rst``: the causes of pass8's clock misses by segment, the
+  global-route estimate's calibration, the fourth tree design and pass9

@@ -10,26 +10,26 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the final database of pass8, each channel in
+The picture shows the cells of the final database of pass9, each channel in
 its own colour, with the snapshot SRAMs along the north edge and the orbit
 and fix SRAMs in the south-west.
 
 The design is not signed off. By the requirements (Verification and
 sign-off) it is signed off only when one `make signoff` from a clean
-checkout gives SIGNOFF PASS and the project's own scripts pass, and neither
-holds yet. The project's own clock report (`make targets`) fails on
-clk_core's insertion delay (431.5 ps at SS against 350) and skew (88.9 ps at
-SS against 80), two targets that `signoff` does not measure, each a row of
-`signoff/pending`. The sign-off command itself passes: in pass8
-(`runs/closure-eco.rst`), on commit 5cd7a3d, `make final` redid the ECO
-stage and all after it, reusing the earlier stages of release 1.0 because
-their inputs did not change, and `signoff run signoff/crepe_hse.toml
---record` on its final database ended in SIGNOFF PASS with 28 checks passed,
-with the scan shift and reset simulations passing beside it. Setup and hold
-pass in both modes at SS, TT and FF, and slew, clock pin slew, routing, DRC,
-LVS, size, gatesim, equiv, power and IR pass. Pass8 was not made from a
-clean checkout. Release 1.0 (`runs/release-1.0.rst`), a clean-checkout
-`make signoff` of 5832862, ended in SIGNOFF FAIL.
+checkout gives SIGNOFF PASS and the project's own scripts pass, and that run
+has not been made for the present flow. Pass9 (`runs/clock-tree-4.rst`)
+built the fourth clock tree design, with every clock cell in SLVT, on
+commit c1ba315 from the clock-tree stage on, reusing pass8's placement. The
+project's own clock report passes every target on it at both corners:
+clk_core's insertion is 336.9 ps at SS against 350 ps (pass8: 431.5 ps) and
+its skew 49.1 ps at SS and 40.7 ps at FF against 80 ps (pass8: 88.9 ps at
+SS). On pass9, `signoff run --only slack,clocks,electrical` passed all three
+checks (SIGNOFF PARTIAL, since the other checks were left out), and the
+scan shift and reset simulations passed. The last whole sign-off run is
+pass8's (`runs/closure-eco.rst`, commit 5cd7a3d, the third tree design, not
+from a clean checkout): SIGNOFF PASS with 28 checks passed. Release 1.0
+(`runs/release-1.0.rst`), a clean-checkout `make signoff` of 5832862, ended
+in SIGNOFF FAIL.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -57,30 +57,30 @@ placement or global routes, not extracted ones.
 | RTL against the routed netlist (`rtl`) | pass | pass | pass8, 5cd7a3d |
 | logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass8, 5cd7a3d |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| setup WNS, SS | 0 ps | func +9.2 / +171.5 / +222.2 ps at SS / TT / FF (sign-off); no threshold swap needed after the ECO routing | pass8, 5cd7a3d |
-| hold WNS | 0 ps | func +10.5 / +6.9 / +3.3 ps, shift +4.1 / +5.5 / +1.9 ps, shift output hold +58.5 / +31.2 / +13.9 ps at SS / TT / FF, all pass | pass8, 5cd7a3d |
-| slew, capacitance, port buffers | none over | none over at any corner (worst slew 309.6 ps at FF against 320); port buffers pass | pass8, 5cd7a3d |
-| clock pin slew at TT | 60 ps (kit) | 53.6 ps, pass (release 1.0: 77.0 ps on 4 pins) | pass8, 5cd7a3d |
+| setup WNS, SS | 0 ps | func +10.1 / +174.0 / +221.7 ps at SS / TT / FF (sign-off's slack check, `--only`), after 12 threshold swaps | pass9, c1ba315 |
+| hold WNS | 0 ps | func +13.3 / +8.4 / +1.3 ps, shift +13.3 / +8.4 / +1.3 ps, shift output hold +45.9 / +25.1 / +12.3 ps at SS / TT / FF, all pass (sign-off's slack check, `--only`) | pass9, c1ba315 |
+| slew, capacitance, port buffers | none over | none over at any corner (worst slew 267.8 ps at FF against 320); port buffers pass (sign-off's electrical check, `--only`) | pass9, c1ba315 |
+| clock pin slew at TT | 60 ps (kit) | 52.4 ps, pass; port skew 56.2 ps (sign-off's clocks check, `--only`) | pass9, c1ba315 |
 | router violations, DRC, LVS | 0, clean | 0 router violations, 0 DRC markers judged in 108 windows, LVS traced to the cell pins, all pass | pass8, 5cd7a3d |
-| detailed routing, 8 threads | fits the machine | 46.1 min and 23.8 GB (first routing, release 1.0, 5832862), 50.2 min and 25.4 GB (ECO routing, pass8, 5cd7a3d) | release 1.0; pass8 |
+| detailed routing, 8 threads | fits the machine | 39.8 min and 24.0 GB (first routing), 38.9 min and 25.1 GB (ECO routing) | pass9, c1ba315 |
 | static IR drop | 3% per rail | 0.63% (4.44 mV) on VDD, 0.56% on VSS, SRAM power an estimate | pass8, 5cd7a3d |
 | power in the workload, TT | none | 41.0 mW, SRAM power an estimate | pass8, 5cd7a3d |
-| SLVT share of cells | at most 25% | 16.6% | pass8, 5cd7a3d |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 431.5 / 399.0 / 398.9 ps (core / h / q); core missed after three tree designs | pass8, 5cd7a3d |
-| skew within a domain | 80 ps at both corners | SS 88.9 / 55.7 / 78.5 ps, FF 42.3 / 42.9 / 57.0 ps (core / h / q); core missed at SS | pass8, 5cd7a3d |
-| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 63.8 ps (clk_q to clk_core, SS) (`runs/cross-ratio-pass8.txt`) | pass8, 5cd7a3d |
-| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | pass8, 5cd7a3d |
-| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | pass8, 5cd7a3d |
+| SLVT share of cells | at most 25% | 17.8% (every clock cell is SLVT; pass8 16.6%) | pass9, c1ba315 |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), pass, with the flow's extraction; pass8 431.5 ps on clk_core | pass9, c1ba315 |
+| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps (core / h / q), pass | pass9, c1ba315 |
+| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 53.9 ps (clk_q to clk_core, SS) (`runs/cross-ratio-pass9.txt`) | pass9, c1ba315 |
+| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | pass9, c1ba315 |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | pass9, c1ba315 |
 | hand-off views (`make views`) | every view from the final database | built in 579 s, listed in `doc/integration.rst` | pass8, 5cd7a3d |
 
-Open: clk_core's insertion delay and skew at SS (the project's own clock
-report). Insertion misses its target in all three tree designs (the trunk,
-mux and gate take about 140 ps before the tree starts, and the tree must
-cross 227 um to the farthest corner). A clk_h reset during a pass can lose a
-capture armed right after it (review row R19). The forwarded clocks meet
-their shift output hold by delay buffers that the ECO stage adds, not by the
-balance stage's own target. The repository keeps no tags, so pass8 and
-release 1.0 are marked by this table and their records.
+Open: the clean-checkout `make signoff` of the present flow (release 1.1),
+which alone can sign the design off. The rows above that name pass8 come
+from the third tree design; pass9's whole sign-off run has not been made.
+A clk_h reset during a pass can lose a capture armed right after it (review
+row R19). The forwarded clocks leave the block 52 to 58 ps after their
+domains' means at SS, because the ECO stage delays them for their shift
+output hold. The repository keeps no tags, so the passes and release 1.0
+are marked by this table and their records.
 
 ## Using the repository
 
@@ -102,6 +102,7 @@ Python 3 with NumPy runs the reference model.
 | `make scan-sim` | flushes a pattern through every scan chain of the final netlist |
 | `make reset-sim` | four-state reset simulation of the RTL and a netlist (`RESET_SIM_NETLIST`, default the synthesized one) |
 | `make targets` | insertion, skew, cross-ratio alignment, utilization and SLVT share at both corners |
+| `make worst-paths` | the five worst setup and hold paths of each mode at SS and FF from the sign-off run's reports (`make signoff` runs it last) |
 | `make views` | the hand-off views: GDS, abstract, netlist, SPEF and timing models of both corners, both SDCs and the cross-ratio report |
 | `make image` | draws `runs/layout.png` from a database (`IMAGE_DB`) |
 
@@ -113,7 +114,10 @@ and the floorplan and scan check. It took about 24 minutes in run ci-167c3d9.
 Each flow stage is redone only when the content of its inputs changes.
 
 The clock report (`make targets`) is the project's own check of the targets
-that `signoff` does not measure. Its cross-ratio report,
+that `signoff` does not measure. With `PARASITICS=global_route` and
+`FINAL_DB` set to a clock-tree database it judges a tree on a global route
+made in its own session, as the fourth tree design was judged before it was
+routed (`runs/clock-tree-4.rst`). Its cross-ratio report,
 `build/crepe_hse/reports/cross_ratio.txt`, is a hand-off deliverable.
 
 `build/` is a local folder, or a link to one, and is never committed. The
