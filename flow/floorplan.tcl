@@ -94,7 +94,7 @@ set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
 
 # Leave a pin channel between facing SRAMs
 # Every SRAM pin lies on one side edge, and each input may need about five
-# hold buffers, so a facing pair shares a channel of 40 sites.
+# hold buffers, so a facing pair shares a channel of 10.8 um (200 sites).
 set channel 10.8
 
 # Place the snapshot bank north centre as two facing pairs
