@@ -704,6 +704,27 @@ The units are left to the placer, which puts them along their connections.
      - core centre
      - the three gates start their trees at one point
 
+Each channel is placed as two parts, and in some channels the parts lie far
+apart. A scratch script, not committed, split each channel's cells into the
+two groups nearest to two centres on pass8's placement (release 1.1 reran
+placement and got the same database). The parts' centres are 51 to 169 um
+apart, over 100 um in channels 1, 2, 3 and 6. In six channels one part holds
+the sample buffer, the input registers, the tap products and the coherent
+sums, and shares the broadcast sample and read address nets with the
+snapshot bank and with the same part of the other channels. The other part
+holds the code and carrier registers with their shadows, the carrier phase,
+the squarer and the dump bank, and shares the register-write and read-out
+nets with the pass controller. In channel 3 the code and carrier registers
+sit with the sample part, and in channel 7 they are divided between the
+parts. Only 55 to 215 nets join a channel's two parts, against about 14,000
+inside the channel, so the placer draws each part toward its own neighbours
+and they separate. The joining nets have 2.1 to 5.2 mm of half-perimeter
+wire per channel, 30 mm in all, 4.6% of the block's 655 mm (nets of over 200
+pins left out), and 1 to 8 of them per channel are gated clock nets. Whether
+keeping a channel together with placement guides would save wire, clock
+clusters or hold buffers has not been tried, since it needs a new placement.
+This stays open.
+
 The pin channels between facing SRAMs are 10.8 um wide, room for about five
 hold buffers per input on each side. The macros are never rotated, because
 their pins are on one side edge in M4 and they block M1 to M4.
