@@ -233,6 +233,21 @@ measured. The records below the table give the cause and the fix.
      - 0 router violations (first routing 39.8 min, 24.0 GB; ECO routing
        38.9 min, 25.1 GB); DRC and LVS not run
      - not recorded
+   * - release 1.1
+     - 478b1ec, clean clone
+     - GDS and a whole ``make signoff``, SIGNOFF PASS, every own script
+       passed; ``signoff run --release`` SIGNOFF PASS, 29 passed
+       (``release-1.1.rst``)
+     - -2.06 at global route (estimate), +12.6 before the ECO routing
+       (estimate), -17.6 routed, +10.1 after 12 threshold swaps (sign-off);
+       every database from the clock tree on byte for byte pass9's
+     - 0
+     - 2,822 + 18 before routing, 376 in the ECO stage; sign-off func +1.3
+       at FF, shift +13.3 at SS and +1.3 at FF
+     - 0
+     - 0 router violations (first routing 37.6 min, 23.9 GB; ECO routing
+       40.2 min, 25.1 GB); sign-off's DRC and LVS pass
+     - 23,968 (59.9% of the core)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -280,3 +295,9 @@ Records
   final database at both corners
 - ``clock-tree-4.rst``: the causes of pass8's clock misses by segment, the
   global-route estimate's calibration, the fourth tree design and pass9
+- ``release-1.1.rst``: release 1.1's clean-checkout ``make signoff``, its
+  stage times, worst paths and release bars, against pass8
+- ``cross-ratio-release-1.1.txt``: the cross-ratio alignment report of
+  release 1.1's final database at both corners, with sign-off's parasitics
+- ``worst-paths-release-1.1.txt``: the five worst setup and hold paths of
+  each mode at SS and FF from release 1.1's sign-off run

@@ -1,16 +1,16 @@
 name,figure,value
 crepe_hse,bench_iteration_cycles,8496
 crepe_hse,bench_pass_cycles,4096
-crepe_hse,cell_area_um2,24027.4
+crepe_hse,cell_area_um2,23968
 crepe_hse,core_area_um2,50295.6
 crepe_hse,die_area_um2,51282.8
 crepe_hse,excepted_endpoints,28
 crepe_hse,exceptions,8
-crepe_hse,hold_slack_ns,0.001897
+crepe_hse,hold_slack_ns,0.001264
 crepe_hse,max_delays_ns,0.941177
 crepe_hse,period_ns,0.941177
-crepe_hse,power_mw,40.9858
-crepe_hse,setup_slack_ns,0.00923
+crepe_hse,power_mw,41.9327
+crepe_hse,setup_slack_ns,0.010056
 crepe_hse,synth_cells,166727
-crepe_hse,timed_endpoints,86282
-crepe_hse,wire_length_um,776636
+crepe_hse,timed_endpoints,86308
+crepe_hse,wire_length_um,776054
