@@ -390,8 +390,10 @@ covered" or "Open" has no run that shows the fix.
      - Kept: the tree's speed is needed for the insertion target. The
        specification sets no power limit. The cost is stated in the plan
        from the sign-off power figure.
-     - Open. Sign-off's power check was not run on pass9; release 1.1's
-       sign-off run measures the leakage
+     - release 1.1's sign-off power check at TT: leakage 1.63 mW against
+       pass8's 1.57 mW, clock network 6.81 against 5.83 mW, total 41.93
+       against 40.99 mW (SRAM power an estimate in both), stated in the
+       plan (section Clock trees, Structure)
    * - R24
      - A BUFx24 pin buffer at its 16.5 fF load is about 3 ps slower than a
        BUFx16f and gives the mux no sharper slew.

@@ -144,8 +144,9 @@ controller from ``clk_h_out``, and the front end's sample registers from
 phase of the block's divider after a reset is known only inside the block.
 Each forwarded clock leaves the block a little after the mean arrival of its
 domain's registers, because the flow delays it for its output hold in shift
-mode: in pass9, ``clk_h_out`` by 51.8 ps at SS and 18.6 ps at FF, and
-``clk_q_out`` by 58.1 ps and 31.2 ps.
+mode: in release 1.1, ``clk_h_out`` by 51.8 ps at SS and 18.6 ps at FF,
+and ``clk_q_out`` by 58.1 ps and 31.2 ps (measured on pass9's final
+database, which release 1.1 rebuilt byte for byte).
 
 Both forwarded clocks stop low while ``rst_core_n`` holds the block in reset.
 In scan mode the clock mux selects ``scan_clk`` and the dividers are bypassed,
@@ -154,8 +155,10 @@ so both forwarded clocks then carry ``scan_clk``. Hold ``scan_mode`` and
 
 No port budget counts from ``clk_in``, so you need not balance ``clk_in``
 against your clock trees. Its insertion delay enters only the block's internal
-timing and the timing model. In pass9 it was 336.9 ps to the latest core
-sink at SS (an SRAM clock pin), within the specification's 350 ps.
+timing and the timing model. In release 1.1 it was 336.9 ps to the latest
+core sink at SS (an SRAM clock pin), within the specification's 350 ps, and
+the skew was 49.1 ps at SS and 40.7 ps at FF (clock report with sign-off's
+parasitics).
 
 Port budgets
 ------------
@@ -234,13 +237,11 @@ in one direction and lost in the other.
 
 The block's timing assumes that a ``BUFx2_ASAP7_75t_R`` drives each input and
 that each output drives 5 fF. Each switching signal port has a buffer beside
-its pin (sign-off's port buffer check passes in pass8). With a weaker
+its pin (sign-off's port buffer check passes in release 1.1). With a weaker
 driver or a heavier load, time the block again with yours.
 
 The block's side of these budgets met setup and hold in func and shift mode
-at SS, TT and FF in pass8's sign-off run. The block is not signed off: its
-clock report still misses clk_core's insertion and skew targets, and pass8
-was not made from a clean checkout.
+at SS, TT and FF in release 1.1's sign-off run, which signed the block off.
 
 Resets
 ------
@@ -318,7 +319,7 @@ mux, opens the divider and clock gates and holds the asynchronous resets off,
 so all flops shift on ``scan_clk``.
 
 The chains are ordered by location within each clock domain and cut into
-equal lengths over all domains. In pass8 they held 2,560 or 2,561 flops,
+equal lengths over all domains. In release 1.1 they held 2,560 or 2,561 flops,
 and the scan shift simulation passed on its final netlist. The lengths
 change with the netlist. The stitching step writes them to
 ``build/crepe_hse/reports/scan_chains.txt`` (chain, length, inversion parity,
@@ -373,7 +374,7 @@ The specification allows a static IR drop of 3% per rail from the chip supply
 to the cells of the block. The block's drop and the chip grid's drop to the M9
 pins add, so the chip grid may use only the part that the block leaves. These
 figures are from the sign-off power and drop checks on the final database of
-pass8 (4.44 mV of drop), in the functional workload at the typical
+release 1.1 (4.75 mV of drop), in the functional workload at the typical
 corner:
 
 .. list-table::
@@ -382,11 +383,11 @@ corner:
    * - Figure
      - Value
    * - power in the workload
-     - 41.0 mW
+     - 41.9 mW
    * - static IR drop inside the block, worse rail
-     - 0.63%
+     - 0.68%
    * - left to the chip grid up to the M9 pins, of the 3%
-     - 2.37%
+     - 2.32%
 
 These figures rest on the SRAMs' stated power, so they are estimates (see
 SRAMs below).
@@ -435,9 +436,10 @@ Hand-off views
 
 ``make views`` builds the views from the final database into
 ``build/crepe_hse/views/``, writing each corner in a separate session. The
-sizes below are those of pass8's views; the checks in the table and the
-model arcs further down were run on release 1.0's views and not run again
-on pass8's.
+sizes below are those of release 1.1's views (``make views`` on the
+release's final database, 376 s), and the checks in the table were run on
+them. The model arcs further down were compared on release 1.0's views and
+not again.
 
 .. list-table::
    :header-rows: 1
@@ -459,27 +461,28 @@ on pass8's.
      - final netlist, flat, with fillers and taps
      - ``sta`` session below, ``link_design`` makes black boxes only of
        fillers and taps
-     - 64.8 MB
+     - 64.9 MB
    * - ``crepe_hse_slow.spef``
      - parasitics of the final database
      - ``sta`` session below, unannotated drivers only on the unread
        ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` and on outputs
        without a load
-     - 271.7 MB
+     - 271.5 MB
    * - ``crepe_hse_fast.spef``
      - the same parasitics, because the kit has one extraction rule set
      - as above
-     - 271.7 MB
+     - 271.5 MB
    * - ``crepe_hse_slow.lib``
      - timing model at SS in func mode
-     - ``sta``, ``read_liberty`` and ``report_lib_cell crepe_hse`` list the
-       ports and the timing arcs, which must include arcs of the
-       ``s_axi_*``, ``irq`` and ``smp_`` ports
-     - 136.4 kB
+     - ``sta``, ``read_liberty`` and the arc listing below: 310 arc sets,
+       with arcs on 167 of the 173 ``s_axi_*``, ``irq`` and ``smp_`` ports
+       (none on the unread ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``
+       or the constant ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``)
+     - 136.5 kB
    * - ``crepe_hse_fast.lib``
      - timing model at FF in func mode
      - as above
-     - 136.2 kB
+     - 136.3 kB
    * - ``crepe_hse_func.sdc``
      - functional constraints
      - ``sta`` session below, ``report_clock_properties`` lists clk_core,
@@ -493,7 +496,7 @@ on pass8's.
      - cross-ratio alignment per clock pair at SS and FF, with the worst
        register pairs
      - ``grep -c ' PASS$'`` prints 12 (six pairs at two corners)
-     - 13.7 kB
+     - 14.1 kB
 
 Check the layout and the abstract from the views folder:
 
@@ -525,6 +528,29 @@ Check the netlist, the parasitics and the constraints in one ``sta`` session:
   set clock_tree_built 1
   read_sdc crepe_hse_func.sdc
   report_clock_properties
+
+List the timing model's arcs in ``sta``:
+
+::
+
+  read_liberty crepe_hse_slow.lib
+  set n 0
+  set ports {}
+  foreach arc_set [[get_lib_cells crepe_hse] timing_arc_sets] {
+    incr n
+    set from [$arc_set from]
+    set to [$arc_set to]
+    if {$from eq "NULL" || $to eq "NULL"} continue
+    foreach port [list [$from name] [$to name]] {
+      if {[regexp {^(s_axi_|irq|smp_)} $port]} { dict set ports $port 1 }
+    }
+  }
+  puts "$n arc sets, [dict size $ports] s_axi_, irq and smp_ ports with an arc"
+
+``report_lib_cell crepe_hse`` is not usable on these models: in the OpenSTA
+3.1.0 of the installed tools it prints the ports and the first two arcs and
+then stops with a segmentation fault at ``clk_in``'s clock tree path arcs,
+which have no related pin. Release 1.0's models do the same.
 
 Set ``clock_tree_built`` before ``read_sdc``, or the constraints leave the
 clocks ideal and the shift budgets fall back to the ``scan_clk`` pin. Both

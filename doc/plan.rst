@@ -797,11 +797,15 @@ the divider gates, every tree level, the leaf drivers, and the chains of
 the root registers and the forwarded clocks. At SS the SLVT buffers, enable
 gates and mux are 15% to 20% faster than their LVT twins at the trees' slews
 and loads, and cell delay is about 82% of the latest clock arrival at SS
-(section Insertion budget). The tree adds about 2,000 SLVT cells, about 1.3% of the
-cells, to a share that the specification caps at 25%. All three clocks use
-the one threshold, so the divided trees still track the core tree at both
-corners. This is the fourth tree design; the designs tried are listed in
-section Tree designs.
+(section Insertion budget). The tree adds about 2,000 SLVT cells, about 1.3%
+of the cells, to a share that the specification caps at 25%. The
+specification sets no power limit. Sign-off's power check of release 1.1
+gives 41.93 mW in the workload at TT, against 40.99 mW for pass8's tree of
+LVT and RVT cells: leakage rose from 1.57 to 1.63 mW whether the clocks run
+or not, and the clock network's power from 5.83 to 6.81 mW (SRAM power is an
+estimate in both). All three clocks use the one threshold, so the divided
+trees still track the core tree at both corners. This is the fourth tree
+design; the designs tried are listed in section Tree designs.
 
 .. list-table::
    :header-rows: 1
@@ -1125,8 +1129,11 @@ Clock figures
 ~~~~~~~~~~~~~
 
 Pass9 built the fourth design on pass8's placement. The project's clock
-report on its final database gives these figures, with the flow's
-extraction and with sign-off's alike (``runs/clock-tree-4.rst``).
+report on its final database gives these figures, with the flow's extraction
+and with sign-off's alike (``runs/clock-tree-4.rst``). Release 1.1 rebuilt
+the same final database byte for byte from a clean checkout, and its clock
+report, with sign-off's parasitics, gave the same figures
+(``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1

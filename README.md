@@ -10,26 +10,23 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the final database of pass9, each channel in
-its own colour, with the snapshot SRAMs along the north edge and the orbit
-and fix SRAMs in the south-west.
+The picture shows the cells of the final database of release 1.1, each
+channel in its own colour, with the snapshot SRAMs along the north edge and
+the orbit and fix SRAMs in the south-west.
 
-The design is not signed off. By the requirements (Verification and
-sign-off) it is signed off only when one `make signoff` from a clean
-checkout gives SIGNOFF PASS and the project's own scripts pass, and that run
-has not been made for the present flow. Pass9 (`runs/clock-tree-4.rst`)
-built the fourth clock tree design, with every clock cell in SLVT, on
-commit c1ba315 from the clock-tree stage on, reusing pass8's placement. The
-project's own clock report passes every target on it at both corners:
-clk_core's insertion is 336.9 ps at SS against 350 ps (pass8: 431.5 ps) and
-its skew 49.1 ps at SS and 40.7 ps at FF against 80 ps (pass8: 88.9 ps at
-SS). On pass9, `signoff run --only slack,clocks,electrical` passed all three
-checks (SIGNOFF PARTIAL, since the other checks were left out), and the
-scan shift and reset simulations passed. The last whole sign-off run is
-pass8's (`runs/closure-eco.rst`, commit 5cd7a3d, the third tree design, not
-from a clean checkout): SIGNOFF PASS with 28 checks passed. Release 1.0
-(`runs/release-1.0.rst`), a clean-checkout `make signoff` of 5832862, ended
-in SIGNOFF FAIL.
+The design is signed off at release 1.1, commit 478b1ec
+(`runs/release-1.1.rst`). One `make signoff` from a clean clone of that
+commit, with an empty build folder and 8 threads, took 3 h 28 min and gave
+`SIGNOFF PASS crepe_hse: 28 passed` (frozen, antenna, rebuilt, levels,
+faults and record not applicable), and every own script passed: the scan
+shift simulation, the four-state reset simulation, the clock report at both
+corners and the worst path listing. `signoff run --release` on the same
+build then gave `SIGNOFF PASS crepe_hse: 29 passed`, its record check
+finding every recorded figure again. The specification's clock targets are
+met: clk_core's insertion is 336.9 ps at SS against 350 ps, and its skew
+49.1 ps at SS and 40.7 ps at FF against 80 ps. The release's databases from
+the clock tree on are byte for byte those of pass9
+(`runs/clock-tree-4.rst`), where the fourth clock tree design was built.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -47,40 +44,41 @@ placement or global routes, not extracted ones.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `make signoff`, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); `make final`, then the commands of `make signoff` run side by side | pass8, 5cd7a3d (pending list of f239740) |
-| bench on RTL, 12 runs | all pass | all pass (sign-off's bench, 16 of 16 items) | pass8, 5cd7a3d |
-| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | pass8, 5cd7a3d |
-| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | pass8, 5cd7a3d |
-| mutants caught, all modules / control | 85% / 70% | 93.3% / 85.0% (sign-off's draw); the five survivors of testgaps cannot change an output (`runs/bench.rst`) | pass8, 5cd7a3d; testgaps, 7f5021c |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | pass8, 5cd7a3d |
-| gatesim, equiv | all pass | pass (24 of 24, 6 of 6) | pass8, 5cd7a3d |
-| RTL against the routed netlist (`rtl`) | pass | pass | pass8, 5cd7a3d |
-| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | pass8, 5cd7a3d |
+| whole `make signoff` from a clean checkout, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); every own script passed; 3 h 28 min at 8 threads, exit 0 | release 1.1, 478b1ec |
+| `signoff run --release` on the release | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record: the 15 recorded figures within 2%; frozen, antenna, rebuilt, levels, faults not applicable); 1 h 02 min, 15.7 GB | release 1.1, 478b1ec |
+| bench on RTL, 12 runs | all pass | all pass (sign-off's bench, 16 of 16 items) | release 1.1, 478b1ec |
+| pass interval (`bench_pass_cycles`) | at most 4,096 core cycles | 4,096 | release 1.1, 478b1ec |
+| iteration of one group (`bench_iteration_cycles`) | no goal | 8,496 core cycles | release 1.1, 478b1ec |
+| mutants caught, all modules / control | 85% / 70% | 93.3% / 85.0% (sign-off's draw); the five survivors of testgaps cannot change an output (`runs/bench.rst`) | release 1.1, 478b1ec; testgaps, 7f5021c |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.3% | release 1.1, 478b1ec |
+| gatesim, equiv | all pass | pass (24 of 24, 6 of 6) | release 1.1, 478b1ec |
+| RTL against the routed netlist (`rtl`) | pass | pass; 261 of 62,298 compare points (channel tap registers) rest on 20,000 random cycles, not on a proof | release 1.1, 478b1ec |
+| logic cells (specification's `cells` = 310,000) | signoff's size check | 154,919, pass | release 1.1, 478b1ec |
 | channels | 8 to 16 | 8 | trial-synth-12 |
-| setup WNS, SS | 0 ps | func +10.1 / +174.0 / +221.7 ps at SS / TT / FF (sign-off's slack check, `--only`), after 12 threshold swaps | pass9, c1ba315 |
-| hold WNS | 0 ps | func +13.3 / +8.4 / +1.3 ps, shift +13.3 / +8.4 / +1.3 ps, shift output hold +45.9 / +25.1 / +12.3 ps at SS / TT / FF, all pass (sign-off's slack check, `--only`) | pass9, c1ba315 |
-| slew, capacitance, port buffers | none over | none over at any corner (worst slew 267.8 ps at FF against 320); port buffers pass (sign-off's electrical check, `--only`) | pass9, c1ba315 |
-| clock pin slew at TT | 60 ps (kit) | 52.4 ps, pass; port skew 56.2 ps (sign-off's clocks check, `--only`) | pass9, c1ba315 |
-| router violations, DRC, LVS | 0, clean | 0 router violations, 0 DRC markers judged in 108 windows, LVS traced to the cell pins, all pass | pass8, 5cd7a3d |
-| detailed routing, 8 threads | fits the machine | 39.8 min and 24.0 GB (first routing), 38.9 min and 25.1 GB (ECO routing) | pass9, c1ba315 |
-| static IR drop | 3% per rail | 0.63% (4.44 mV) on VDD, 0.56% on VSS, SRAM power an estimate | pass8, 5cd7a3d |
-| power in the workload, TT | none | 41.0 mW, SRAM power an estimate | pass8, 5cd7a3d |
-| SLVT share of cells | at most 25% | 17.8% (every clock cell is SLVT; pass8 16.6%) | pass9, c1ba315 |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), pass, with the flow's extraction; pass8 431.5 ps on clk_core | pass9, c1ba315 |
-| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps (core / h / q), pass | pass9, c1ba315 |
-| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 53.9 ps (clk_q to clk_core, SS) (`runs/cross-ratio-pass9.txt`) | pass9, c1ba315 |
-| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | pass9, c1ba315 |
-| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | pass9, c1ba315 |
-| hand-off views (`make views`) | every view from the final database | built in 579 s, listed in `doc/integration.rst` | pass8, 5cd7a3d |
+| setup WNS, SS | 0 ps | func +10.1 / +174.0 / +221.7 ps at SS / TT / FF, after 12 threshold swaps | release 1.1, 478b1ec |
+| hold WNS | 0 ps | func +13.3 / +8.4 / +1.3 ps, shift +13.3 / +8.4 / +1.3 ps, shift output hold +45.9 / +25.1 / +12.3 ps at SS / TT / FF, all pass | release 1.1, 478b1ec |
+| slew, capacitance, port buffers | none over | none over at any corner (worst slew 267.8 ps at FF against 320); port buffers pass | release 1.1, 478b1ec |
+| clock pin slew at TT | 60 ps (kit) | 52.4 ps, pass; port skew 56.2 ps | release 1.1, 478b1ec |
+| router violations, DRC, LVS | 0, clean | 0 router violations, 0 DRC markers judged in 108 windows, LVS traced to the cell pins, all pass | release 1.1, 478b1ec |
+| detailed routing, 8 threads | fits the machine | 37.6 min and 23.9 GB (first routing), 40.2 min and 25.1 GB (ECO routing) | release 1.1, 478b1ec |
+| static IR drop | 3% per rail | 0.68% (4.75 mV) on VDD, 0.59% (4.15 mV) on VSS, an estimate (SRAM power) | release 1.1, 478b1ec |
+| power in the workload, TT | none | 41.93 mW (leakage 1.63 mW, clock network 6.81 mW), an estimate (SRAM power) | release 1.1, 478b1ec |
+| SLVT share of cells | at most 25% | 17.8% (every clock cell is SLVT) | release 1.1, 478b1ec |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), pass, with sign-off's parasitics | release 1.1, 478b1ec |
+| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps (core / h / q), pass | release 1.1, 478b1ec |
+| cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 53.9 ps (clk_q to clk_core, SS) (`runs/cross-ratio-release-1.1.txt`) | release 1.1, 478b1ec |
+| scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | release 1.1, 478b1ec |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | release 1.1, 478b1ec |
+| hand-off views (`make views`) | every view from the final database | built in 376 s by `make views` in the release's clone after its `make signoff`, and checked as `doc/integration.rst` lists | release 1.1, 478b1ec |
 
-Open: the clean-checkout `make signoff` of the present flow (release 1.1),
-which alone can sign the design off. The rows above that name pass8 come
-from the third tree design; pass9's whole sign-off run has not been made.
-A clk_h reset during a pass can lose a capture armed right after it (review
-row R19). The forwarded clocks leave the block 52 to 58 ps after their
+Open: a clk_h reset during a pass can lose a capture armed right after it
+(review row R19); the interface states a host rule and the RTL is not
+changed. Each channel is placed as two loosely joined parts up to 169 um
+apart (`doc/plan.rst`, section Placement); keeping them together was not
+tried. The forwarded clocks leave the block 52 to 58 ps after their
 domains' means at SS, because the ECO stage delays them for their shift
-output hold. The repository keeps no tags, so the passes and release 1.0
-are marked by this table and their records.
+output hold. The repository keeps no tags, so the passes and releases are
+marked by this table and their records.
 
 ## Using the repository
 
@@ -107,10 +105,11 @@ Python 3 with NumPy runs the reference model.
 | `make image` | draws `runs/layout.png` from a database (`IMAGE_DB`) |
 
 `make test` runs `scripts/ci.sh`: `signoff run signoff/crepe_hse.toml --only
-lock,design,bench,mutants,coverage`, the flow through placement (which stops on
-an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
-or an unconnected supply pin), `signoff run --early` on the placed database,
-and the floorplan and scan check. It took about 24 minutes in run ci-167c3d9.
+lock,design,bench,mutants,coverage`, the flow through placement (which stops
+on an unconstrained endpoint, an SDC name that matches nothing, an illegal
+macro or an unconnected supply pin), `signoff run --early` on the placed
+database, and the floorplan and scan check. It took about 25 minutes on 4
+cores in run ci-478b1ec.
 Each flow stage is redone only when the content of its inputs changes.
 
 The clock report (`make targets`) is the project's own check of the targets
