@@ -348,7 +348,8 @@ nothing else. The table gives when each write is refused.
 PASS is refused while CAPTURING because ARM_CAPTURE clears SNAPSHOT_VALID.
 PREDICT is taken while CAPTURING, because it uses neither the ingest nor the
 snapshot, and both run to their ends. A capture and a pass therefore meet on
-the snapshot only after a reset of the clk_h domain (section Resets). A CMD
+the snapshot only after a reset of the clk_h domain, and only in release 1.1
+(section Resets). A CMD
 write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
 whether the last CMD write with a bit set, or the last channel shadow write,
 was refused. IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
@@ -474,18 +475,76 @@ repeated.
 
 A reset of the clk_h domain alone during a pass stops its report, but the
 core domain replays the pass to its end, up to 4,096 core cycles after the
-reset, and the channels then dump its tap powers. A sample word that the
-ingest takes before that replay ends is counted but not stored, and the
-capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost words, you
-must wait 2,048 clk_h cycles after ``rst_h_n`` rises before ARM_CAPTURE.
+reset, and the channels then dump its tap powers. The snapshot stores no
+sample word while the replay runs. The two releases differ in what this does
+to a capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ARM_CAPTURE while the replay runs
+   * - 1.1
+     - Taken and passed to the ingest at once. A sample word that the ingest
+       takes before the replay ends is counted but not stored, and the
+       capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost
+       words, you must wait 2,048 clk_h cycles after ``rst_h_n`` rises before
+       ARM_CAPTURE.
+   * - 1.2
+     - Taken and held until the replay has ended. CAPTURING is 1 and
+       ``smp_ready`` is 0 meanwhile. Every word of the capture is stored, and
+       no wait is needed.
+
+The ID register reads the same in both releases, so software that must run
+on either keeps the wait of release 1.1.
+
+In release 1.2 the host interface reads the pass active level of the core
+domain. It is 1 while a pass is queued, starting or replaying, and while a
+finished replay still awaits the dumps of a pass that was not cut. It
+changes only at clk_h edges. The replay's last cycle is its 4,096th core
+cycle, in which the replay address is 4,095, and pass active falls at the
+first clk_h edge that ends a later core cycle. The host
+interface passes an accepted arm on the first clk_q edge after the write
+response at which the clk_q domain is not in reset and it reads pass active
+at 0. Outside a replay after a reset of the clk_h domain, pass active is 0
+whenever ARM_CAPTURE can be taken, because a pass keeps BUSY at 1 until it
+has ended, so release 1.2 passes every other arm exactly as release 1.1
+does. The table gives release 1.2's outcome where an arm meets the replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in release 1.2
+   * - the write response of ARM_CAPTURE comes before the replay's last
+       cycle, in it or in the cycle after it
+     - The arm is held while the host interface reads pass active at 1, and
+       passed on the first clk_q edge after that. In each of these cycles
+       the ingest takes its first word after the replay's last read, every
+       word is stored and SNAPSHOT_VALID is set at the end of the capture.
+   * - ``rst_h_n`` falls again while the arm is held
+     - The arm is lost with the reset. CAPTURING returns to 0, SNAPSHOT_VALID
+       stays 0 and no error is set. The replay goes on to the end that it
+       had, and an ARM_CAPTURE after the new release is held until then.
+   * - ``rst_core_n`` falls during the replay
+     - The replay stops and every domain is reset, so a held arm is lost.
+       After the release no pass is replayed, and ARM_CAPTURE is passed at
+       once.
+   * - ``rst_q_n`` falls while the arm is held
+     - The arm waits until the clk_q domain has left reset and pass active
+       is 0. The table of section Reset of the clk_q domain applies from the
+       clk_q edge that passes it.
+   * - ARM_CAPTURE is refused (section Commands)
+     - The arm never reaches the ingest, so no reset changes the outcome.
 
 Reset of the clk_q domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
 interface passes an accepted arm to the ingest on the first clk_q edge after
-the write response at which the clk_q domain is not in reset, and the ingest
-takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
+the write response at which the clk_q domain is not in reset (in release 1.2
+also with no cut pass replaying, section Reset of the clk_h domain), and the
+ingest takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
 falls.
 
 .. list-table::
@@ -534,8 +593,9 @@ Requests that meet
      - refused with CMD_ERROR, or taken, as the table of section Commands
        gives
    * - ARM_CAPTURE while a pass cut by a clk_h reset still replays
-     - Taken, and the words taken before the replay ends are lost (section
-       Resets).
+     - Release 1.1: taken, and the words taken before the replay ends are
+       lost. Release 1.2: taken and held until the replay ends, and no word
+       is lost (section Resets).
    * - channel word read while BUSY
      - Served after any read by the solver. A power word holds the last
        finished pass, and a read that meets the dump at the end of a pass
