@@ -91,6 +91,7 @@ worst-paths:
 	set -o pipefail; python3 scripts/worst_paths.py $(SIGNOFF_OUT) | tee $(BUILD)/reports/worst_paths.txt
 
 include flow/flow.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD) build/signoff
