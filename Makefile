@@ -67,25 +67,38 @@ reset-sim: $(RESET_SIM_NETLIST)
 # Check insertion delay, skew, cross-ratio alignment and SLVT share on the routed database
 .PHONY: targets
 
-targets:
-	DESIGN_DIR=$(BUILD) bash scripts/targets.sh
-
-# Sign the design off from the GDS
-# Each check runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_ARGS ?=
-signoff: final
-	status=0; \
-	$(call timed_as,signoff_run) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(call timed_as,scan_sim) $(MAKE) scan-sim || status=1; \
-	$(call timed_as,reset_sim) $(MAKE) reset-sim || status=1; \
-	$(call timed_as,targets) $(MAKE) targets || status=1; \
-	$(MAKE) worst-paths || status=1; \
-	exit $$status
-
-# List the worst setup and hold paths of each mode at SS and FF from the sign-off run
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 
+targets:
+	DESIGN_DIR=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) bash scripts/targets.sh
+
+# Sign a release off from its GDS
+# Each check runs even when an earlier one fails, and the target fails if any
+# did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
+# arguments are the configuration, the design folder and the scan chain list.
+SIGNOFF_ARGS ?=
+define run_signoff
+	status=0; \
+	$(call timed_as,signoff_run) signoff run $(1) $(SIGNOFF_ARGS) || status=1; \
+	$(call timed_as,scan_sim) $(MAKE) scan-sim BUILD=$(2) SCAN_SIM_CHAINS=$(3) || status=1; \
+	$(call timed_as,reset_sim) $(MAKE) reset-sim BUILD=$(2) || status=1; \
+	$(call timed_as,targets) $(MAKE) targets BUILD=$(2) SIGNOFF_OUT=build/signoff/$(basename $(notdir $(1))) || status=1; \
+	$(MAKE) worst-paths BUILD=$(2) SIGNOFF_OUT=build/signoff/$(basename $(notdir $(1))) || status=1; \
+	exit $$status
+endef
+
+# Release 1.2: release 1.1's database with the functional ECO
+# No register is added, so the ECO's netlist keeps release 1.1's chains.
+.PHONY: signoff-frozen
+signoff: private DESIGN_DIR = $(ECO_DESIGN_DIR)
+signoff: eco-final eco-views
+	$(call run_signoff,signoff/crepe_hse_eco.toml,build/eco/crepe_hse,$(BUILD)/reports/scan_chains.txt)
+
+# Release 1.1 alone
+signoff-frozen: final
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(BUILD),$(BUILD)/reports/scan_chains.txt)
+
+# List the worst setup and hold paths of each mode at SS and FF from the sign-off run
 .PHONY: worst-paths
 worst-paths:
 	set -o pipefail; python3 scripts/worst_paths.py $(SIGNOFF_OUT) | tee $(BUILD)/reports/worst_paths.txt
@@ -99,9 +112,10 @@ clean:
 # Draw the layout picture that the README shows
 IMAGE_DB ?= $(BUILD)/6_final.odb
 IMAGE_PNG ?= runs/layout.png
+IMAGE_MARKED ?=
 
 image: $(IMAGE_DB)
 	IMAGE_DB=$(IMAGE_DB) IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt \
 	  openroad -exit -no_init -no_splash scripts/placement_boxes.tcl
-	IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt IMAGE_PNG=$(IMAGE_PNG) \
+	IMAGE_BOXES=$(BUILD)/reports/placement_boxes.txt IMAGE_PNG=$(IMAGE_PNG) IMAGE_MARKED=$(IMAGE_MARKED) \
 	  $(PYTHON_EXE) scripts/placement_image.py

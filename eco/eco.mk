@@ -8,18 +8,21 @@ ECO_PATCHES    = eco/rtl.patch eco/tb.patch
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_OPENROAD   = $(call timed_as,$(notdir $@)) openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: eco-src eco-synth eco-start eco-logic eco-route eco-final eco-views
+.PHONY: eco-src eco-synth eco-start eco-logic eco-hold eco-route eco-final eco-views
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DESIGN_DIR)/1_synth.v
 eco-start: $(ECO_DESIGN_DIR)/start.ok
 eco-logic: $(ECO_DESIGN_DIR)/eco_1_logic.odb
-eco-route: $(ECO_DESIGN_DIR)/eco_2_route.odb
+eco-hold: $(ECO_DESIGN_DIR)/eco_2_hold.odb
+eco-route: $(ECO_DESIGN_DIR)/eco_3_route.odb
 eco-final: $(ECO_DESIGN_DIR)/6_final.gds
 eco-views: $(ECO_DESIGN_DIR)/views/crepe_hse_slow.lib
 
-# Stage signatures, as for the frozen flow
+# Stage signatures and products, as for the frozen flow
+FROZEN_DIR := $(DESIGN_DIR)
 $(ECO_SIGNATURES)/%.sha: private SIGNATURES = $(ECO_SIGNATURES)
+$(ECO_DESIGN_DIR)/%: private DESIGN_DIR = $(ECO_DESIGN_DIR)
 
 # Patched copy of the sources
 # The frozen rtl/ and tb/ are copied and patched under the build folder. A
@@ -46,8 +49,83 @@ $(ECO_SIGNATURES)/synth.sha: $(ECO_RTL) flow/config.mk flow/synth.tcl constraint
 
 $(ECO_DESIGN_DIR)/1_synth.v: private ORFS_WORK = $(ECO_DIR)/orfs
 $(ECO_DESIGN_DIR)/1_synth.v: private RTL_FILES := $(ECO_RTL)
-$(ECO_DESIGN_DIR)/1_synth.v: private DESIGN_DIR = $(ECO_DESIGN_DIR)
 $(ECO_DESIGN_DIR)/1_synth.v: $(ECO_SIGNATURES)/synth.sha
 	mkdir -p $(ECO_DESIGN_DIR)/logs $(ECO_DESIGN_DIR)/reports
 	$(call timed_as,eco_synth) $(ORFS) do-yosys-canonicalize do-yosys
 	cp $(ORFS_RESULT)/1_2_yosys.v $@
+
+# Release 1.1's final database
+# The ECO starts from the database that the frozen flow rebuilds, so a
+# rebuild that differs from the release by a single byte stops here.
+$(ECO_DESIGN_DIR)/start.ok: $(DESIGN_DIR)/6_final.odb eco/release-1.1.sha256
+	mkdir -p $(ECO_DESIGN_DIR)
+	cd $(FROZEN_DIR) && sha256sum --check $(abspath eco/release-1.1.sha256)
+	cp eco/release-1.1.sha256 $@
+
+# Cones that differ between the frozen and the patched synthesis
+ECO_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+ECO_LIBS = $(foreach flavour,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*))
+
+$(ECO_SIGNATURES)/cones.sha: $(DESIGN_DIR)/1_synth.v $(DESIGN_DIR)/6_final.v $(ECO_DESIGN_DIR)/1_synth.v eco/cones.py FORCE
+	$(call signature)
+
+$(ECO_DESIGN_DIR)/cones.tcl: $(ECO_SIGNATURES)/cones.sha
+	set -o pipefail; python3 eco/cones.py --frozen $(FROZEN_DIR)/1_synth.v --patched $(ECO_DESIGN_DIR)/1_synth.v \
+	  --placed $(FROZEN_DIR)/6_final.v --lef $(ECO_LEFS) --lib $(ECO_LIBS) --out $@.new | tee $(ECO_DESIGN_DIR)/reports/cones.txt
+	mv $@.new $@
+
+# ECO steps on the routed database
+# Each step is a session of its own and writes a database for the next.
+ECO_STEP_SCRIPTS = eco/functional.tcl flow/setup.tcl constraints/crepe_hse_func.sdc constraints/crepe_hse_shift.sdc
+
+$(ECO_SIGNATURES)/logic.sha: $(ECO_DESIGN_DIR)/start.ok $(ECO_DESIGN_DIR)/cones.tcl $(ECO_STEP_SCRIPTS) FORCE
+	$(call signature,$(shell openroad -version))
+
+$(ECO_SIGNATURES)/hold.sha: $(ECO_DESIGN_DIR)/eco_1_logic.odb $(ECO_STEP_SCRIPTS) FORCE
+	$(call signature)
+
+$(ECO_SIGNATURES)/shift.sha: $(ECO_DESIGN_DIR)/eco_2_hold.odb $(ECO_STEP_SCRIPTS) FORCE
+	$(call signature)
+
+$(ECO_SIGNATURES)/route.sha: $(ECO_DESIGN_DIR)/eco_2_shift.odb $(ECO_STEP_SCRIPTS) FORCE
+	$(call signature)
+
+$(ECO_SIGNATURES)/finish.sha: $(ECO_DESIGN_DIR)/eco_3_route.odb flow/finish.tcl flow/setup.tcl FORCE
+	$(call signature)
+
+ECO_STEP = DESIGN_DIR=$(ECO_DESIGN_DIR) ECO_START=$(FROZEN_DIR)/6_final.odb ECO_STEP=$(1) \
+  $(ECO_OPENROAD) -log $(ECO_DESIGN_DIR)/logs/eco_$(1).log eco/functional.tcl || { rm -f $@; exit 1; }
+
+$(ECO_DESIGN_DIR)/eco_1_logic.odb: $(ECO_SIGNATURES)/logic.sha
+	$(call ECO_STEP,logic)
+
+$(ECO_DESIGN_DIR)/eco_2_hold.odb: $(ECO_SIGNATURES)/hold.sha
+	$(call ECO_STEP,hold)
+
+$(ECO_DESIGN_DIR)/eco_2_shift.odb: $(ECO_SIGNATURES)/shift.sha
+	$(call ECO_STEP,shift)
+
+$(ECO_DESIGN_DIR)/eco_3_route.odb: $(ECO_SIGNATURES)/route.sha
+	$(call ECO_STEP,route)
+
+# Fill and write the final views with the frozen finish stage
+# The stage reads its input under the name of the frozen flow's last step,
+# so the route step's database is linked under that name.
+$(ECO_DESIGN_DIR)/6_final.odb: $(ECO_SIGNATURES)/finish.sha
+	ln -sf eco_3_route.odb $(ECO_DESIGN_DIR)/5_4_vt_swap.odb
+	DESIGN_DIR=$(ECO_DESIGN_DIR) $(ECO_OPENROAD) -log $(ECO_DESIGN_DIR)/logs/eco_finish.log flow/finish.tcl || { rm -f $@; exit 1; }
+
+$(ECO_DESIGN_DIR)/6_final.def $(ECO_DESIGN_DIR)/6_final.v $(ECO_DESIGN_DIR)/6_final.spef: $(ECO_DESIGN_DIR)/6_final.odb
+
+# Stream and views with the frozen flow's rules
+# The frozen rules are run with the ECO's folder as the design folder, and
+# its final database is taken as made, so that they do not look for the
+# frozen flow's earlier stages there.
+ECO_FROZEN_RULES = $(MAKE) --no-print-directory -f flow/flow.mk DESIGN_DIR=$(ECO_DESIGN_DIR) -o $(ECO_DESIGN_DIR)/6_final.odb
+
+$(ECO_DESIGN_DIR)/6_final.gds: $(ECO_DESIGN_DIR)/6_final.odb FORCE
+	$(ECO_FROZEN_RULES) $@
+
+$(ECO_DESIGN_DIR)/views/crepe_hse_slow.lib: $(ECO_DESIGN_DIR)/6_final.gds FORCE
+	$(ECO_FROZEN_RULES) views

@@ -8,6 +8,11 @@ config=signoff/crepe_hse.toml
 echo "ci: signoff lock, design, bench, mutants, coverage"
 signoff run "$config" --only lock,design,bench,mutants,coverage
 
+# Apply the release 1.2 patches and check the patched RTL and bench
+echo "ci: release 1.2 patches, then signoff lock, design, bench of the ECO configuration"
+make eco-src
+signoff run signoff/crepe_hse_eco.toml --only lock,design,bench
+
 # Take the design through global placement
 echo "ci: flow through global placement"
 make place

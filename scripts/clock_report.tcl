@@ -70,7 +70,7 @@ foreach file [list $final_db $sdc_file {*}$liberty_files] {
 # instead, and PARASITICS=global_route from a global routing made in this
 # session with the flow's layers and reserves, for a database that is not
 # routed yet.
-set signoff_spef [setting SIGNOFF_SPEF build/signoff/crepe_hse/parasitics/$kit_corner.spef]
+set signoff_spef [setting SIGNOFF_SPEF [setting SIGNOFF_OUT build/signoff/crepe_hse]/parasitics/$kit_corner.spef]
 set final_spef [setting FINAL_SPEF $design_dir/6_final.spef]
 set parasitics [setting PARASITICS extracted]
 set spef_file ""

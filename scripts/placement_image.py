@@ -15,6 +15,10 @@ groups += [("SRAM", "#404040"), ("snapshot", "#604e97"), ("orbit memory", "#b344
            ("predictor", "#c2b280"), ("solver", "#654522"), ("sequencer", "#f3c300"),
            ("pass control", "#f99379"), ("ingest", "#882d17"), ("AXI4-Lite", "#2b3d26"),
            ("clock generator", "#000000"), ("clock tree", "#7f7f7f"), ("other", "#c8c8c8")]
+marked_names = set()
+if os.environ.get("IMAGE_MARKED"):
+    marked_names = set(open(os.environ["IMAGE_MARKED"]).read().split())
+    groups.append(("ECO cells", "#ff00ff"))
 units = {"u_snapshot": "snapshot", "u_orbit_mem": "orbit memory", "u_predictor": "predictor",
          "u_solver": "solver", "u_seq": "sequencer", "u_pass_ctrl": "pass control",
          "u_ingest": "ingest", "u_axi_regs": "AXI4-Lite", "u_clkgen": "clock generator"}
@@ -47,7 +51,13 @@ for line in open(os.environ["IMAGE_BOXES"]):
         continue
     kind, name = fields[:2]
     group = group_of(kind, name)
-    top.shapes(layers[group]).insert(db.Box(*map(int, fields[2:6])))
+    box = db.Box(*map(int, fields[2:6]))
+
+    # Draw a marked cell as a square of 3 um at least, to be seen at this scale
+    if name in marked_names:
+        group = "ECO cells"
+        box = box.enlarged(max(0, (3000 - box.width()) // 2), max(0, (3000 - box.height()) // 2))
+    top.shapes(layers[group]).insert(box)
     counts[group] += 1
 print("placement_image: " + ", ".join(f"{name} {count}" for name, count in counts.items()))
 

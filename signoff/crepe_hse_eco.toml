@@ -14,3 +14,29 @@ gds = "build/eco/crepe_hse/6_final.gds"
 start = "build/crepe_hse/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 changes two registers of the host interface by a functional ECO on release 1.1's routed database"
+
+# ECO targets
+# Set from the cones that eco/cones.py found before the first ECO run: two
+# registers with a new next state, 13 cells in their new cones, 6 gates of
+# the old cones that drive nothing else, and 44 nets that are new or gained
+# or lost a load. No repair buffer was expected, and no other cell may move
+# or change size.
+[[goal]]
+figure = "cells_added"
+max = 13
+
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 44
