@@ -7,6 +7,9 @@ the cases R1 to R4. The rows from R5 on record faults found later in the
 specification and the design. R10 to R18 come from a review of the core reset
 sequence with its reset copies, R19 from a probe of requests that meet, and
 R20 to R25 from a review of the fourth clock tree design before it was built.
+R26 to R34 come from a review of the release 1.2 fix for R19 and of its ECO
+plan, made before either was built, from the requirements, the plan and the
+new interface text alone.
 
 Each row gives the failing case, its severity, the fix that the specification
 now carries, and the bench run or flow run that covers it. Bench runs are
@@ -337,15 +340,17 @@ covered" or "Open" has no run that shows the fix.
        armed 8 clk_h cycles after an h reset 200 cycles into a pass, 913 of
        1,024 words were lost with no error.
      - medium
-     - Open. The interface states a host rule, a wait after ``rst_h_n``
-       rises before ARM_CAPTURE (section Resets). The fix in the RTL is to
-       refuse ARM_CAPTURE until the replay ends, which changes the frozen
-       RTL and waits for its own run.
-     - Open. ``reset_alone`` covers the host rule only. It arms the capture
-       the stated wait after an h reset in a pass and checks the new
-       snapshot's tap powers, and a copy of the bench that waits 8 clk_h
-       cycles fails it. The loss itself is shown in a scratch run, not in
-       the bench.
+     - Fixed in release 1.2. The host interface holds an accepted arm while
+       the core domain's ``pass_active`` is 1 (interface, section Reset of
+       the clk_h domain). Release 1.1 keeps the host rule. The change is a
+       functional ECO on release 1.1's routed database (plan, section
+       Release 1.2 functional ECO).
+     - ``reset_alone`` of the release 1.2 bench: the arm at the R19 point is
+       held to the clk_q edge 4,116 root edges after PASS, with arms around
+       the replay's end, an h reset, a q reset and a core reset meeting a
+       held arm, and the new snapshot checked through the powers. It fails
+       on release 1.1's RTL (``smp_ready`` at edge 440) and passes on release
+       1.2's (run eco-bench). The ECO's netlist is covered by run eco1
    * - R20
      - The plan gave no figure for the fourth tree design against the
        350 ps insertion target other than 388.9 ps on the global-route
@@ -415,3 +420,84 @@ covered" or "Open" has no run that shows the fix.
        integration notes. Sign-off's slack check on pass9 (``--only``) met
        every port path, output setup by 545 ps at SS and output hold by 13.6 ps
        at FF
+   * - R26
+     - The interface gave three release points for a held arm, the first
+       clk_q edge at which pass active reads 0, the end of the replay, and
+       no cut pass replaying. With the replay's last cycle in phase 2 they
+       differ by one clk_q edge, which decides whether a clk_q reset on that
+       edge loses the arm or delays it.
+     - medium
+     - One rule, stated once in section Reset of the clk_h domain: the
+       first clk_q edge after the clk_h edge on which pass active falls.
+       The other sections refer to it.
+     - ``reset_alone`` (release 1.2 bench): arm responses 6, 4, 2 and 0
+       root edges before the passing edge, each with its ``smp_ready`` edge
+       checked (run eco-bench)
+   * - R27
+     - The clk_q reset row for a held arm was keyed on the fall of
+       ``rst_q_n``, but the outcome depends on the clk_q edge on which the
+       domain enters reset. A fall just before the passing edge gives a lost
+       arm or an aborted capture, not a wait.
+     - medium
+     - The row refers to the table of section Reset of the clk_q domain,
+       with the clk_q edge that passes the arm.
+     - ``reset_alone``: one alignment of a q reset across the replay's end
+       (arm passed at edge 4,132). The other alignments are not run.
+   * - R28
+     - The claim that release 1.2 passes every other arm as release 1.1
+       rests on BUSY staying 1 until every pass has ended, which no document
+       stated for ABORT with a queued pass or for a failure stop.
+     - medium
+     - The plan states the sequencer's drain rule: BUSY stays 1 until every
+       requested pass has reported done, and after ABORT until
+       ``pass_active`` reads 0.
+     - Not covered. The eleven other runs pass unchanged on release 1.2's
+       RTL, but no run arms the capture in the first cycle after BUSY falls
+       from ABORT with a queued pass or from a failure stop.
+   * - R29
+     - The plan set the frozen figures from the patched synthesis, which has
+       no pins, placement or clock tree, so the check that no register is
+       added and the chains are unchanged could not fail.
+     - medium
+     - The ``[frozen]`` table compares with release 1.1's ``6_final.odb``.
+       The ECO's targets bound the comparison's figures, and the scan shift
+       simulation runs the ECO's netlist with release 1.1's chain list.
+     - run eco1 (sign-off frozen check and scan shift simulation)
+   * - R30
+     - Existing nets that gain a load (``pass_active``, ``rst_h``, ``rst_q``
+       and the cone leaves) are routed again, and repair may change only
+       the new cells, so a worse existing path would have no repair.
+     - low
+     - Every path is judged by the ECO's sign-off run at SS, TT and FF in
+       both modes.
+     - run eco1
+   * - R31
+     - The plan and the interface disagreed on which replay cycles block a
+       capture word, which matters only for release 1.1's text.
+     - low
+     - The interface states that every replay cycle but the last blocks it.
+     - text only
+   * - R32
+     - The host cannot see pass active, so it cannot tell a held arm from a
+       hung one, and the interface gave no bound.
+     - low
+     - The interface bounds the passing edge (the 4,105th ``clk_in`` edge
+       after ``rst_h_n`` falls), derived in the plan.
+     - ``reset_alone`` checks the passing edge of each trial. The bound's
+       worst case is derived, not run.
+   * - R33
+     - The release cannot be read from the registers, so software that must
+       run on either release keeps release 1.1's wait.
+     - low
+     - Not changed. The ECO changes only the arm registers, and the
+       interface states that ID reads the same in both releases.
+     - none
+   * - R34
+     - Wording that was false at its edges: an arm after a core reset is not
+       passed at once, a clk_h or core reset does clear CMD_ERROR after a
+       refused arm, CAPTURING did not list the loss of a held arm by an h
+       reset, and the power words did not mention a replayed pass.
+     - low
+     - Each sentence was corrected in the interface.
+     - text only; ``reset_alone`` compares the powers that a replayed pass
+       dumps

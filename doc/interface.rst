@@ -307,7 +307,7 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - CHANNEL c, power m (m = 0 to 7)
      - RO
      - 0
-     - tap power m of channel c's last finished pass
+     - tap power m of channel c's last finished or replayed pass
 
 Commands
 ~~~~~~~~
@@ -349,13 +349,14 @@ PASS is refused while CAPTURING because ARM_CAPTURE clears SNAPSHOT_VALID.
 PREDICT is taken while CAPTURING, because it uses neither the ingest nor the
 snapshot, and both run to their ends. A capture and a pass therefore meet on
 the snapshot only after a reset of the clk_h domain, and only in release 1.1
-(section Resets). A CMD
-write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
+(section Resets). A CMD write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
 whether the last CMD write with a bit set, or the last channel shadow write,
 was refused. IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
 
 STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends, or
-until a reset of the clk_q domain cuts it short or loses its arm.
+until a reset of the clk_q domain cuts it short or loses its arm. In release
+1.2 a reset of the clk_h domain also loses an arm that is held (section
+Resets).
 
 Memory window and channel window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,39 +504,48 @@ domain. It is 1 while a pass is queued, starting or replaying, and while a
 finished replay still awaits the dumps of a pass that was not cut. It
 changes only at clk_h edges. The replay's last cycle is its 4,096th core
 cycle, in which the replay address is 4,095, and pass active falls at the
-first clk_h edge that ends a later core cycle. The host
-interface passes an accepted arm on the first clk_q edge after the write
-response at which the clk_q domain is not in reset and it reads pass active
-at 0. Outside a replay after a reset of the clk_h domain, pass active is 0
-whenever ARM_CAPTURE can be taken, because a pass keeps BUSY at 1 until it
-has ended, so release 1.2 passes every other arm exactly as release 1.1
-does. The table gives release 1.2's outcome where an arm meets the replay.
+first clk_h edge that ends a later core cycle. An arm accepted while pass
+active is 1 is held, and passed to the ingest on the first clk_q edge after
+the clk_h edge on which pass active falls at which the clk_q domain is not
+in reset. In every other case pass active is 0 when ARM_CAPTURE is taken,
+because a pass keeps BUSY at 1 until it has ended, so release 1.2 passes
+such an arm exactly as release 1.1 does.
+
+The snapshot stores no sample word in a core cycle in which the replay
+issues an address, which is every replay cycle but the last. A held arm is
+passed 3 to 6 ``clk_in`` cycles after the end of the replay's last cycle,
+and with the core clock running no later than the 4,105th ``clk_in`` edge
+after ``rst_h_n`` fell. ``smp_ready`` rises one clk_q cycle after the arm is
+passed. The table gives release 1.2's outcome where an arm meets the replay.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome in release 1.2
-   * - the write response of ARM_CAPTURE comes before the replay's last
-       cycle, in it or in the cycle after it
-     - The arm is held while the host interface reads pass active at 1, and
-       passed on the first clk_q edge after that. In each of these cycles
-       the ingest takes its first word after the replay's last read, every
-       word is stored and SNAPSHOT_VALID is set at the end of the capture.
+   * - the write response of ARM_CAPTURE comes before the end of the
+       replay's last cycle, or in the clk_h cycle after it
+     - The arm is held and passed as given above. The ingest takes its
+       first word after the replay's last address, every word is stored and
+       SNAPSHOT_VALID is set at the end of the capture.
    * - ``rst_h_n`` falls again while the arm is held
      - The arm is lost with the reset. CAPTURING returns to 0, SNAPSHOT_VALID
        stays 0 and no error is set. The replay goes on to the end that it
        had, and an ARM_CAPTURE after the new release is held until then.
    * - ``rst_core_n`` falls during the replay
      - The replay stops and every domain is reset, so a held arm is lost.
-       After the release no pass is replayed, and ARM_CAPTURE is passed at
-       once.
-   * - ``rst_q_n`` falls while the arm is held
-     - The arm waits until the clk_q domain has left reset and pass active
-       is 0. The table of section Reset of the clk_q domain applies from the
-       clk_q edge that passes it.
+       After the release no pass is replayed, and ARM_CAPTURE is passed as
+       after any core reset.
+   * - the clk_q domain enters reset while the arm is held
+     - The table of section Reset of the clk_q domain applies, with the
+       clk_q edge that passes the arm as given above.
    * - ARM_CAPTURE is refused (section Commands)
-     - The arm never reaches the ingest, so no reset changes the outcome.
+     - The arm never reaches the ingest. A reset of the clk_q domain does not
+       change the outcome, and a reset of the clk_h domain or the block
+       clears CMD_ERROR and IRQ_STATUS.ERROR with the other registers.
+
+The tap powers of a cut pass are dumped when its replay ends, so a channel
+power word then holds that pass's power (section Registers).
 
 Reset of the clk_q domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,7 +553,7 @@ Reset of the clk_q domain
 A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
 interface passes an accepted arm to the ingest on the first clk_q edge after
 the write response at which the clk_q domain is not in reset (in release 1.2
-also with no cut pass replaying, section Reset of the clk_h domain), and the
+also after a cut pass's replay, section Reset of the clk_h domain), and the
 ingest takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
 falls.
 

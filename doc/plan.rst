@@ -1263,3 +1263,105 @@ skews and forwarded clock offsets at SS (section Clock figures) at least
 876 ps remain for the AXI inputs, 980 ps for the AXI outputs, 890 ps for
 ``irq`` and 2,027 ps for the sample inputs. A port path is one register, one
 port buffer and the wire between them.
+
+Release 1.2 functional ECO
+--------------------------
+
+Release 1.2 changes the host interface so that an accepted ARM_CAPTURE waits
+while the core domain replays a pass that a reset of the clk_h domain cut
+(Crepe-HSE interface, section Reset of the clk_h domain). Release 1.1's RTL
+and scripts stay frozen, and the change is made on its routed database.
+
+Logic change
+~~~~~~~~~~~~
+
+The host interface passes an arm to the ingest through two registers,
+``arm_pending`` (set by an accepted ARM_CAPTURE) and ``arm_capture`` (held
+for one clk_q cycle). In release 1.1 both change at the end of an h cycle
+with ``q_last`` at 1, with ``arm_pending`` at 1, ``arm_capture`` at 0 and
+``rst_q`` at 0. Release 1.2 adds the condition that ``pass_active`` is 0.
+
+``pass_active`` is a clk_core register of pass control that the sequencer
+already reads. It is loaded only in core cycles with ``phase[0] == 1``, so it
+changes only at h edges, and is 1 while a pass is queued, starting or
+replaying (``replay_go`` or ``replaying``) or while more passes await their
+dumps than were muted by an h reset. After an h reset the queue is cleared
+and every awaited pass is muted, so ``pass_active`` follows ``replaying``
+alone. ``replaying`` falls at the end of the replay's 4,096th core cycle,
+and ``pass_active`` at the next h edge that ends a later core cycle. A new
+replay cannot start after an h reset until a capture has set SNAPSHOT_VALID
+again, because START and PASS are refused without it, so ``pass_active``
+stays 0 from then on. The snapshot stores a capture word only in a core
+cycle in which no replay address is issued, and the last address is issued
+in the cycle before the replay's last one, so every word that the ingest
+takes after the held arm is passed is stored.
+
+The sequencer keeps BUSY at 1 until every pass that it requested has
+reported done, and after ABORT until it reads ``pass_active`` at 0, so
+without an h reset ``pass_active`` is 0 whenever ARM_CAPTURE can be taken.
+While an arm is held after an h reset, the core clock runs on
+``core_busy``, which the replay and the dumps of the muted pass keep at 1
+for several core cycles after the replay's last one. ``pass_active`` is
+therefore reloaded at 0 before the core gate can close.
+
+The bound that the interface gives follows from the reset timing of section
+Resets. ``rst_h`` is set at the latest on the 2nd ``clk_in`` edge after
+``rst_h_n`` falls, and pass control starts no pass once it reads ``rst_h``,
+so the last replay that can run starts in the core cycle after that edge.
+Its last cycle ends on the 4,099th edge at the latest, ``pass_active`` falls
+at the latest 2 edges later, and the next clk_q edge, 4 edges after that at
+the latest, passes the arm (the 4,105th).
+
+The new path is a core to h crossing of a level, like the reports of
+section Resets that the note under the table in section Transfers between
+clocks lists: ``pass_active`` changes only at h edges, and the h registers
+take it at every h edge. It is timed with one core period of setup, as every
+such transfer, and needs no exception. Its hold and cross-ratio alignment
+are judged at the common edge like the sequencer's existing path from the
+same register. In release 1.1's layout the register stands 36 um east and
+11 um north of ``arm_pending``.
+
+ECO method
+~~~~~~~~~~
+
+The patches in ``eco/`` are applied to a copy of ``rtl/`` and ``tb/`` under
+the build folder, and the patched RTL is synthesized with the frozen
+settings. ``eco/cones.py`` compares the frozen and the patched netlist module
+by module and lists each register, clock gate or macro input whose fan-in
+cone differs, with the cells of the new cone and the cells or ports that
+feed it. The ECO steps then run on release 1.1's ``6_final.odb``, whose
+checksum is compared with the release's first.
+
+#. The logic step routes the start database globally, takes out the
+   fillers, copies each new cone with new names, moves the register's D pin
+   to it and removes the gates that no longer drive anything. Each new cell
+   is placed at the mean of the cells that it joins and legalized with
+   every other cell locked. Repair at SS may change only the new cells and
+   their nets, and the touched nets are routed globally again. The step
+   reports timing on the incremental global route.
+#. The hold step repairs hold on the new cells at FF in both modes, again
+   on the new cells alone.
+#. The route step takes the wires off the touched nets and routes them in
+   detail. Every other net keeps its signed-off wires. The touched nets
+   include existing nets that gained a load (``pass_active``, ``rst_h``,
+   ``rst_q`` and the leaves of the cones), and repair may not change their
+   drivers, so their existing paths are judged only by the sign-off run.
+#. The finish step fills the empty sites, writes the database, netlist,
+   DEF and parasitics, and the frozen flow's rules stream the GDS and write
+   the views from them.
+
+No register is added, so the scan chains and their lengths are unchanged.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration compares its final database with release
+1.1's ``6_final.odb``. Ports, pin shapes, pin order, outline, placement and
+the clock tree are kept. The ECO's own targets bound the figures of that
+comparison, and were set from the cones that ``eco/cones.py`` found before
+the first ECO run: 13 cells added (the new cones, with no repair buffer
+expected at 106 ps of hold and 419 ps of setup slack through them on the
+global route), 6 removed (the old cones' gates that drive nothing else), none
+resized or moved, and 44 nets routed again (the new nets and every net that
+gained or lost a load). The scan shift simulation runs on the ECO's netlist
+with release 1.1's chain list, so a change of any chain fails it.
