@@ -88,10 +88,13 @@ $(ECO_SIGNATURES)/hold.sha: $(ECO_DESIGN_DIR)/eco_1_logic.odb $(ECO_STEP_SCRIPTS
 $(ECO_SIGNATURES)/shift.sha: $(ECO_DESIGN_DIR)/eco_2_hold.odb $(ECO_STEP_SCRIPTS) FORCE
 	$(call signature)
 
-$(ECO_SIGNATURES)/route.sha: $(ECO_DESIGN_DIR)/eco_2_shift.odb $(ECO_STEP_SCRIPTS) FORCE
+$(ECO_SIGNATURES)/route.sha: $(ECO_DESIGN_DIR)/eco_2_shift.odb eco/route.py FORCE
 	$(call signature)
 
-$(ECO_SIGNATURES)/finish.sha: $(ECO_DESIGN_DIR)/eco_3_route.odb flow/finish.tcl flow/setup.tcl FORCE
+$(ECO_SIGNATURES)/check.sha: $(ECO_DESIGN_DIR)/eco_3_route.odb $(ECO_STEP_SCRIPTS) FORCE
+	$(call signature)
+
+$(ECO_SIGNATURES)/finish.sha: $(ECO_DESIGN_DIR)/eco_3_route.odb $(ECO_DESIGN_DIR)/reports/eco_check.txt flow/finish.tcl flow/setup.tcl FORCE
 	$(call signature)
 
 ECO_STEP = DESIGN_DIR=$(ECO_DESIGN_DIR) ECO_START=$(FROZEN_DIR)/6_final.odb ECO_STEP=$(1) \
@@ -106,8 +109,13 @@ $(ECO_DESIGN_DIR)/eco_2_hold.odb: $(ECO_SIGNATURES)/hold.sha
 $(ECO_DESIGN_DIR)/eco_2_shift.odb: $(ECO_SIGNATURES)/shift.sha
 	$(call ECO_STEP,shift)
 
+# Route the touched nets with every other net held
 $(ECO_DESIGN_DIR)/eco_3_route.odb: $(ECO_SIGNATURES)/route.sha
-	$(call ECO_STEP,route)
+	DESIGN_DIR=$(ECO_DESIGN_DIR) NUM_CORES=$(NUM_CORES) $(ECO_OPENROAD) -python \
+	  -log $(ECO_DESIGN_DIR)/logs/eco_route.log eco/route.py || { rm -f $@; exit 1; }
+
+$(ECO_DESIGN_DIR)/reports/eco_check.txt: $(ECO_SIGNATURES)/check.sha
+	$(call ECO_STEP,check)
 
 # Fill and write the final views with the frozen finish stage
 # The stage reads its input under the name of the frozen flow's last step,

@@ -5,14 +5,15 @@
 # in the closure ECO of the frozen flow, because the constraints of a second
 # mode read into a session add to the first. The logic step copies the
 # changed cones into release 1.1's final database and repairs setup on them
-# at SS, the hold and shift steps repair their hold at FF in each mode, and
-# the route step routes the nets that the ECO touched.
+# at SS, and the hold and shift steps repair their hold at FF in each mode.
+# The touched nets are then routed by eco/route.py, and the check step
+# checks and times the routed database.
 set step $::env(ECO_STEP)
 set steps {
   logic  {slow func start eco_1_logic.odb}
   hold   {fast func eco_1_logic.odb eco_2_hold.odb}
   shift  {fast shift eco_2_hold.odb eco_2_shift.odb}
-  route  {slow func eco_2_shift.odb eco_3_route.odb}
+  check  {slow func eco_3_route.odb reports/eco_check.txt}
 }
 if {![dict exists $steps $step]} {
   error "ECO_STEP is $step, not one of [dict keys $steps]"
@@ -450,34 +451,16 @@ if {$step in {hold shift}} {
   exit
 }
 
-if {$step eq "route"} {
-  # Route the touched nets in detail
-  # Their wires were taken off in the earlier steps, and every other net
-  # keeps the wires that release 1.1 signed off.
-  set unwired 0
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr unwired
-  }
-  progress "$unwired touched nets to route"
-  detailed_route -output_drc $reports/eco_functional_route_drc.rpt -droute_end_iter 64 -verbose 1
-  progress "detailed_route"
+if {$step eq "check"} {
+  # Check the routed database and time it at SS
   check_antennas -report_file $reports/antenna_eco_functional.rpt
   check_macros
   check_supplies
-  write_db $design_dir/$output
-  progress "$output written"
-
-  # Report the slow corner on the new wires
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $design_dir/eco_route.spef
   read_spef $design_dir/eco_route.spef
   read_mode $mode
-  report_eco routed
+  tee -file $design_dir/$output {report_eco routed}
   report_eco_paths $added "routed, SS"
-  exit
+  progress "$output written"
 }
