@@ -88,7 +88,7 @@ $(ECO_SIGNATURES)/hold.sha: $(ECO_DESIGN_DIR)/eco_1_logic.odb $(ECO_STEP_SCRIPTS
 $(ECO_SIGNATURES)/shift.sha: $(ECO_DESIGN_DIR)/eco_2_hold.odb $(ECO_STEP_SCRIPTS) FORCE
 	$(call signature)
 
-$(ECO_SIGNATURES)/route.sha: $(ECO_DESIGN_DIR)/eco_2_shift.odb eco/route.py FORCE
+$(ECO_SIGNATURES)/route.sha: $(ECO_DESIGN_DIR)/start.ok $(ECO_DESIGN_DIR)/eco_2_shift.odb eco/route.py FORCE
 	$(call signature)
 
 $(ECO_SIGNATURES)/check.sha: $(ECO_DESIGN_DIR)/eco_3_route.odb $(ECO_STEP_SCRIPTS) FORCE
@@ -111,7 +111,7 @@ $(ECO_DESIGN_DIR)/eco_2_shift.odb: $(ECO_SIGNATURES)/shift.sha
 
 # Route the touched nets with every other net held
 $(ECO_DESIGN_DIR)/eco_3_route.odb: $(ECO_SIGNATURES)/route.sha
-	DESIGN_DIR=$(ECO_DESIGN_DIR) NUM_CORES=$(NUM_CORES) $(ECO_OPENROAD) -python \
+	DESIGN_DIR=$(ECO_DESIGN_DIR) ECO_START=$(FROZEN_DIR)/6_final.odb NUM_CORES=$(NUM_CORES) $(ECO_OPENROAD) -python \
 	  -log $(ECO_DESIGN_DIR)/logs/eco_route.log eco/route.py || { rm -f $@; exit 1; }
 
 $(ECO_DESIGN_DIR)/reports/eco_check.txt: $(ECO_SIGNATURES)/check.sha

@@ -120,6 +120,25 @@ design.evalTclString(f"detailed_route -output_drc {reports}/eco_functional_route
                      "-droute_end_iter 64 -verbose 1")
 progress("detailed_route")
 
+# Take the held nets' wires from the start database
+# The earlier steps' extractions left every wire reordered and without the
+# router's patches (the frozen flow's ECO stage notes the DRC misses that
+# this gives), so each held net takes its wire again from release 1.1's
+# database. Both databases share the technology, so the wire's data is
+# copied as it is.
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, os.environ["ECO_START"])
+start_block = start_db.getChip().getBlock()
+
+
+def copy_wire(net):
+    source = start_block.findNet(net.getName()).getWire()
+    wire = odb.dbWire_create(net)
+    wire.append(source, False)
+    if wire.count() != source.count() or wire.length() != source.length():
+        raise SystemExit(f"eco: {net.getName()}: the copied wire differs from release 1.1's")
+
+
 # Give the held nets back their own wires and guides
 restored = 0
 for net in held:
@@ -127,7 +146,8 @@ for net in held:
     net.clearSpecial()
     if net.getWire() is not None:
         raise SystemExit(f"eco: held net {net.getName()} was given a wire by the router")
-    held_wires[net.getName()].attach(net)
+    odb.dbWire_destroy(held_wires[net.getName()])
+    copy_wire(net)
     for iterm in net.getITerms():
         iterm.clearSpecial()
     for layer, via_layer, x_min, y_min, x_max, y_max, congested, jumper, to_term in guides[net.getName()]:

@@ -13,7 +13,8 @@ gds = "build/eco/crepe_hse/6_final.gds"
 [frozen]
 start = "build/crepe_hse/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 changes two registers of the host interface by a functional ECO on release 1.1's routed database"
+except = ["u_axi_regs._5621_", "u_axi_regs._5622_", "u_axi_regs._5624_", "u_axi_regs._5634_", "u_axi_regs._5635_", "u_axi_regs._5636_"]
+reason = "release 1.2 changes two registers of the host interface by a functional ECO on release 1.1's routed database; the cells under except are the gates of the two registers' old next-state logic, which drive nothing once the new cones are in, and are removed"
 
 # ECO targets
 # Set from the cones that eco/cones.py found before the first ECO run: two
