@@ -60,9 +60,10 @@ scan-sim: $(SCAN_SIM_NETLIST) $(SCAN_SIM_CHAINS)
 
 # Check the control outputs after each reset from an unknown start
 RESET_SIM_NETLIST ?= $(BUILD)/1_synth.v
+RESET_SIM_DESIGN ?= design.json
 
 reset-sim: $(RESET_SIM_NETLIST)
-	bash scripts/reset_sim.sh --netlist $(RESET_SIM_NETLIST) --out $(BUILD)/reset_sim
+	bash scripts/reset_sim.sh --design $(RESET_SIM_DESIGN) --netlist $(RESET_SIM_NETLIST) --out $(BUILD)/reset_sim
 
 # Check insertion delay, skew, cross-ratio alignment and SLVT share on the routed database
 .PHONY: targets
@@ -75,13 +76,14 @@ targets:
 # Sign a release off from its GDS
 # Each check runs even when an earlier one fails, and the target fails if any
 # did. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The
-# arguments are the configuration, the design folder and the scan chain list.
+# arguments are the configuration, the design folder, the scan chain list
+# and the design description.
 SIGNOFF_ARGS ?=
 define run_signoff
 	status=0; \
 	$(call timed_as,signoff_run) signoff run $(1) $(SIGNOFF_ARGS) || status=1; \
 	$(call timed_as,scan_sim) $(MAKE) scan-sim BUILD=$(2) SCAN_SIM_CHAINS=$(3) || status=1; \
-	$(call timed_as,reset_sim) $(MAKE) reset-sim BUILD=$(2) || status=1; \
+	$(call timed_as,reset_sim) $(MAKE) reset-sim BUILD=$(2) RESET_SIM_DESIGN=$(4) || status=1; \
 	$(call timed_as,targets) $(MAKE) targets BUILD=$(2) SIGNOFF_OUT=build/signoff/$(basename $(notdir $(1))) || status=1; \
 	$(MAKE) worst-paths BUILD=$(2) SIGNOFF_OUT=build/signoff/$(basename $(notdir $(1))) || status=1; \
 	exit $$status
@@ -92,11 +94,11 @@ endef
 .PHONY: signoff-frozen
 signoff: private DESIGN_DIR = $(ECO_DESIGN_DIR)
 signoff: eco-final eco-views
-	$(call run_signoff,signoff/crepe_hse_eco.toml,build/eco/crepe_hse,$(BUILD)/reports/scan_chains.txt)
+	$(call run_signoff,signoff/crepe_hse_eco.toml,build/eco/crepe_hse,$(BUILD)/reports/scan_chains.txt,eco/design.json)
 
 # Release 1.1 alone
 signoff-frozen: final
-	$(call run_signoff,$(SIGNOFF_CONFIG),$(BUILD),$(BUILD)/reports/scan_chains.txt)
+	$(call run_signoff,$(SIGNOFF_CONFIG),$(BUILD),$(BUILD)/reports/scan_chains.txt,design.json)
 
 # List the worst setup and hold paths of each mode at SS and FF from the sign-off run
 .PHONY: worst-paths

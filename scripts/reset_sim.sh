@@ -4,14 +4,16 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 spec=doc/plan.rst
+design=design.json
 netlist=
 out=build/crepe_hse/reset_sim
 while [ $# -gt 0 ]; do
   case "$1" in
     --spec) spec=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "usage: $0 [--spec FILE] [--netlist FILE] [--out DIR]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--spec FILE] [--design FILE] [--netlist FILE] [--out DIR]" >&2; exit 2 ;;
   esac
 done
 
@@ -62,7 +64,8 @@ for flavour in R L SL; do
 done
 
 # Build the simulations
-readarray -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+[ -f "$design" ] || fail "no design description $design"
+readarray -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 builds=(rtl)
 echo "reset_sim: building on the RTL"
 iverilog -g2012 -s reset_sim_tb -o "$out/rtl.vvp" scripts/reset_sim.sv "${rtl[@]}" rtl/models/*.sv \
