@@ -116,8 +116,11 @@ progress(f"{sum(len(kept) for kept in guides.values())} guides of the held nets 
 # Route the touched nets
 threads = os.environ.get("NUM_CORES", "8")
 design.evalTclString(f"set_thread_count {threads}")
-design.evalTclString(f"detailed_route -output_drc {reports}/eco_functional_route_drc.rpt "
-                     "-droute_end_iter 64 -verbose 1")
+# Stop on a router error, which evalTclString does not raise
+status = design.evalTclString(f"catch {{detailed_route -output_drc {reports}/eco_functional_route_drc.rpt "
+                              "-droute_end_iter 64 -verbose 1}")
+if status != "0":
+    raise SystemExit("eco: detailed_route stopped with an error")
 progress("detailed_route")
 
 # Take the held nets' wires from the start database
