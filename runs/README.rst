@@ -248,6 +248,38 @@ measured. The records below the table give the cause and the fix.
      - 0 router violations (first routing 37.6 min, 23.9 GB; ECO routing
        40.2 min, 25.1 GB); sign-off's DRC and LVS pass
      - 23,968 (59.9% of the core)
+   * - eco-bench
+     - ae59327, working tree
+     - bench only: release 1.2's ``reset_alone`` fails on release 1.1's RTL
+       and all twelve runs pass on release 1.2's (``eco-bench.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-eco12
+     - ca1262a, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 23 min 43 s on 4 cores, the
+       ECO configuration's lock, design and bench included
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - eco1
+     - 56bfb8c, working build on release 1.1's database
+     - ECO's GDS and views; ``signoff run signoff/crepe_hse_eco.toml``
+       SIGNOFF FAIL, 26 passed, failed routing, drc, goals and record
+       (``eco1.rst``)
+     - +10.0 at SS, +221.9 at FF (sign-off)
+     - 0
+     - func and shift +13.2 at SS and +1.3 at FF (sign-off)
+     - 0
+     - router 0 violations (77 nets routed in 305 s, 6.1 GB); sign-off 37
+       spacing violations and 3 DRC markers
+     - 23,969 (13 cells added, 6 removed)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -301,3 +333,7 @@ Records
   release 1.1's final database at both corners, with sign-off's parasitics
 - ``worst-paths-release-1.1.txt``: the five worst setup and hold paths of
   each mode at SS and FF from release 1.1's sign-off run
+- ``eco-bench.rst``: release 1.2's bench case for review row R19, on release
+  1.1's and release 1.2's RTL, and the mutants of the changed logic
+- ``eco1.rst``: release 1.2's functional ECO on release 1.1's database, its
+  routing with the other nets held, and its sign-off run
