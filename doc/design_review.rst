@@ -350,7 +350,9 @@ covered" or "Open" has no run that shows the fix.
        the replay's end, an h reset, a q reset and a core reset meeting a
        held arm, and the new snapshot checked through the powers. It fails
        on release 1.1's RTL (``smp_ready`` at edge 440) and passes on release
-       1.2's (run eco-bench). The ECO's netlist is covered by run eco1
+       1.2's (run eco-bench). In run eco1 sign-off's gatesim passed every
+       run, ``reset_alone`` included, on the patched synthesis and on the
+       ECO's routed netlist (24 of 24)
    * - R20
      - The plan gave no figure for the fourth tree design against the
        350 ps insertion target other than 388.9 ps on the global-route
@@ -462,7 +464,9 @@ covered" or "Open" has no run that shows the fix.
      - The ``[frozen]`` table compares with release 1.1's ``6_final.odb``.
        The ECO's targets bound the comparison's figures, and the scan shift
        simulation runs the ECO's netlist with release 1.1's chain list.
-     - run eco1 (sign-off frozen check and scan shift simulation)
+     - run eco1: the frozen check passed (13 cells added, 6 removed, none
+       moved or resized), and the scan shift simulation passed on the ECO's
+       netlist with release 1.1's chains
    * - R30
      - Existing nets that gain a load (``pass_active``, ``rst_h``, ``rst_q``
        and the cone leaves) are routed again, and repair may change only
@@ -470,7 +474,8 @@ covered" or "Open" has no run that shows the fix.
      - low
      - Every path is judged by the ECO's sign-off run at SS, TT and FF in
        both modes.
-     - run eco1
+     - run eco1: slack passed (39 of 39), setup +10.0 ps at SS and hold
+       +1.3 ps at FF, as in release 1.1
    * - R31
      - The plan and the interface disagreed on which replay cycles block a
        capture word, which matters only for release 1.1's text.

@@ -55,6 +55,35 @@ You connect the block to these neighbours:
 
 The function of each port is given in the Crepe-HSE interface, section Ports.
 
+Releases
+--------
+
+Release 1.2 is release 1.1's routed database with one functional ECO. After
+a reset of the clk_h domain alone during a pass, the host interface holds an
+ARM_CAPTURE until the core domain has replayed the cut pass, where release
+1.1 passed it at once and lost the capture words taken meanwhile (Crepe-HSE
+interface, section Reset of the clk_h domain). Nothing else that you see at
+the ports changes, and the ID register reads the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - ports, pin shapes, pin order, outline
+     - unchanged
+   * - clock trees, scan chains
+     - unchanged, no register added
+   * - logic
+     - 13 cells added and 6 removed in the host interface, for the next
+       state of ``arm_pending`` and ``arm_capture``
+   * - routing
+     - the 44 nets that the ECO touched are routed again, every other net
+       keeps its wires
+   * - views
+     - ``make views`` writes release 1.2's views from the ECO's database
+       into ``build/eco/crepe_hse/views/``
+
 Pins
 ----
 
@@ -439,7 +468,10 @@ Hand-off views
 sizes below are those of release 1.1's views (``make views`` on the
 release's final database, 376 s), and the checks in the table were run on
 them. The model arcs further down were compared on release 1.0's views and
-not again.
+not again. ``make eco-views`` writes release 1.2's views the same way into
+``build/eco/crepe_hse/views/``. In run eco1 the two timing models took 202 s, and the sizes
+are within 0.1% of release 1.1's (GDS 274.9 MB, netlist 64.9 MB, each SPEF
+271.6 MB). The checks of the table were not run on them.
 
 .. list-table::
    :header-rows: 1

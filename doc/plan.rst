@@ -518,7 +518,9 @@ Divided domain resets
 ``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
 The dividers keep running. A pass in progress is replayed by the core domain
 to its end, up to 4,096 core cycles after the reset, and its tap powers are
-dumped without a pass-done report. The orbit memory drops the h domain's
+dumped without a pass-done report. In release 1.2 the host interface holds an
+ARM_CAPTURE until that replay has ended (section Release 1.2 functional
+ECO). The orbit memory drops the h domain's
 requests.
 The AXI ports are blocked from the assertion on. A capture in progress runs
 on, and the Crepe-HSE interface (section Resets) states when its end sets
@@ -1341,14 +1343,24 @@ checksum is compared with the release's first.
    reports timing on the incremental global route.
 #. The hold step repairs hold on the new cells at FF in both modes, again
    on the new cells alone.
-#. The route step takes the wires off the touched nets and routes them in
-   detail. Every other net keeps its signed-off wires. The touched nets
-   include existing nets that gained a load (``pass_active``, ``rst_h``,
-   ``rst_q`` and the leaves of the cones), and repair may not change their
-   drivers, so their existing paths are judged only by the sign-off run.
-#. The finish step fills the empty sites, writes the database, netlist,
-   DEF and parasitics, and the frozen flow's rules stream the GDS and write
-   the views from them.
+#. The route step routes the touched nets in detail, with every other net
+   held. The detailed router on the whole routed database stops with a
+   segmentation fault, so each held net is made a special net for the run,
+   with its signed-off wires copied as special wires, which the router
+   takes as fixed shapes and never routes. Afterwards the copies are
+   removed and the nets are made regular again with their own wires. A net
+   whose wire crosses a new cell on M1 or M2 is routed again as well,
+   because it was laid over fillers where the new cell's pins and their
+   access vias now lie. The touched nets include existing nets that gained
+   a load (``pass_active``, ``rst_h``, ``rst_q`` and the leaves of the
+   cones), and repair may not change their drivers, so their existing
+   paths are judged only by the sign-off run.
+#. The check step checks antennas, macros and supplies on the routed
+   database and times it at SS with its own extraction.
+#. The frozen flow's finish stage fills the empty sites and writes the
+   database, netlist, DEF and parasitics, and its rules stream the GDS and
+   write the views from them. The fillers are named by their sites, so a
+   site that the ECO left alone keeps its filler.
 
 No register is added, so the scan chains and their lengths are unchanged.
 
@@ -1364,4 +1376,6 @@ expected at 106 ps of hold and 419 ps of setup slack through them on the
 global route), 6 removed (the old cones' gates that drive nothing else), none
 resized or moved, and 44 nets routed again (the new nets and every net that
 gained or lost a load). The scan shift simulation runs on the ECO's netlist
-with release 1.1's chain list, so a change of any chain fails it.
+with release 1.1's chain list, so a change of any chain fails it. Run eco1
+met the cell targets and missed the net target with 83 nets, because the
+route step also routes the nets that cross a new cell (``runs/eco1.rst``).

@@ -10,9 +10,11 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of the final database of release 1.1, each
-channel in its own colour, with the snapshot SRAMs along the north edge and
-the orbit and fix SRAMs in the south-west.
+The picture shows the cells of release 1.2's final database, each channel in
+its own colour, with the snapshot SRAMs along the north edge and the orbit
+and fix SRAMs in the south-west. The 13 cells that release 1.2's ECO added to
+the host interface are drawn as magenta squares of 3 um, enlarged so that
+they can be seen at this scale.
 
 The design is signed off at release 1.1, commit 478b1ec
 (`runs/release-1.1.rst`). One `make signoff` from a clean clone of that
@@ -27,6 +29,17 @@ met: clk_core's insertion is 336.9 ps at SS against 350 ps, and its skew
 49.1 ps at SS and 40.7 ps at FF against 80 ps. The release's databases from
 the clock tree on are byte for byte those of pass9
 (`runs/clock-tree-4.rst`), where the fourth clock tree design was built.
+
+Release 1.2 fixes review row R19 by a functional ECO on release 1.1's routed
+database: after a reset of the clk_h domain during a pass, the host
+interface now holds ARM_CAPTURE until the cut pass has been replayed
+(`doc/interface.rst`, section Reset of the clk_h domain). The frozen RTL and
+scripts are unchanged, the change is a patch in `eco/`, and `make signoff`
+rebuilds release 1.1's database, checks its checksum, runs the ECO and signs
+off the ECO's configuration `signoff/crepe_hse_eco.toml`. Release 1.2 is
+not signed off yet: its clean-checkout release run has not been made. The
+ECO's figures below come from run eco1, the ECO built and signed off in a
+working build on release 1.1's database (`runs/eco1.rst`).
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -71,9 +84,43 @@ placement or global routes, not extracted ones.
 | four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | release 1.1, 478b1ec |
 | hand-off views (`make views`) | every view from the final database | built in 376 s by `make views` in the release's clone after its `make signoff`, and checked as `doc/integration.rst` lists | release 1.1, 478b1ec |
 
-Open: a clk_h reset during a pass can lose a capture armed right after it
-(review row R19); the interface states a host rule and the RTL is not
-changed. Each channel is placed as two loosely joined parts up to 169 um
+### Release 1.2 ECO, run eco1
+
+The ECO's own figures and its sign-off run in a working build, on release
+1.1's database (`runs/eco1.rst`). Figures against release 1.1's are in
+that record.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| `signoff run signoff/crepe_hse_eco.toml` | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: routing, drc, goals, record, all four listed in `signoff/pending` (1 h 20 min at `-j 8`) | eco1, 56bfb8c |
+| R19 case in `reset_alone` | fails on release 1.1, passes on release 1.2 | fails on release 1.1's RTL (`smp_ready` at edge 440), passes on release 1.2's RTL, and on its netlists in sign-off's gatesim (24 of 24) | eco-bench, ae59327; eco1, 56bfb8c |
+| mutants of the changed logic | all caught | 16 of 17 caught, the survivor proved equivalent by k-induction (`runs/eco-bench.rst`) | eco-bench, ae59327 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 6 removed gates listed under `except` | eco1, 56bfb8c |
+| cells added / removed / resized / moved | 13 / 6 / 0 / 0 | 13 / 6 / 0 / 0, met | eco1, 56bfb8c |
+| nets routed again | 44 | 83, missed: 33 more nets crossed a new cell and were routed again to clear a short | eco1, 56bfb8c |
+| equiv with the patched synthesis, rtl with the patched RTL | pass | pass (6 of 6, 7 of 7) | eco1, 56bfb8c |
+| setup WNS, func, SS / FF | 0 ps | +10.0 / +221.9 ps (release 1.1: +10.1 / +221.7) | eco1, 56bfb8c |
+| hold WNS, func and shift, SS / FF | 0 ps | +13.2 / +1.3 ps in both modes (release 1.1: +13.3 / +1.3) | eco1, 56bfb8c |
+| new paths through the ECO's cells, SS | met | setup +410.7 ps, hold +114.2 ps (flow extraction) | eco1, 56bfb8c |
+| DRC | no class beyond a stock block's | failed: 3 corner-to-corner markers on M2 and M3 in the windows drawn, and 37 spacing violations in the routing check, each between a net that the ECO routed again and a held neighbour | eco1, 56bfb8c |
+| LVS, IR drop, power grid | pass | pass (LVS 7 of 7, IR 2 of 2, grid 7 of 7) | eco1, 56bfb8c |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.8 / 334.7 ps (core / h / q), with sign-off's parasitics | eco1, 56bfb8c |
+| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.3 ps, FF 40.7 / 40.0 / 51.7 ps | eco1, 56bfb8c |
+| cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps; clk_core to clk_h has 1,329 register pairs against release 1.1's 1,327, two more, which the two new paths from `pass_active` account for (`runs/cross-ratio-eco1.txt`) | eco1, 56bfb8c |
+| SLVT share, utilization | at most 25% | 17.8%, 59.9% | eco1, 56bfb8c |
+| scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops | eco1, 56bfb8c |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | eco1, a4aa8ae |
+
+Open: release 1.2's clean-checkout `make signoff` and `signoff run
+--release` have not been run, so release 1.2 is not signed off. The ECO's
+routing breaks corner and end-of-line spacing in 37 places, because the
+router does not keep those rules against the nets that it holds as special
+wires. Routing the held neighbours of the new wires as regular nets in a
+second pass was tried and stopped with DRT-0218 on their restored guides
+(`runs/eco1.rst`).
+Review row R28 (an arm in the first cycle after BUSY falls from ABORT with a
+queued pass) has no run, and the ID register does not tell the releases
+apart (R33). Each channel is placed as two loosely joined parts up to 169 um
 apart (`doc/plan.rst`, section Placement); keeping them together was not
 tried. The forwarded clocks leave the block 52 to 58 ps after their
 domains' means at SS, because the ECO stage delays them for their shift
@@ -95,21 +142,26 @@ Python 3 with NumPy runs the reference model.
 | `make place` | synthesis and the flow through placement, into `build/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make eco`, `make final` | the flow to clock trees, to detailed routing, through the ECO stage, and to the GDS |
-| `make signoff` | the GDS, the whole `signoff run`, and the scan, reset and clock checks below; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make cts`, `make route`, `make eco`, `make final` | the flow to clock trees, to detailed routing, through the closure ECO stage, and to the GDS of release 1.1 |
+| `make eco-src`, `make eco-synth` | the patched copy of `rtl/` and `tb/` under `build/eco/src`, and its synthesis with the frozen settings |
+| `make eco-final`, `make eco-views` | release 1.1's database, its checksum, the ECO's steps and the GDS, and the hand-off views of the ECO's database in `build/eco/crepe_hse/views/` |
+| `make signoff` | release 1.2: the ECO's GDS and views, the whole `signoff run` of `signoff/crepe_hse_eco.toml`, and the scan, reset and clock checks below on the ECO's database; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make signoff-frozen` | the same for release 1.1 alone, with `signoff/crepe_hse.toml` |
 | `make scan-sim` | flushes a pattern through every scan chain of the final netlist |
 | `make reset-sim` | four-state reset simulation of the RTL and a netlist (`RESET_SIM_NETLIST`, default the synthesized one) |
 | `make targets` | insertion, skew, cross-ratio alignment, utilization and SLVT share at both corners |
 | `make worst-paths` | the five worst setup and hold paths of each mode at SS and FF from the sign-off run's reports (`make signoff` runs it last) |
 | `make views` | the hand-off views: GDS, abstract, netlist, SPEF and timing models of both corners, both SDCs and the cross-ratio report |
-| `make image` | draws `runs/layout.png` from a database (`IMAGE_DB`) |
+| `make image` | draws `runs/layout.png` from a database (`IMAGE_DB`), with the cells listed in `IMAGE_MARKED` drawn as squares |
 
 `make test` runs `scripts/ci.sh`: `signoff run signoff/crepe_hse.toml --only
-lock,design,bench,mutants,coverage`, the flow through placement (which stops
+lock,design,bench,mutants,coverage`, `make eco-src` (the patches must apply
+exactly) with `signoff run signoff/crepe_hse_eco.toml --only
+lock,design,bench`, the flow through placement (which stops
 on an unconstrained endpoint, an SDC name that matches nothing, an illegal
 macro or an unconnected supply pin), `signoff run --early` on the placed
-database, and the floorplan and scan check. It took about 25 minutes on 4
-cores in run ci-478b1ec.
+database, and the floorplan and scan check. It took 23 min 43 s on 4 cores
+in run ci-eco12 (commit ca1262a).
 Each flow stage is redone only when the content of its inputs changes.
 
 The clock report (`make targets`) is the project's own check of the targets
