@@ -9,7 +9,8 @@ sequence with its reset copies, R19 from a probe of requests that meet, and
 R20 to R25 from a review of the fourth clock tree design before it was built.
 R26 to R34 come from a review of the release 1.2 fix for R19 and of its ECO
 plan, made before either was built, from the requirements, the plan and the
-new interface text alone.
+new interface text alone. R35 was found while the bench cases for R27 and
+R28 were written.
 
 Each row gives the failing case, its severity, the fix that the specification
 now carries, and the bench run or flow run that covers it. Bench runs are
@@ -443,8 +444,10 @@ covered" or "Open" has no run that shows the fix.
      - medium
      - The row refers to the table of section Reset of the clk_q domain,
        with the clk_q edge that passes the arm.
-     - ``reset_alone``: one alignment of a q reset across the replay's end
-       (arm passed at edge 4,132). The other alignments are not run.
+     - ``reset_alone`` (bench patch 39bd87e): a q reset set on each clk_q
+       edge from five before to two after the passing edge, with five arms
+       delayed or passed, one lost and two captures cut, each as the table
+       gives (run eco-bench)
    * - R28
      - The claim that release 1.2 passes every other arm as release 1.1
        rests on BUSY staying 1 until every pass has ended, which no document
@@ -453,9 +456,11 @@ covered" or "Open" has no run that shows the fix.
      - The plan states the sequencer's drain rule: BUSY stays 1 until every
        requested pass has reported done, and after ABORT until
        ``pass_active`` reads 0.
-     - Not covered. The eleven other runs pass unchanged on release 1.2's
-       RTL, but no run arms the capture in the first cycle after BUSY falls
-       from ABORT with a queued pass or from a failure stop.
+     - ``failures`` (bench patch 39bd87e): ARM_CAPTURE in the first clk_h
+       cycle after BUSY falls from ABORT with a queued pass and from a
+       memory error with a pass in flight, each passed at once with the
+       snapshot checked (run eco-bench). A failure stop cannot meet a
+       queued pass, because only ABORT arrives while a pass is queued.
    * - R29
      - The plan set the frozen figures from the patched synthesis, which has
        no pins, placement or clock tree, so the check that no register is
@@ -506,3 +511,15 @@ covered" or "Open" has no run that shows the fix.
      - Each sentence was corrected in the interface.
      - text only; ``reset_alone`` compares the powers that a replayed pass
        dumps
+   * - R35
+     - The interface gave the drop of a queued pass by ABORT only by
+       implication, and gives no outcome for a write of FREQ_OFFSET,
+       CTRL.SYSTEM or THRESHOLD while BUSY. One of sign-off's mutants
+       (predictor group registers loaded every cycle) survives because of
+       the second gap.
+     - low
+     - The interface now states that ABORT drops a queued pass. The writes
+       while BUSY are not specified, in either release.
+     - Open for the writes while BUSY. The ABORT sentence is covered by
+       ``failures`` (bench patch 39bd87e), where ABORT with a queued pass
+       ends with PASS_COUNT 1 (run eco-bench).

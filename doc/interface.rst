@@ -317,7 +317,7 @@ runs the engine on the snapshot. PREDICT runs the predictor on the first group
 of the visibility list with the working fix and writes the channels' shadow
 registers and the geometry rows, without a pass. PASS runs one pass with the
 shadow registers as they stand. ABORT stops the engine after the pass in
-progress, with FAIL_CODE 7.
+progress, with FAIL_CODE 7, and a pass that is queued behind it never runs.
 
 START and PREDICT clear PASS_COUNT, ITERATIONS, SEARCH_RESULT, FAIL_CODE,
 CONVERGED and VERIFIED. FAIL_CODE and CONVERGED take their final values when
