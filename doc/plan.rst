@@ -1345,16 +1345,16 @@ checksum is compared with the release's first.
    on the new cells alone.
 #. The route step routes the touched nets in detail, with every other net
    held. The detailed router on the whole routed database stops with a
-   segmentation fault, so each held net is made a special net for the run,
-   with its signed-off wires copied as special wires, which the router
-   takes as fixed shapes and never routes. Afterwards the copies are
-   removed and the nets are made regular again with their own wires. A net
-   whose wire crosses a new cell on M1 or M2 is routed again as well,
-   because it was laid over fillers where the new cell's pins and their
-   access vias now lie. The touched nets include existing nets that gained
-   a load (``pass_active``, ``rst_h``, ``rst_q`` and the leaves of the
-   cones), and repair may not change their drivers, so their existing
-   paths are judged only by the sign-off run.
+   segmentation fault, so each held net takes its signed-off wire from
+   release 1.1's database and is marked dont_touch for the run. The router
+   keeps the wires of such a net, checks every rule against them, and
+   routes only the nets that have guides, so the held nets' guides are set
+   aside and put back afterwards. Special wires in place of the held nets
+   (run eco1) were only obstacles to the router, which then broke corner
+   spacing and end-of-line rules against them. The touched nets include
+   existing nets that gained a load (``pass_active``, ``rst_h``, ``rst_q``
+   and the leaves of the cones), and repair may not change their drivers,
+   so their existing paths are judged only by the sign-off run.
 #. The check step checks antennas, macros and supplies on the routed
    database and times it at SS with its own extraction.
 #. The frozen flow's finish stage fills the empty sites and writes the

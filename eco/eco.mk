@@ -110,9 +110,11 @@ $(ECO_DESIGN_DIR)/eco_2_shift.odb: $(ECO_SIGNATURES)/shift.sha
 	$(call ECO_STEP,shift)
 
 # Route the touched nets with every other net held
+# OpenROAD's -log keeps only the first line of a Python script's session, so
+# the step's output is copied to its log by tee.
 $(ECO_DESIGN_DIR)/eco_3_route.odb: $(ECO_SIGNATURES)/route.sha
-	DESIGN_DIR=$(ECO_DESIGN_DIR) ECO_START=$(FROZEN_DIR)/6_final.odb NUM_CORES=$(NUM_CORES) $(ECO_OPENROAD) -python \
-	  -log $(ECO_DESIGN_DIR)/logs/eco_route.log eco/route.py || { rm -f $@; exit 1; }
+	set -o pipefail; DESIGN_DIR=$(ECO_DESIGN_DIR) ECO_START=$(FROZEN_DIR)/6_final.odb NUM_CORES=$(NUM_CORES) \
+	  $(ECO_OPENROAD) -python eco/route.py 2>&1 | tee $(ECO_DESIGN_DIR)/logs/eco_route.log || { rm -f $@; exit 1; }
 
 $(ECO_DESIGN_DIR)/reports/eco_check.txt: $(ECO_SIGNATURES)/check.sha
 	$(call ECO_STEP,check)
