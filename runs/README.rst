@@ -280,6 +280,51 @@ measured. The records below the table give the cause and the fix.
      - router 0 violations (77 nets routed in 305 s, 6.1 GB); sign-off 37
        spacing violations and 3 DRC markers
      - 23,969 (13 cells added, 6 removed)
+   * - eco-bench2
+     - 39bd87e, working tree
+     - bench only: the R27 and R28 cases pass on release 1.2's RTL, each new
+       check fails once on a scratch mutation, and release 1.1's RTL still
+       fails ``reset_alone`` at R19 (``eco-bench.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - eco2
+     - route step of b0a1580 before its last change, working build of eco1
+     - ECO route with the held nets marked dont_touch; sign-off's routing
+       and DRC items passed, but 40 held clock nets lost their taper marks
+       (``eco2.rst``)
+     - +10.0 at SS (sign-off)
+     - 0
+     - +1.3 at FF (sign-off)
+     - 0
+     - router 0 violations (46 nets routed in 1,300 s, 25.3 GB); sign-off's
+       routing and DRC items pass
+     - 23,969
+   * - eco3
+     - b0a1580, working build of eco1
+     - ECO's GDS and views; ``make signoff`` SIGNOFF OPEN, 28 passed, open
+       goals (52 nets routed again against 44) and record; every own script
+       passed (``eco2.rst``)
+     - +10.0 at SS, +221.7 at FF (sign-off)
+     - 0
+     - func and shift +13.2 at SS and +1.3 at FF (sign-off)
+     - 0
+     - router 0 violations (46 nets routed in 1,219 s, 25.3 GB); sign-off's
+       routing and DRC pass
+     - 23,969 (13 cells added, 6 removed)
+   * - ci-b0a1580
+     - b0a1580, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 22 min 30 s on 7 cores,
+       the ECO configuration's lock, design and bench included
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of

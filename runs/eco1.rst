@@ -187,6 +187,7 @@ Open
 
 - The 37 spacing violations and the 3 DRC markers. The next attempt routes
   the held neighbours of the new wires as regular nets; its DRT-0218 on
-  their restored guides is not understood yet.
+  their restored guides is not understood yet. Runs eco2 and eco3 cleared
+  both by holding the other nets as routed dont_touch nets (``eco2.rst``).
 - The net target: 83 against 44.
 - Release 1.2's clean-checkout run with ``--record``.
