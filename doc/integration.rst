@@ -78,8 +78,8 @@ the ports changes, and the ID register reads the same in both releases.
      - 13 cells added and 6 removed in the host interface, for the next
        state of ``arm_pending`` and ``arm_capture``
    * - routing
-     - the 44 nets that the ECO touched are routed again, every other net
-       keeps its wires
+     - the 44 nets that the ECO touched are routed again, and two more whose
+       wires cross a new cell's pins; every other net keeps its wires
    * - views
      - ``make views`` writes release 1.2's views from the ECO's database
        into ``build/eco/crepe_hse/views/``
@@ -469,9 +469,10 @@ sizes below are those of release 1.1's views (``make views`` on the
 release's final database, 376 s), and the checks in the table were run on
 them. The model arcs further down were compared on release 1.0's views and
 not again. ``make eco-views`` writes release 1.2's views the same way into
-``build/eco/crepe_hse/views/``. In run eco1 the two timing models took 202 s, and the sizes
-are within 0.1% of release 1.1's (GDS 274.9 MB, netlist 64.9 MB, each SPEF
-271.6 MB). The checks of the table were not run on them.
+``build/eco/crepe_hse/views/``. In run eco3 the two timing models took
+168 s, the sizes are within 0.1% of release 1.1's (GDS 274.8 MB,
+netlist 64.9 MB, each SPEF 271.6 MB), and every check of the table gave
+the same result as on release 1.1's views.
 
 .. list-table::
    :header-rows: 1

@@ -1376,6 +1376,10 @@ expected at 106 ps of hold and 419 ps of setup slack through them on the
 global route), 6 removed (the old cones' gates that drive nothing else), none
 resized or moved, and 44 nets routed again (the new nets and every net that
 gained or lost a load). The scan shift simulation runs on the ECO's netlist
-with release 1.1's chain list, so a change of any chain fails it. Run eco1
-met the cell targets and missed the net target with 83 nets, because the
-route step also routes the nets that cross a new cell (``runs/eco1.rst``).
+with release 1.1's chain list, so a change of any chain fails it. The
+comparison also counts the 6 nets of the removed gates, which the estimate
+left out. Run eco1 met the cell targets and missed the net target with 83
+nets, because its route step also routed the 33 nets whose M2 wires cross a
+new cell (``runs/eco1.rst``). Run eco3 holds those nets and routes 46, the 44
+touched nets and two held nets that the router took to clear its last
+violation, so the comparison counts 52 (``runs/eco2.rst``).

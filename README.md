@@ -10,7 +10,7 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of release 1.2's final database, each channel in
+The picture shows the cells of release 1.2's final database (run eco3), each channel in
 its own colour, with the snapshot SRAMs along the north edge and the orbit
 and fix SRAMs in the south-west. The 13 cells that release 1.2's ECO added to
 the host interface are drawn as magenta squares of 3 um, enlarged so that
@@ -38,8 +38,9 @@ scripts are unchanged, the change is a patch in `eco/`, and `make signoff`
 rebuilds release 1.1's database, checks its checksum, runs the ECO and signs
 off the ECO's configuration `signoff/crepe_hse_eco.toml`. Release 1.2 is
 not signed off yet: its clean-checkout release run has not been made. The
-ECO's figures below come from run eco1, the ECO built and signed off in a
-working build on release 1.1's database (`runs/eco1.rst`).
+ECO's figures below come from run eco3, the ECO built and signed off in a
+working build on release 1.1's database (`runs/eco2.rst`), which gave
+`SIGNOFF OPEN crepe_hse_eco: 28 passed; open: goals, record`.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -84,43 +85,42 @@ placement or global routes, not extracted ones.
 | four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | release 1.1, 478b1ec |
 | hand-off views (`make views`) | every view from the final database | built in 376 s by `make views` in the release's clone after its `make signoff`, and checked as `doc/integration.rst` lists | release 1.1, 478b1ec |
 
-### Release 1.2 ECO, run eco1
+### Release 1.2 ECO, run eco3
 
 The ECO's own figures and its sign-off run in a working build, on release
-1.1's database (`runs/eco1.rst`). Figures against release 1.1's are in
-that record.
+1.1's database (`runs/eco2.rst`). Figures against release 1.1's and run
+eco1's are in that record.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| `signoff run signoff/crepe_hse_eco.toml` | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: routing, drc, goals, record, all four listed in `signoff/pending` (1 h 20 min at `-j 8`) | eco1, 56bfb8c |
-| R19 case in `reset_alone` | fails on release 1.1, passes on release 1.2 | fails on release 1.1's RTL (`smp_ready` at edge 440), passes on release 1.2's RTL, and on its netlists in sign-off's gatesim (24 of 24) | eco-bench, ae59327; eco1, 56bfb8c |
-| mutants of the changed logic | all caught | 16 of 17 caught, the survivor proved equivalent by k-induction (`runs/eco-bench.rst`) | eco-bench, ae59327 |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 6 removed gates listed under `except` | eco1, 56bfb8c |
-| cells added / removed / resized / moved | 13 / 6 / 0 / 0 | 13 / 6 / 0 / 0, met | eco1, 56bfb8c |
-| nets routed again | 44 | 83, missed: 33 more nets crossed a new cell and were routed again to clear a short | eco1, 56bfb8c |
-| equiv with the patched synthesis, rtl with the patched RTL | pass | pass (6 of 6, 7 of 7) | eco1, 56bfb8c |
-| setup WNS, func, SS / FF | 0 ps | +10.0 / +221.9 ps (release 1.1: +10.1 / +221.7) | eco1, 56bfb8c |
-| hold WNS, func and shift, SS / FF | 0 ps | +13.2 / +1.3 ps in both modes (release 1.1: +13.3 / +1.3) | eco1, 56bfb8c |
-| new paths through the ECO's cells, SS | met | setup +410.7 ps, hold +114.2 ps (flow extraction) | eco1, 56bfb8c |
-| DRC | no class beyond a stock block's | failed: 3 corner-to-corner markers on M2 and M3 in the windows drawn, and 37 spacing violations in the routing check, each between a net that the ECO routed again and a held neighbour | eco1, 56bfb8c |
-| LVS, IR drop, power grid | pass | pass (LVS 7 of 7, IR 2 of 2, grid 7 of 7) | eco1, 56bfb8c |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.8 / 334.7 ps (core / h / q), with sign-off's parasitics | eco1, 56bfb8c |
-| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.3 ps, FF 40.7 / 40.0 / 51.7 ps | eco1, 56bfb8c |
-| cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps; clk_core to clk_h has 1,329 register pairs against release 1.1's 1,327, two more, which the two new paths from `pass_active` account for (`runs/cross-ratio-eco1.txt`) | eco1, 56bfb8c |
-| SLVT share, utilization | at most 25% | 17.8%, 59.9% | eco1, 56bfb8c |
-| scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops | eco1, 56bfb8c |
-| four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | eco1, a4aa8ae |
+| `signoff run signoff/crepe_hse_eco.toml` | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: goals (nets routed again) and record, both listed in `signoff/pending` (1 h 05 min at `-j 8`) | eco3, b0a1580 |
+| R19 case in `reset_alone` | fails on release 1.1, passes on release 1.2 | fails on release 1.1's RTL (`smp_ready` at edge 440), passes on release 1.2's RTL, and on its netlists in sign-off's gatesim (24 of 24) | eco-bench, ae59327; eco3, b0a1580 |
+| R27 and R28 cases in `reset_alone` and `failures` | pass on release 1.2 | pass: q reset on each of eight clk_q edges around the passing edge, and an arm in the first cycle after BUSY falls from ABORT and from a memory error (`runs/eco-bench.rst`) | eco-bench2, 39bd87e; eco3, b0a1580 |
+| mutants of the changed logic | all caught | 16 of 17 caught, the survivor proved equivalent by k-induction (`runs/eco-bench.rst`); sign-off's draw 93.3% / 85.0% | eco-bench, ae59327; eco3, b0a1580 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 6 removed gates listed under `except` | eco3, b0a1580 |
+| cells added / removed / resized / moved | 13 / 6 / 0 / 0 | 13 / 6 / 0 / 0, met | eco3, b0a1580 |
+| nets routed again | 44 | 52, missed: the comparison also counts the 6 nets of the removed gates, and the router took 2 held nets whose wires cross a new cell's pins | eco3, b0a1580 |
+| equiv with the patched synthesis, rtl with the patched RTL | pass | pass (6 of 6, 7 of 7) | eco3, b0a1580 |
+| setup WNS, func, SS / TT / FF | 0 ps | +10.0 / +174.0 / +221.7 ps (release 1.1: +10.1 / +174.0 / +221.7) | eco3, b0a1580 |
+| hold WNS, func and shift, SS / TT / FF | 0 ps | +13.2 / +8.4 / +1.3 ps in both modes (release 1.1: +13.3 / +8.4 / +1.3) | eco3, b0a1580 |
+| new paths through the ECO's cells, SS | met | setup +399.1 ps, hold +112.6 ps (flow extraction) | eco3, b0a1580 |
+| router violations, DRC, LVS | 0, clean | 0 violations in sign-off's routing check, 0 DRC markers, LVS 7 of 7 | eco3, b0a1580 |
+| IR drop, power grid, power at TT | pass | 0.68% on VDD, grid 7 of 7, 41.93 mW, estimates (SRAM power) | eco3, b0a1580 |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), with sign-off's parasitics, as release 1.1 | eco3, b0a1580 |
+| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps, as release 1.1 | eco3, b0a1580 |
+| cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps; clk_core to clk_h has 1,329 register pairs against release 1.1's 1,327, two more, which the two new paths from `pass_active` account for (`runs/cross-ratio-eco3.txt`) | eco3, b0a1580 |
+| SLVT share, utilization | at most 25% | 17.8%, 59.9% | eco3, b0a1580 |
+| scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops | eco3, b0a1580 |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | eco3, b0a1580 |
+| hand-off views | every view from the ECO's database | built by `make eco-views`, and the checks of `doc/integration.rst` give release 1.1's results | eco3, b0a1580 |
 
-Open: release 1.2's clean-checkout `make signoff` and `signoff run
---release` have not been run, so release 1.2 is not signed off. The ECO's
-routing breaks corner and end-of-line spacing in 37 places, because the
-router does not keep those rules against the nets that it holds as special
-wires. Routing the held neighbours of the new wires as regular nets in a
-second pass was tried and stopped with DRT-0218 on their restored guides
-(`runs/eco1.rst`).
-Review row R28 (an arm in the first cycle after BUSY falls from ABORT with a
-queued pass) has no run, and the ID register does not tell the releases
-apart (R33). Each channel is placed as two loosely joined parts up to 169 um
+Open: release 1.2's clean-checkout `make signoff` with `--record` and
+`signoff run --release` have not been run, so release 1.2 is not signed
+off. The ECO routes 52 nets by sign-off's count against its target of 44.
+The ECO's route step peaks at 25.3 GB for 46 nets, because the router works
+over the whole block. Review row R33 (the ID register does not tell the
+releases apart) and the unspecified register writes while BUSY (R35) are
+open. Each channel is placed as two loosely joined parts up to 169 um
 apart (`doc/plan.rst`, section Placement); keeping them together was not
 tried. The forwarded clocks leave the block 52 to 58 ps after their
 domains' means at SS, because the ECO stage delays them for their shift
