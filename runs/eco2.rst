@@ -14,8 +14,8 @@ net, with its wire copied as special wires. The router takes special wires
 as obstacles, and its own check ended at 0 violations, but sign-off's
 routing check found 37 corner spacing and end-of-line violations, each
 between a routed net and a held one. A second pass that made the held
-neighbours of the new wires regular moved the violations outward (46, after
-the landing of eco1).
+neighbours of the new wires regular moved the violations outward (46, in a
+scratch run made after eco1's record).
 
 Scratch sessions on eco1's routed database showed how the router treats
 existing wires (none of their scripts is committed):
@@ -26,7 +26,8 @@ existing wires (none of their scripts is committed):
 - Without a single guide it stops (DRT-0626, guide loading failed).
 - Its single-step mode in the ripup-on-violation mode changed nothing,
   because it starts with no violation markers, and ``drt::check_drc`` found
-  170 markers in the ECO's region without passing them to it.
+  170 markers in the ECO's region (the 37 of sign-off among them) without
+  passing them to it.
 - With every net but the 77 routed ones marked dont_touch, without guides,
   and the 77 unwired with their guides, a normal ``detailed_route`` went
   from 459 violations after the first iteration to 11, 4 and 0 in 19.6 min
