@@ -325,6 +325,31 @@ measured. The records below the table give the cause and the fix.
      - not measured
      - not measured
      - not measured
+   * - ci-6ba161f
+     - 6ba161f, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 21 min 00 s, the ECO
+       configuration's lock, design and bench included
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - release 1.2
+     - 6ba161f, clean clone
+     - release 1.1's database rebuilt byte for byte, the ECO's GDS and
+       views byte for byte eco3's; ``make signoff SIGNOFF_ARGS=--record``
+       SIGNOFF FAIL, 28 passed, failed record (a pending row with nothing
+       to cover), open goals (52 nets routed again against 44); every own
+       script passed; 4 h 49 min, exit 2 (``release-1.2.rst``)
+     - +10.0 at SS, +221.7 at FF (sign-off)
+     - 0
+     - func and shift +13.2 at SS and +1.3 at FF (sign-off)
+     - 0
+     - router 0 violations (frozen flow 41.6 and 45.3 min, 25.2 GB; ECO
+       route step 46 nets in 1,460 s, 25.1 GB); sign-off's routing, DRC
+       and LVS pass
+     - 23,969 (13 cells added, 6 removed)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -382,3 +407,14 @@ Records
   1.1's and release 1.2's RTL, and the mutants of the changed logic
 - ``eco1.rst``: release 1.2's functional ECO on release 1.1's database, its
   routing with the other nets held, and its sign-off run
+- ``eco2.rst``: runs eco2 and eco3, the ECO's routing against held routed
+  nets, and eco3's sign-off run
+- ``cross-ratio-eco3.txt``, ``worst-paths-eco3.txt``: eco3's cross-ratio
+  report and worst paths
+- ``release-1.2.rst``: release 1.2's clean-checkout ``make signoff``, its
+  stage times, ECO figures against the targets and worst paths, against
+  release 1.1
+- ``cross-ratio-release-1.2.txt``: the cross-ratio alignment report of
+  release 1.2's final database at both corners, with sign-off's parasitics
+- ``worst-paths-release-1.2.txt``: the five worst setup and hold paths of
+  each mode at SS and FF from release 1.2's sign-off run

@@ -148,7 +148,8 @@ Open
 ----
 
 - The net target: 52 against 44, listed in ``signoff/pending``.
-- Release 1.2's clean-checkout run with ``--record`` and ``signoff run
-  --release``.
+- Release 1.2's clean-checkout run with ``--record`` was made afterwards
+  (``release-1.2.rst``) and gave eco3's databases again; ``signoff run
+  --release`` was not run.
 - The route step peaks at 25.3 GB for 46 nets, more than the frozen
   flow's first detailed routing of every net (23.9 GB).
