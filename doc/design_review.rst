@@ -353,7 +353,8 @@ covered" or "Open" has no run that shows the fix.
        on release 1.1's RTL (``smp_ready`` at edge 440) and passes on release
        1.2's (run eco-bench). In run eco1 sign-off's gatesim passed every
        run, ``reset_alone`` included, on the patched synthesis and on the
-       ECO's routed netlist (24 of 24)
+       ECO's routed netlist (24 of 24), and again in release 1.2's
+       clean-checkout run (6ba161f: bench 16 of 16, gatesim 24 of 24)
    * - R20
      - The plan gave no figure for the fourth tree design against the
        350 ps insertion target other than 388.9 ps on the global-route

@@ -64,6 +64,10 @@ ARM_CAPTURE until the core domain has replayed the cut pass, where release
 1.1 passed it at once and lost the capture words taken meanwhile (Crepe-HSE
 interface, section Reset of the clk_h domain). Nothing else that you see at
 the ports changes, and the ID register reads the same in both releases.
+Release 1.2 is not signed off: its clean-checkout run (6ba161f) passed every
+check that measures the design, but the ECO's target of nets routed again
+is missed (52 against 44) and its record check has still to pass in a whole
+run (``runs/release-1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -469,10 +473,12 @@ sizes below are those of release 1.1's views (``make views`` on the
 release's final database, 376 s), and the checks in the table were run on
 them. The model arcs further down were compared on release 1.0's views and
 not again. ``make eco-views`` writes release 1.2's views the same way into
-``build/eco/crepe_hse/views/``. In run eco3 the two timing models took
-168 s, the sizes are within 0.1% of release 1.1's (GDS 274.8 MB,
-netlist 64.9 MB, each SPEF 271.6 MB), and every check of the table gave
-the same result as on release 1.1's views.
+``build/eco/crepe_hse/views/``. In release 1.2's run (6ba161f) the two
+timing models took 185 s, and every view is byte for byte run eco3's
+except the dates, time stamps and paths that the writers record. The sizes
+are within 0.1% of release 1.1's (GDS 274.8 MB, netlist 64.9 MB, each SPEF
+271.6 MB), and every check of the table, run on eco3's views, gave the same
+result as on release 1.1's views.
 
 .. list-table::
    :header-rows: 1

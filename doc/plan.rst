@@ -1382,4 +1382,6 @@ left out. Run eco1 met the cell targets and missed the net target with 83
 nets, because its route step also routed the 33 nets whose M2 wires cross a
 new cell (``runs/eco1.rst``). Run eco3 holds those nets and routes 46, the 44
 touched nets and two held nets that the router took to clear its last
-violation, so the comparison counts 52 (``runs/eco2.rst``).
+violation, so the comparison counts 52 (``runs/eco2.rst``). Release 1.2's
+clean-checkout run made the same databases and counted 52 again
+(``runs/release-1.2.rst``).

@@ -10,11 +10,11 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of release 1.2's final database (run eco3), each channel in
-its own colour, with the snapshot SRAMs along the north edge and the orbit
-and fix SRAMs in the south-west. The 13 cells that release 1.2's ECO added to
-the host interface are drawn as magenta squares of 3 um, enlarged so that
-they can be seen at this scale.
+The picture shows the cells of release 1.2's final database (run release
+1.2, commit 6ba161f), each channel in its own colour, with the snapshot
+SRAMs along the north edge and the orbit and fix SRAMs in the south-west.
+The 13 cells that release 1.2's ECO added to the host interface are drawn as
+magenta squares of 3 um, enlarged so that they can be seen at this scale.
 
 The design is signed off at release 1.1, commit 478b1ec
 (`runs/release-1.1.rst`). One `make signoff` from a clean clone of that
@@ -36,11 +36,18 @@ interface now holds ARM_CAPTURE until the cut pass has been replayed
 (`doc/interface.rst`, section Reset of the clk_h domain). The frozen RTL and
 scripts are unchanged, the change is a patch in `eco/`, and `make signoff`
 rebuilds release 1.1's database, checks its checksum, runs the ECO and signs
-off the ECO's configuration `signoff/crepe_hse_eco.toml`. Release 1.2 is
-not signed off yet: its clean-checkout release run has not been made. The
-ECO's figures below come from run eco3, the ECO built and signed off in a
-working build on release 1.1's database (`runs/eco2.rst`), which gave
-`SIGNOFF OPEN crepe_hse_eco: 28 passed; open: goals, record`.
+off the ECO's configuration `signoff/crepe_hse_eco.toml`. **Release 1.2 is
+not signed off.** Its one `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of commit 6ba161f, with an empty build folder and 8 threads, took
+4 h 49 min and gave `SIGNOFF FAIL crepe_hse_eco: 28 passed; failed: record;
+open: goals` (`runs/release-1.2.rst`). Every check that measures the design
+passed, and every own script passed. `goals` is open because the ECO routed
+52 nets again against its target of 44. `record` failed because the commit
+carried a pending row for the record check, which a `--record` run leaves
+with nothing to cover; that row is now removed and the run's record row
+committed. Release 1.1's final database was rebuilt byte for byte, and the
+ECO's databases are byte for byte those of run eco3 (`runs/eco2.rst`).
+`signoff run --release` was not run on release 1.2.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -85,47 +92,51 @@ placement or global routes, not extracted ones.
 | four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | release 1.1, 478b1ec |
 | hand-off views (`make views`) | every view from the final database | built in 376 s by `make views` in the release's clone after its `make signoff`, and checked as `doc/integration.rst` lists | release 1.1, 478b1ec |
 
-### Release 1.2 ECO, run eco3
+### Release 1.2
 
-The ECO's own figures and its sign-off run in a working build, on release
-1.1's database (`runs/eco2.rst`). Figures against release 1.1's and run
-eco1's are in that record.
+The ECO's figures from release 1.2's clean-checkout run
+(`runs/release-1.2.rst`, with a table against release 1.1). Its databases
+are byte for byte those of run eco3, the same ECO in a working build
+(`runs/eco2.rst`), so every figure below is eco3's too.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| `signoff run signoff/crepe_hse_eco.toml` | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open: goals (nets routed again) and record, both listed in `signoff/pending` (1 h 05 min at `-j 8`) | eco3, b0a1580 |
-| R19 case in `reset_alone` | fails on release 1.1, passes on release 1.2 | fails on release 1.1's RTL (`smp_ready` at edge 440), passes on release 1.2's RTL, and on its netlists in sign-off's gatesim (24 of 24) | eco-bench, ae59327; eco3, b0a1580 |
-| R27 and R28 cases in `reset_alone` and `failures` | pass on release 1.2 | pass: q reset on each of eight clk_q edges around the passing edge, and an arm in the first cycle after BUSY falls from ABORT and from a memory error (`runs/eco-bench.rst`) | eco-bench2, 39bd87e; eco3, b0a1580 |
-| mutants of the changed logic | all caught | 16 of 17 caught, the survivor proved equivalent by k-induction (`runs/eco-bench.rst`); sign-off's draw 93.3% / 85.0% | eco-bench, ae59327; eco3, b0a1580 |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 6 removed gates listed under `except` | eco3, b0a1580 |
-| cells added / removed / resized / moved | 13 / 6 / 0 / 0 | 13 / 6 / 0 / 0, met | eco3, b0a1580 |
-| nets routed again | 44 | 52, missed: the comparison also counts the 6 nets of the removed gates, and the router took 2 held nets whose wires cross a new cell's pins | eco3, b0a1580 |
-| equiv with the patched synthesis, rtl with the patched RTL | pass | pass (6 of 6, 7 of 7) | eco3, b0a1580 |
-| setup WNS, func, SS / TT / FF | 0 ps | +10.0 / +174.0 / +221.7 ps (release 1.1: +10.1 / +174.0 / +221.7) | eco3, b0a1580 |
-| hold WNS, func and shift, SS / TT / FF | 0 ps | +13.2 / +8.4 / +1.3 ps in both modes (release 1.1: +13.3 / +8.4 / +1.3) | eco3, b0a1580 |
-| new paths through the ECO's cells, SS | met | setup +399.1 ps, hold +112.6 ps (flow extraction) | eco3, b0a1580 |
-| router violations, DRC, LVS | 0, clean | 0 violations in sign-off's routing check, 0 DRC markers, LVS 7 of 7 | eco3, b0a1580 |
-| IR drop, power grid, power at TT | pass | 0.68% on VDD, grid 7 of 7, 41.93 mW, estimates (SRAM power) | eco3, b0a1580 |
-| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), with sign-off's parasitics, as release 1.1 | eco3, b0a1580 |
-| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps, as release 1.1 | eco3, b0a1580 |
-| cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps; clk_core to clk_h has 1,329 register pairs against release 1.1's 1,327, two more, which the two new paths from `pass_active` account for (`runs/cross-ratio-eco3.txt`) | eco3, b0a1580 |
-| SLVT share, utilization | at most 25% | 17.8%, 59.9% | eco3, b0a1580 |
-| scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops | eco3, b0a1580 |
-| four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | eco3, b0a1580 |
-| hand-off views | every view from the ECO's database | built by `make eco-views`, and the checks of `doc/integration.rst` give release 1.1's results | eco3, b0a1580 |
+| whole `make signoff` from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: record (a pending row with nothing to cover, now removed); open: goals (nets routed again, in `signoff/pending`); every own script passed; 4 h 49 min at 8 threads, exit 2 | release 1.2, 6ba161f |
+| `signoff run --release` on release 1.2 | SIGNOFF PASS | not run: `goals` is open | release 1.2, 6ba161f |
+| R19 case in `reset_alone` | fails on release 1.1, passes on release 1.2 | fails on release 1.1's RTL (`smp_ready` at edge 440), passes on release 1.2's RTL, and on its netlists in sign-off's gatesim (24 of 24) | eco-bench, ae59327; release 1.2, 6ba161f |
+| R27 and R28 cases in `reset_alone` and `failures` | pass on release 1.2 | pass: q reset on each of eight clk_q edges around the passing edge, and an arm in the first cycle after BUSY falls from ABORT and from a memory error (`runs/eco-bench.rst`) | eco-bench2, 39bd87e; release 1.2, 6ba161f |
+| mutants of the changed logic | all caught | 16 of 17 caught, the survivor proved equivalent by k-induction (`runs/eco-bench.rst`); sign-off's draw 93.3% / 85.0% | eco-bench, ae59327; release 1.2, 6ba161f |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 6 removed gates listed under `except` | release 1.2, 6ba161f |
+| cells added / removed / resized / moved | 13 / 6 / 0 / 0 | 13 / 6 / 0 / 0, met | release 1.2, 6ba161f |
+| nets routed again | 44 | 52, missed: the comparison also counts the 6 nets of the removed gates, and the router took 2 held nets whose wires cross a new cell's pins | release 1.2, 6ba161f |
+| equiv with the patched synthesis, rtl with the patched RTL | pass | pass (6 of 6, 7 of 7) | release 1.2, 6ba161f |
+| setup WNS, func, SS / TT / FF | 0 ps | +10.0 / +174.0 / +221.7 ps (release 1.1: +10.1 / +174.0 / +221.7) | release 1.2, 6ba161f |
+| hold WNS, func and shift, SS / TT / FF | 0 ps | +13.2 / +8.4 / +1.3 ps in both modes (release 1.1: +13.3 / +8.4 / +1.3) | release 1.2, 6ba161f |
+| new paths through the ECO's cells, SS | met | setup +399.1 ps, hold +112.6 ps (flow extraction) | release 1.2, 6ba161f |
+| router violations, DRC, LVS | 0, clean | 0 violations in sign-off's routing check, 0 DRC markers, LVS 7 of 7 | release 1.2, 6ba161f |
+| IR drop, power grid, power at TT | pass | 0.68% on VDD, grid 7 of 7, 41.93 mW, estimates (SRAM power) | release 1.2, 6ba161f |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), with sign-off's parasitics, as release 1.1 | release 1.2, 6ba161f |
+| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps, as release 1.1 | release 1.2, 6ba161f |
+| cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps; clk_core to clk_h has 1,329 register pairs against release 1.1's 1,327, two more, which the two new paths from `pass_active` account for (`runs/cross-ratio-release-1.2.txt`) | release 1.2, 6ba161f |
+| SLVT share, utilization | at most 25% | 17.8%, 59.9% | release 1.2, 6ba161f |
+| scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops | release 1.2, 6ba161f |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | release 1.2, 6ba161f |
+| ECO route step, 8 threads | fits the machine | 46 nets routed in 1,460 s, peak 25.1 GB (the router works over the whole block) | release 1.2, 6ba161f |
+| hand-off views | every view from the ECO's database | built by `make eco-views`, byte for byte eco3's views except dates, time stamps and paths; the checks of `doc/integration.rst`, run on eco3's views, give release 1.1's results | release 1.2, 6ba161f; eco3, b0a1580 |
 
-Open: release 1.2's clean-checkout `make signoff` with `--record` and
-`signoff run --release` have not been run, so release 1.2 is not signed
-off. The ECO routes 52 nets by sign-off's count against its target of 44.
-The ECO's route step peaks at 25.3 GB for 46 nets, because the router works
-over the whole block. Review row R33 (the ID register does not tell the
-releases apart) and the unspecified register writes while BUSY (R35) are
-open. Each channel is placed as two loosely joined parts up to 169 um
-apart (`doc/plan.rst`, section Placement); keeping them together was not
-tried. The forwarded clocks leave the block 52 to 58 ps after their
-domains' means at SS, because the ECO stage delays them for their shift
-output hold. The repository keeps no tags, so the passes and releases are
-marked by this table and their records.
+Open: release 1.2 is not signed off. Its net target is missed (52 nets
+routed again against 44), and its record check is still to pass in a whole
+run, which compares the figures with the record row that the release run
+wrote. The ECO's route step peaks at 25.1 GB for 46 nets, because the
+router works over the whole block. Review row R33 (the ID register does not
+tell the releases apart) and the unspecified register writes while BUSY
+(R35) are open, and the bound of R32 is derived, not run. Each channel is
+placed as two loosely joined parts up to 169 um apart (`doc/plan.rst`,
+section Placement); keeping them together was not tried. The forwarded
+clocks leave the block 52 to 58 ps after their domains' means at SS,
+because the ECO stage delays them for their shift output hold. The
+repository keeps no tags, so the passes and releases are marked by this
+table and their records.
 
 ## Using the repository
 
