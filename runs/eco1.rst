@@ -6,7 +6,8 @@ Run eco1 built release 1.2's ECO on release 1.1's final database (checksum
 478b1ec) with ``make eco-views`` at 8 threads, and signed it off with
 ``signoff run signoff/crepe_hse_eco.toml`` in the same build. The working
 build reused release 1.1's build folder, so the frozen flow was not run
-again here. The clean-checkout release run of release 1.2 has not been made.
+again here. Release 1.2's clean-checkout run is recorded in
+``release-1.2.rst``.
 
 Cones
 -----
