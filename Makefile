@@ -89,7 +89,7 @@ define run_signoff
 	exit $$status
 endef
 
-# Release 1.2: release 1.1's database with the functional ECO
+# Release 1.3: release 1.1's database with the functional ECO of both patches
 # No register is added, so the ECO's netlist keeps release 1.1's chains.
 .PHONY: signoff-frozen
 signoff: private DESIGN_DIR = $(ECO_DESIGN_DIR)

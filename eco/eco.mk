@@ -1,10 +1,10 @@
-# Release 1.2 functional ECO
+# Functional ECO of releases 1.2 and 1.3
 
 ECO_DIR        = $(abspath $(BUILD_DIR))/eco
 ECO_SRC        = $(ECO_DIR)/src
 ECO_DESIGN_DIR = $(ECO_DIR)/crepe_hse
 ECO_SIGNATURES = $(ECO_DESIGN_DIR)/signatures
-ECO_PATCHES    = eco/rtl.patch eco/tb.patch
+ECO_PATCHES    = eco/rtl.patch eco/rtl-1.3.patch eco/tb.patch
 ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_OPENROAD   = $(call timed_as,$(notdir $@)) openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
