@@ -236,8 +236,9 @@ proc arrival_stats {pins} {
 }
 
 # Check insertion delay and skew of each clock
-# Insertion is judged on the largest arrival at the slow corner, registers and
-# SRAMs together. Skew is the spread over the registers at each corner.
+# Insertion is judged on the largest arrival at the slow corner, and skew on
+# the spread at each corner, both over every clock sink, registers and SRAMs
+# together.
 foreach clock $clocks {
   set registers [dict get $sinks "$clock register"]
   set srams [dict get $sinks "$clock sram"]
@@ -250,7 +251,7 @@ foreach clock $clocks {
     lassign $register_stats mean least most
     figure insertion_mean_${clock}_${corner}_ps [format %.1f $mean]
     figure insertion_max_${clock}_${corner}_ps [format %.1f $most]
-    figure skew_${clock}_${corner}_ps [format %.1f [expr {$most - $least}]]
+    figure skew_registers_${clock}_${corner}_ps [format %.1f [expr {$most - $least}]]
     lappend largest $most
   }
   if {[llength $sram_stats]} {
@@ -272,10 +273,11 @@ foreach clock $clocks {
   } else {
     puts [format "note  insertion:%s: max %.1f ps at the fast corner, judged at the slow corner only" $clock $most]
   }
-  lassign $register_stats mean least most
+  lassign [arrival_stats [concat $registers $srams]] mean least most
+  figure skew_${clock}_${corner}_ps [format %.1f [expr {$most - $least}]]
   check skew:$clock [expr {$most - $least <= $skew_limit}] \
-    [format "%.1f ps over %d registers at the %s corner (%.1f to %.1f ps), limit %s ps" \
-      [expr {$most - $least}] [llength $registers] $corner $least $most $skew_limit]
+    [format "%.1f ps over %d registers and %d SRAMs at the %s corner (%.1f to %.1f ps), limit %s ps" \
+      [expr {$most - $least}] [llength $registers] [llength $srams] $corner $least $most $skew_limit]
 }
 
 # Find the register pairs that cross a ratio
