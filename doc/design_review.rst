@@ -10,7 +10,9 @@ R20 to R25 from a review of the fourth clock tree design before it was built.
 R26 to R34 come from a review of the release 1.2 fix for R19 and of its ECO
 plan, made before either was built, from the requirements, the plan and the
 new interface text alone. R35 was found while the bench cases for R27 and
-R28 were written.
+R28 were written. R36 to R38 and R40 come from probes of release 1.2 with
+resets and ABORT near the end of an operation and of its clock report, and
+R39 was found while the interface text for ABORT was corrected.
 
 Each row gives the failing case, its severity, the fix that the specification
 now carries, and the bench run or flow run that covers it. Bench runs are
@@ -514,13 +516,61 @@ covered" or "Open" has no run that shows the fix.
        dumps
    * - R35
      - The interface gave the drop of a queued pass by ABORT only by
-       implication, and gives no outcome for a write of FREQ_OFFSET,
-       CTRL.SYSTEM or THRESHOLD while BUSY. One of sign-off's mutants
+       implication, and no outcome for a write of FREQ_OFFSET, CTRL.SYSTEM
+       or THRESHOLD while BUSY. One of sign-off's mutants
        (predictor group registers loaded every cycle) survives because of
        the second gap.
      - low
-     - The interface now states that ABORT drops a queued pass. The writes
-       while BUSY are not specified, in either release.
-     - Open for the writes while BUSY. The ABORT sentence is covered by
-       ``failures`` (bench patch 39bd87e), where ABORT with a queued pass
-       ends with PASS_COUNT 1 (run eco-bench).
+     - The interface states that ABORT drops a queued pass, and that a write
+       of CTRL, THRESHOLD, LIMITS, FREQ_OFFSET or SEARCH_WINDOW while BUSY
+       is taken at once, each step of the running operation using the old or
+       the new value. You write these registers only while BUSY is 0.
+     - Not covered for the writes while BUSY, which no bench case makes. The
+       ABORT sentence is covered by ``failures`` (bench patch 39bd87e),
+       where ABORT with a queued pass ends with PASS_COUNT 1 (run
+       eco-bench).
+   * - R36
+     - A clk_q reset during START's finish, which copies working words 4 to
+       7 to result words 8 to 11 one at a time, ended the run with FAIL_CODE
+       5 after one to four result words had been replaced (38 of 64 reset
+       times in the last 120 ``clk_in`` cycles).
+     - high
+     - The finish sends an access that is answered with an error again, so
+       a clk_q reset only delays it and START ends with all four words
+       written. Every other operation still ends with FAIL_CODE 5.
+     - ``reset_alone`` (bench patch of release 1.3), 32 reset times, run
+       eco4
+   * - R37
+     - ABORT in the last 104 ``clk_in`` cycles of a converging START, after
+       the last solve had converged, ended with FAIL_CODE 7 and the result
+       rows written.
+     - high
+     - The sequencer ignores ABORT once the outcome is settled, from the
+       cycle in which the last solve converges or PREDICT's predictor ends
+       without an error until BUSY falls.
+     - ``failures`` (bench patch of release 1.3), 35 ABORT times, run eco4
+   * - R38
+     - An ARM_CAPTURE whose passing clk_q edge was the one on which the
+       clk_q domain entered reset was lost with no interrupt, and a capture
+       cut on the edge that took its arm raised no ERROR while CAPTURE_ERROR
+       was still 1 from an earlier cut capture.
+     - high
+     - The host interface keeps the arm until the ingest takes it, and
+       clears its copy of CAPTURE_ERROR on that edge, so every accepted arm
+       ends with CAPTURE or ERROR.
+     - ``reset_crossing`` (bench patch of release 1.3), 48 reset times, run
+       eco4
+   * - R39
+     - ABORT taken on the clk_h edge on which a PASS command's pass ended
+       lowered BUSY while the sequencer went on to drain, and a command
+       accepted in the next 20 clk_h cycles was lost.
+     - medium
+     - That ABORT is ignored, and the command ends with PASS alone.
+     - ``failures`` (bench patch of release 1.3), 15 ABORT times, run eco4
+   * - R40
+     - The clock report measured skew over register clock pins alone, so an
+       SRAM clocked early or late could not fail the skew target.
+     - medium
+     - The skew figure and check take every clock sink of a domain,
+       registers and SRAM clock pins, at both corners.
+     - clock report of run eco4

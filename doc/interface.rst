@@ -141,11 +141,13 @@ AXI4-Lite slave
 The AXI slave accepts one write and one read at a time. A write completes
 when both the address and the data have been accepted. Reads and writes are
 independent. ``s_axi_wstrb`` is honoured on RW registers, byte by byte.
-Address bits 1:0 are ignored. Every response is OKAY (0), except an access to
-an unmapped address or a write to a read-only register, which returns SLVERR
-(2) and changes nothing. Unmapped are all addresses that the register table
-does not list, among them channel words 6 and 7 and every channel index from
-``NUM_CHANNELS`` on. Reads of CMD and MEM_CMD return 0 with OKAY.
+CMD, MEM_CMD and IRQ_STATUS act only when ``s_axi_wstrb[0]`` is 1, and only on
+their named bits. Address bits 1:0 are ignored. Every response is OKAY (0),
+except an access to an unmapped address or a write to a read-only register,
+which returns SLVERR (2) and changes nothing. Unmapped are all addresses that
+the register table does not list, among them channel words 6 and 7 and every
+channel index from ``NUM_CHANNELS`` on. Reads of CMD and MEM_CMD return 0
+with OKAY.
 
 Sample ingest
 -------------
@@ -177,7 +179,8 @@ the sign in the upper bit.
 Registers
 ---------
 
-Addresses are byte addresses. All registers are 32 bits wide.
+Addresses are byte addresses. All registers are 32 bits wide. Bits that the
+tables do not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +216,9 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - RO
      - 0
      - bit 0 BUSY, bit 1 CAPTURING, bit 2 SNAPSHOT_VALID, bit 3 CONVERGED,
-       bits 7:4 FAIL_CODE, bits 15:8 ITERATIONS, bits 23:16 VERIFIED,
-       bit 24 CAPTURE_ERROR, bit 25 CMD_ERROR
+       bits 7:4 FAIL_CODE, bits 15:8 ITERATIONS (solves of the run, a
+       failing one included), bits 23:16 VERIFIED, bit 24 CAPTURE_ERROR,
+       bit 25 CMD_ERROR
    * - 0x014
      - IRQ_STATUS
      - RW1C
@@ -234,8 +238,8 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - LIMITS
      - RW
      - 0x00000408
-     - bits 3:0 MAX_ITER, bits 12:8 SEARCH_MIN (channels needed to accept a
-       search offset), bits 31:16 CONV_LIMIT (metres)
+     - bits 3:0 MAX_ITER (0 acts as 1), bits 12:8 SEARCH_MIN (channels
+       needed to accept a search offset), bits 31:16 CONV_LIMIT (metres)
    * - 0x024
      - FREQ_OFFSET
      - RW
@@ -246,23 +250,26 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - SEARCH_WINDOW
      - RW
      - 0
-     - number of offsets to try, 0 meaning the whole code (293 GPS, 585
-       BeiDou)
+     - bits 15:0, number of search offsets to try, 0 meaning the whole code
+       (293 GPS, 585 BeiDou)
    * - 0x02C
      - PASS_COUNT
      - RO
      - 0
-     - passes completed since START
+     - passes completed, PASS commands included, since the last START or
+       PREDICT
    * - 0x030
      - SEARCH_RESULT
      - RO
      - 0
-     - offset index at which the search succeeded
+     - offset index *i* at which the search succeeded
    * - 0x034
      - CAPTURE_COUNT
      - RO
      - 0
-     - words taken by the current or last capture
+     - words taken by the current or last capture, cleared when the ingest
+       takes an arm and by a reset of the clk_q domain or the block, but not
+       by a reset of the clk_h domain alone
    * - 0x040
      - MEM_ADDR
      - RW
@@ -309,20 +316,48 @@ Addresses are byte addresses. All registers are 32 bits wide.
      - 0
      - tap power m of channel c's last finished or replayed pass
 
+Offset index *i* moves every predicted code phase by 7 *i* half chips
+(3.5 *i* chips), modulo the code, and the search tries *i* = 0, 1, 2 and so
+on. A SEARCH_WINDOW above 293 (GPS) or 585 (BeiDou) goes on past the end of
+the code, and the further offsets fall between those already tried.
+
 Commands
 ~~~~~~~~
 
 ARM_CAPTURE starts a capture of 1,024 words and clears SNAPSHOT_VALID. START
 runs the engine on the snapshot. PREDICT runs the predictor on the first group
 of the visibility list with the working fix and writes the channels' shadow
-registers and the geometry rows, without a pass. PASS runs one pass with the
-shadow registers as they stand. ABORT stops the engine after the pass in
+registers and the geometry rows, without a pass. PREDICT, like START, first
+copies fix words 0 to 3 to the working words 4 to 7. PASS runs one pass with
+the shadow registers as they stand. ABORT stops the engine after the pass in
 progress, with FAIL_CODE 7, and a pass that is queued behind it never runs.
 
 START and PREDICT clear PASS_COUNT, ITERATIONS, SEARCH_RESULT, FAIL_CODE,
 CONVERGED and VERIFIED. FAIL_CODE and CONVERGED take their final values when
-BUSY falls, in the cycle in which IRQ_STATUS.DONE is set. A PASS command sets
-IRQ_STATUS.PASS and not DONE. VERIFIED saturates at 31.
+BUSY falls, and IRQ_STATUS.DONE is set one clk_h cycle later. A PASS command
+sets IRQ_STATUS.PASS and not DONE. VERIFIED saturates at 31.
+
+When bits 7:0 of fix word 3 are 0, START and PREDICT end after the copy with
+FAIL_CODE 2, without a pass. START then ends with ITERATIONS 0, and PREDICT
+writes no shadow word and no geometry row, so the shadow words keep their
+values.
+
+The sequencer takes a command on the second clk_h edge after the later of the
+AW and W handshakes of its write. It ignores ABORT once the outcome is
+settled, which is from the edge on which a solve of START converges, or on
+which PREDICT's predictor ends without an error, until BUSY falls, and on the
+edge on which the pass of a PASS command ends. START then ends with FAIL_CODE
+0, CONVERGED 1 and the result rows written, PREDICT with FAIL_CODE 0, and
+PASS with IRQ_STATUS.PASS alone. After START, PREDICT or an ABORT, the sequencer reports the
+outcome on four clk_h edges, the last of which lowers BUSY, and it ignores
+ABORT on these edges as well. An ignored ABORT is answered OKAY and does not
+set CMD_ERROR. Any other ABORT while BUSY is 1 takes effect.
+
+ABORT during a PASS command sets DONE as well as PASS, because the command's
+pass runs to its end. An ABORT that the sequencer takes on the edge on which
+the pass ends is ignored, as given above. An ABORT that it takes within four
+clk_h edges after it takes PASS comes before it requests the pass, so that
+pass never runs, PASS_COUNT does not advance and only DONE is set.
 
 A command that cannot be taken sets CMD_ERROR and IRQ_STATUS.ERROR and does
 nothing else. The table gives when each write is refused.
@@ -349,25 +384,27 @@ PASS is refused while CAPTURING because ARM_CAPTURE clears SNAPSHOT_VALID.
 PREDICT is taken while CAPTURING, because it uses neither the ingest nor the
 snapshot, and both run to their ends. A capture and a pass therefore meet on
 the snapshot only after a reset of the clk_h domain, and only in release 1.1
-(section Resets). A CMD write with no bit set, and ABORT while idle, do nothing. CMD_ERROR tells
-whether the last CMD write with a bit set, or the last channel shadow write,
-was refused. IRQ_STATUS.ERROR is also set when CAPTURE_ERROR rises.
+(section Resets). A CMD write with no bit set, and ABORT while idle, do
+nothing. CMD_ERROR tells whether the last CMD write with a bit set, or the
+last channel shadow write, was refused. IRQ_STATUS.ERROR is also set when
+CAPTURE_ERROR rises.
 
 STATUS.CAPTURING is 1 from an accepted ARM_CAPTURE until the capture ends, or
-until a reset of the clk_q domain cuts it short or loses its arm. In release
-1.2 a reset of the clk_h domain also loses an arm that is held (section
-Resets).
+until a reset of the clk_q domain or the block cuts it short. A reset of the
+clk_h domain or the block clears an arm that the ingest has not yet taken,
+with the other registers, and CAPTURING then returns to 0 (section Resets).
 
 Memory window and channel window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The write response to MEM_CMD comes when the memory operation has finished, so
 MEM_RDATA_LO and MEM_RDATA_HI hold the word once the MEM_CMD write has been
-answered. MEM_CMD with both bits set writes. MEM_ADDR increments when the
-request is sent. An address above 1,151 is answered with MEM_STATUS.ERROR set
-and, for a read, zero data. MEM_STATUS.ERROR is the error flag of the last
-operation, also set when the clk_q domain was reset during it. A request waits
-while the clk_q domain is in reset.
+answered. MEM_CMD with both bits set writes, and with neither bit set does
+nothing. MEM_ADDR increments when the request is sent, and wraps from 2,047
+to 0. An address above 1,151 is answered with MEM_STATUS.ERROR set and, for a
+read, zero data. MEM_STATUS.ERROR is the error flag of the last operation,
+also set when the clk_q domain was reset during it. A request waits while the
+clk_q domain is in reset.
 
 The write response to a channel shadow word comes when the word has been sent
 to pass control. A read of a channel word is answered when pass control
@@ -387,18 +424,23 @@ Outcome codes
    * - 1
      - search window exhausted
    * - 2
-     - fewer than five verified satellites in an iteration
+     - fewer than five verified satellites in an iteration, or none visible
    * - 3
      - pivot below the minimum (singular normal equations)
    * - 4
      - no convergence within MAX_ITER iterations
    * - 5
-     - memory error (orbit memory reset during an access)
+     - memory error (a reset of the clk_q domain during a memory access of
+       the predictor or the solver, before the copy to the result rows)
    * - 7
      - aborted
 
 On any failure the engine leaves the input fix rows untouched, writes nothing
-to the result rows, goes idle and sets IRQ_STATUS.DONE.
+to the result rows, goes idle and sets IRQ_STATUS.DONE. A reset of the clk_q
+domain during the copy to the result rows only delays the copy, and START
+then ends with FAIL_CODE 0, CONVERGED 1 and all four result words written. A
+reset of the clk_h domain or the block during START leaves each result word
+with its old or its new value.
 
 Fix memory
 ~~~~~~~~~~
@@ -415,7 +457,8 @@ Fix memory
    * - 2
      - input fix, receiver time of the first sample, units of 2^-16 s
    * - 3
-     - bits 7:0 number of visible satellites
+     - bits 7:0 number of visible satellites, at most 96 (a larger count is
+       taken as 96)
    * - 4 to 7
      - working fix, as words 0 to 3
    * - 8 to 11
@@ -423,7 +466,9 @@ Fix memory
    * - 16 to 27
      - visibility list, slot numbers as bytes, first in bits 7:0 of word 16
    * - 32 to 127
-     - geometry rows, written by the predictor
+     - geometry rows, written by the predictor in two buffers of 48 words
+       (group *g* of an iteration, counted from 0, uses buffer *g* mod 2, and
+       a search group and PREDICT use buffer 0)
 
 Interrupt
 ~~~~~~~~~
@@ -437,9 +482,10 @@ Resets
 
 ``s_axi_awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and
 ``irq`` are 0 from the assertion of ``rst_h_n`` or ``rst_core_n`` until the
-first clk_h edge after the clk_h domain is released. ``smp_ready`` is 0 from
-the assertion of ``rst_q_n`` or ``rst_core_n`` on. A transfer that was in
-flight when the reset came is lost.
+clk_h edge on which the clk_h domain leaves reset, so a transfer can complete
+on the next clk_h edge. ``smp_ready`` is 0 from the assertion of ``rst_q_n``
+or ``rst_core_n`` on. A transfer that was in flight when the reset came is
+lost.
 
 A clk_h or clk_q domain is in reset from the first edge of its own clock after
 its port or ``rst_core_n`` falls until the third edge of its own clock after
@@ -477,52 +523,40 @@ repeated.
 A reset of the clk_h domain alone during a pass stops its report, but the
 core domain replays the pass to its end, up to 4,096 core cycles after the
 reset, and the channels then dump its tap powers. The snapshot stores no
-sample word while the replay runs. The two releases differ in what this does
-to a capture.
+sample word while the replay runs, so an ARM_CAPTURE that is taken meanwhile
+is held until the replay has ended. CAPTURING is 1 and ``smp_ready`` is 0
+while the arm is held, and every word of the capture is stored.
 
-.. list-table::
-   :header-rows: 1
+Release 1.1 passes such an arm to the ingest at once. A sample word that the
+ingest takes before the replay ends is then counted but not stored, and the
+capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost words on
+release 1.1, you must wait 2,048 clk_h cycles after ``rst_h_n`` rises before
+ARM_CAPTURE. The ID register reads the same in every release, so software
+that must also run on release 1.1 keeps this wait.
 
-   * - Release
-     - ARM_CAPTURE while the replay runs
-   * - 1.1
-     - Taken and passed to the ingest at once. A sample word that the ingest
-       takes before the replay ends is counted but not stored, and the
-       capture still sets SNAPSHOT_VALID. To avoid a snapshot with lost
-       words, you must wait 2,048 clk_h cycles after ``rst_h_n`` rises before
-       ARM_CAPTURE.
-   * - 1.2
-     - Taken and held until the replay has ended. CAPTURING is 1 and
-       ``smp_ready`` is 0 meanwhile. Every word of the capture is stored, and
-       no wait is needed.
-
-The ID register reads the same in both releases, so software that must run
-on either keeps the wait of release 1.1.
-
-In release 1.2 the host interface reads the pass active level of the core
-domain. It is 1 while a pass is queued, starting or replaying, and while a
-finished replay still awaits the dumps of a pass that was not cut. It
-changes only at clk_h edges. The replay's last cycle is its 4,096th core
-cycle, in which the replay address is 4,095, and pass active falls at the
-first clk_h edge that ends a later core cycle. An arm accepted while pass
-active is 1 is held, and passed to the ingest on the first clk_q edge after
-the clk_h edge on which pass active falls at which the clk_q domain is not
-in reset. In every other case pass active is 0 when ARM_CAPTURE is taken,
-because a pass keeps BUSY at 1 until it has ended, so release 1.2 passes
-such an arm exactly as release 1.1 does.
+The host interface reads the pass active level of the core domain. It is 1
+while a pass is queued, starting or replaying, and while a finished replay
+still awaits the dumps of a pass that was not cut. It changes only at clk_h
+edges. The replay's last cycle is its 4,096th core cycle, in which the replay
+address is 4,095, and pass active falls at the first clk_h edge that ends a
+later core cycle. An arm accepted while pass active is 1 is held, and passed
+to the ingest on the first clk_q edge after the clk_h edge on which pass
+active falls at which the clk_q domain is not in reset. In every other case
+pass active is 0 when ARM_CAPTURE is taken, because a pass keeps BUSY at 1
+until it has ended, so the hold never delays such an arm.
 
 The snapshot stores no sample word in a core cycle in which the replay
 issues an address, which is every replay cycle but the last. A held arm is
 passed 3 to 6 ``clk_in`` cycles after the end of the replay's last cycle,
 and with the core clock running no later than the 4,105th ``clk_in`` edge
 after ``rst_h_n`` fell. ``smp_ready`` rises one clk_q cycle after the arm is
-passed. The table gives release 1.2's outcome where an arm meets the replay.
+passed. The table gives the outcome where an arm meets the replay.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Outcome in release 1.2
+     - Outcome
    * - the write response of ARM_CAPTURE comes before the end of the
        replay's last cycle, or in the clk_h cycle after it
      - The arm is held and passed as given above. The ingest takes its
@@ -551,11 +585,12 @@ Reset of the clk_q domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset of the clk_q domain never causes ARM_CAPTURE to be refused. The host
-interface passes an accepted arm to the ingest on the first clk_q edge after
-the write response at which the clk_q domain is not in reset (in release 1.2
-also after a cut pass's replay, section Reset of the clk_h domain), and the
-ingest takes it on the next clk_q edge. The outcome depends on where ``rst_q_n``
-falls.
+interface keeps an accepted arm until the ingest takes it. It passes the arm
+to the ingest on the first clk_q edge after the write response at which the
+clk_q domain is not in reset, and not before a cut pass's replay has ended
+(section Reset of the clk_h domain). The ingest takes the arm on the next
+clk_q edge. The outcome depends on the clk_q edge on which the domain enters
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -566,19 +601,21 @@ falls.
      - The arm waits with CAPTURING at 1, and the capture starts after the
        reset.
    * - on the clk_q edge that passes the arm
-     - The ingest is in reset when the arm arrives, so the arm is lost.
-       CAPTURING returns to 0, SNAPSHOT_VALID stays 0, and neither
-       CAPTURE_ERROR nor an interrupt is set. You see the loss only in
-       STATUS.
-   * - on the clk_q edge that takes the arm, or later
-     - The capture is aborted, CAPTURE_ERROR is set, and SNAPSHOT_VALID
-       stays 0.
+     - The ingest does not take the arm. It stays pending with CAPTURING at
+       1 and is passed again after the reset, and the capture then runs
+       whole and sets IRQ_STATUS.CAPTURE.
+   * - on the clk_q edge that takes the arm, or later while the capture
+       runs
+     - The capture is aborted, CAPTURE_ERROR and IRQ_STATUS.ERROR are set,
+       and SNAPSHOT_VALID stays 0.
 
-CAPTURE_ERROR stays set until the ingest takes the next arm. The host
-interface does not sample it while the clk_q domain is in reset, and
-IRQ_STATUS.ERROR is set only when it sees CAPTURE_ERROR rise. When a reset
-aborts a capture on the clk_q edge on which the ingest takes its arm, and
-CAPTURE_ERROR is still set from an earlier capture, no new ERROR is raised.
+CAPTURE_ERROR stays set until the ingest takes the next arm, and the host
+interface clears its copy on the clk_q edge on which the ingest takes it.
+The host interface does not sample CAPTURE_ERROR while the clk_q domain is in
+reset, so CAPTURE_ERROR rises on the first clk_h edge after the one on which
+the domain leaves reset, and IRQ_STATUS.ERROR one clk_h edge later. Unless a
+reset of the clk_h domain or the block intervenes, every accepted ARM_CAPTURE
+therefore ends with IRQ_STATUS.CAPTURE or IRQ_STATUS.ERROR.
 
 Requests that meet
 ------------------
@@ -588,10 +625,19 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - AXI write and read to one register, completing in one cycle
-     - The read returns the old value.
-   * - AXI write and read to one channel word, completing in one cycle
+   * - AXI write and read to one register
+     - A register read takes the value that the register holds in the clk_h
+       cycle after its AR handshake, and a write changes the register at the
+       end of the cycle after the later of its AW and W handshakes. A read
+       whose AR handshake falls on the edge of the write's later handshake
+       therefore returns the old value.
+   * - AXI write and read to one channel word, the read's AR handshake on
+       the edge of the write's later handshake
      - The write is served first, and the read returns the new value.
+   * - write of CTRL, THRESHOLD, LIMITS, FREQ_OFFSET or SEARCH_WINDOW while
+       BUSY is 1
+     - Taken at once, and each step of the running operation uses the old or
+       the new value. Write these registers only while BUSY is 0.
    * - host access to an orbit or fix word while the predictor or solver
        uses the memory
      - The orbit memory serves one access at a time, the solver first, then
@@ -603,9 +649,9 @@ Requests that meet
      - refused with CMD_ERROR, or taken, as the table of section Commands
        gives
    * - ARM_CAPTURE while a pass cut by a clk_h reset still replays
-     - Release 1.1: taken, and the words taken before the replay ends are
-       lost. Release 1.2: taken and held until the replay ends, and no word
-       is lost (section Resets).
+     - Taken and held until the replay ends, and no word is lost (section
+       Resets). Release 1.1 passes the arm at once and loses the words taken
+       before the replay ends.
    * - channel word read while BUSY
      - Served after any read by the solver. A power word holds the last
        finished pass, and a read that meets the dump at the end of a pass

@@ -32,6 +32,30 @@ Passes run back to back. While pass *g* runs, the predictor prepares group
 cycles, so the predictor and the solver each have 2,048 clk_h cycles per
 group.
 
+The block is specified at ``NUM_CHANNELS`` = 8, and every implementation and
+sign-off run uses that count. The RTL accepts 1 to 16 channels. The limit of
+16 comes from the channel number, which is four bits wide in the register
+addresses and inside the block, and from the geometry buffer, which holds 16
+rows. No elaboration check refuses a larger count, which elaborates but does
+not work. The table gives the interval at which PASS_COUNT advances within
+an iteration, in core cycles, for a START with 96 visible satellites,
+SKIP_SEARCH, MAX_ITER 1 and THRESHOLD 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_CHANNELS``
+     - Pass interval
+   * - 8
+     - 4,096
+   * - 16
+     - up to about 4,960 (4,188 with THRESHOLD above every power)
+   * - 1 to 7, 9 to 15
+     - not measured
+
+At 16 a group takes longer to predict or to take in than a pass lasts, so
+the interval depends on how many channels verify.
+
 Units
 -----
 
@@ -145,9 +169,10 @@ sample of the next pass.
      - the G2 state at chip 0, chips ``k0`` to ``k0 + 7`` (bit ``i`` is chip
        ``k0 + i``)
 
-The code length ``L`` is 1,023 for GPS and 2,046 for BeiDou. The G1 state at
-chip 0 is all ones (GPS, 10 bits) or ``01010101010`` (BeiDou, 11 bits, stage 1
-in bit 0).
+Bits that the table does not name read 0 and ignore writes. For GPS, bit 10
+of ``g1``, ``g2`` and ``g2_init`` is ignored. The code length ``L`` is 1,023
+for GPS and 2,046 for BeiDou. The G1 state at chip 0 is all ones (GPS, 10
+bits) or ``01010101010`` (BeiDou, 11 bits, stage 1 in bit 0).
 
 Gold generator. Both systems use Fibonacci registers with stage 1 in bit 0
 and the output taken from the last stage (bit 9 for GPS, bit 10 for BeiDou).
@@ -205,7 +230,8 @@ I, tap 0 Q, tap 1 I, and so on, one a cycle, and adds
 ``(sum_i^2 + sum_q^2) >> 6`` into ``power[m]`` (32 bits, saturating). The
 pass's powers are copied into the dump bank when the squarer has finished
 the pass's last fragment, and ``power`` then restarts at 0. The dump bank
-holds the eight powers of the last finished pass.
+holds the eight powers of the last finished pass. A channel with ``enable``
+at 0 dumps zero powers.
 
 Pass control starts a pass in the core cycle after the previous one when the
 sequencer has requested it. Otherwise the channels stop. Pass-done is
@@ -518,20 +544,20 @@ Divided domain resets
 ``rst_h_n`` alone resets the host interface, sequencer, predictor and solver.
 The dividers keep running. A pass in progress is replayed by the core domain
 to its end, up to 4,096 core cycles after the reset, and its tap powers are
-dumped without a pass-done report. In release 1.2 the host interface holds an
-ARM_CAPTURE until that replay has ended (section Release 1.2 functional
-ECO). The orbit memory drops the h domain's
-requests.
-The AXI ports are blocked from the assertion on. A capture in progress runs
-on, and the Crepe-HSE interface (section Resets) states when its end sets
-SNAPSHOT_VALID.
+dumped without a pass-done report. The host interface holds an ARM_CAPTURE
+until that replay has ended (section Release 1.2 functional ECO). The orbit
+memory drops the h domain's requests. The AXI ports are blocked from the
+assertion on. A capture in progress runs on, and the Crepe-HSE interface
+(section Resets) states when its end sets SNAPSHOT_VALID.
 
 ``rst_q_n`` alone resets the ingest unit and the orbit memory. A capture in
 progress is aborted (STATUS.CAPTURE_ERROR is set in the h domain). Requests
 from the h domain that were waiting for the orbit memory are answered with
-zero data and an error flag when it leaves reset, and the predictor and
-solver end their operation with a failure. What happens to an ARM_CAPTURE on
-its way to the ingest is stated in the Crepe-HSE interface (section Resets).
+zero data and an error flag while it is in reset. The predictor and the
+solver then end their operation with a failure, except the solver's finish,
+which repeats the access until it succeeds (Solver, section Memory errors).
+What happens to an ARM_CAPTURE on its way to the ingest is stated in the
+Crepe-HSE interface (section Resets).
 
 Floorplan
 ---------

@@ -203,10 +203,14 @@ The minimum pivot is 1,024 in units of 2^-20.
 Memory errors
 -------------
 
-A response from the orbit memory with ``mem_rsp_error`` ends the operation at
-once with fail code 5. Words already written stay written. The sequencer stops
-the engine, so the state of the normal equations after an error is not
-specified.
+The orbit memory answers with ``mem_rsp_error`` only while the clk_q domain
+is in reset, because every address of the solver is in range. In ``finish``
+such a response repeats the access until it is answered without an error, so
+a clk_q reset only delays the finish, and the finish always writes all four
+result words. In every other operation the response ends the operation at
+once with fail code 5. The working words 4 to 7 can then be partly updated,
+and the sequencer stops the engine, so the state of the normal equations is
+not specified.
 
 Timing
 ------
