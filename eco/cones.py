@@ -279,6 +279,7 @@ class View:
             self.cone(input_net, cells, cuts)
 
 
+INVERTER = "INVx1_ASAP7_75t_R"
 DIRECTIONS = {}
 FUNCTIONS = {}
 PATTERNS = 1 << 16
@@ -344,6 +345,212 @@ def resolve(modules, views, paths, module_name, net):
         module_name = parent
 
 
+def renamed_registers(old, new, leaf_value):
+    """Frozen registers that the patched synthesis keeps under another name, each with that name"""
+    def registers(view):
+        return {name: view.cell[name][0] for name in view.cell
+                if SEQUENTIAL.match(view.cell[name][0]) and not view.cell[name][0].startswith("ICG")}
+
+    def by_base(names):
+        groups = defaultdict(dict)
+        for name in names:
+            match = re.match(r"^(.*?)(\[\d+\])?(\$.*)?$", name)
+            groups[match.group(1)][match.group(2) or ""] = name
+        return groups
+
+    # Pair a vanished register bus with a new one of the same width
+    # Synthesis merges equal registers and keeps either name, so rd_word of
+    # one netlist can be tap of the other.
+    old_registers = registers(old)
+    new_registers = registers(new)
+    gone = by_base(set(old_registers) - set(new_registers))
+    fresh = by_base(set(new_registers) - set(old_registers))
+    aliases = {}
+    for base, bits_gone in sorted(gone.items()):
+        partners = [other for other, bits_fresh in fresh.items() if set(bits_fresh) == set(bits_gone)
+                    and all(new_registers[bits_fresh[index]] == old_registers[bits_gone[index]] for index in bits_gone)]
+        if len(partners) != 1:
+            raise SystemExit(f"cones: {old.module.name}: register {base} is gone, which the ECO does not handle")
+        for index, name in bits_gone.items():
+            aliases[name] = fresh[partners[0]][index]
+        del fresh[partners[0]]
+    if fresh:
+        raise SystemExit(f"cones: {old.module.name}: registers {sorted(fresh)} are new, which the ECO does not handle")
+
+    # Check that each pair agrees on most patterns
+    # A next state that the patch changed differs on some, and the exact
+    # comparison of every endpoint follows.
+    aliased = with_aliases(leaf_value, aliases)
+    for name, other in sorted(aliases.items()):
+        old.memo = {}
+        new.memo = {}
+        before = old.value(old.endpoints[(name, "D")], aliased)
+        after = new.value(new.endpoints[(other, "D")], leaf_value)
+        if bin(before ^ after).count("1") > PATTERNS // 4:
+            raise SystemExit(f"cones: {old.module.name}: register {name} is gone and {other} is not its equal")
+    old.memo = {}
+    new.memo = {}
+    return aliases
+
+
+def with_aliases(leaf_value, aliases):
+    """Leaf values in which each merged register reads as the one that was kept"""
+    def aliased(key):
+        kind, name, pin = key
+        if kind == "cell" and name in aliases:
+            key = (kind, aliases[name], pin)
+        return leaf_value(key)
+    return aliased
+
+
+def match_clock_gates(frozen, patched):
+    """Give each patched clock gate the frozen name of the gate that clocks the same registers"""
+    renamed = 0
+    for name, module in patched.items():
+        if frozen[name].text == module.text:
+            continue
+        groups = []
+        for source in (frozen[name], module):
+            gates = {connections.get("GCLK", "").strip(): cell for cell_type, cell, connections in source.cells
+                     if cell_type.startswith("ICG")}
+            loads = defaultdict(set)
+            for cell_type, cell, connections in source.cells:
+                clock = connections.get("CLK", "").strip()
+                if clock in gates:
+                    loads[gates[clock]].add(cell)
+            groups.append({frozenset(registers): gate for gate, registers in loads.items()})
+        old_groups, new_groups = groups
+        if set(old_groups) != set(new_groups):
+            raise SystemExit(f"cones: {name}: the clock gates group the registers differently, which the ECO does not handle")
+        mapping = {new_groups[registers]: old_groups[registers] for registers in new_groups}
+        taken = set(mapping.values()) - set(mapping)
+        cells = []
+        for cell_type, cell, connections in module.cells:
+            if cell in mapping:
+                cell = mapping[cell]
+            elif cell in taken:
+                cell = cell + "_patched"
+            cells.append((cell_type, cell, connections))
+        renamed += sum(1 for new, old in mapping.items() if new != old)
+        module.cells = cells
+    return renamed
+
+
+def fanout(view, net):
+    """The nets of a module whose values depend on a net"""
+    if not hasattr(view, "readers"):
+        view.readers = defaultdict(list)
+        for output, (kind, name, pin) in view.driver.items():
+            if kind != "cell" or SEQUENTIAL.match(view.cell[name][0]):
+                continue
+            cell_type, connections = view.cell[name]
+            for input_pin, expression in connections.items():
+                if not view.driver_pin_is_output(cell_type, input_pin):
+                    view.readers[bits(view.module, expression)[0]].append(output)
+    readers = view.readers
+    reached = {net}
+    stack = [net]
+    while stack:
+        for output in readers[stack.pop()]:
+            if output not in reached:
+                reached.add(output)
+                stack.append(output)
+    return reached
+
+
+def evaluate_with(view, leaf_value, key, value, reached):
+    """The values of the endpoints that a replaced leaf reaches"""
+    saved = view.memo
+    view.memo = {net: known for net, known in saved.items() if net not in reached}
+    try:
+        return {endpoint: view.value(net, lambda leaf: value if leaf == key else leaf_value(leaf))
+                for endpoint, net in view.endpoints.items() if net in reached}
+    finally:
+        view.memo = saved
+
+
+def find_substitution(name, old, new, leaf_value, changed, aliases):
+    """A register output or input of the frozen module that, read through a new net, gives every new function"""
+    reverse = {kept: register for register, kept in aliases.items()}
+    if {(reverse.get(instance, instance), pin) for instance, pin in new.endpoints} - set(old.endpoints):
+        return None
+    target = {key: new.value(net, leaf_value) for key, net in new.endpoints.items()}
+    changed_old = [(reverse.get(instance, instance), pin) for instance, pin in changed]
+    for key in changed_old:
+        old.value(old.endpoints[key], leaf_value)
+    supports = set()
+    for key in changed_old:
+        supports |= {net for net in cone_leaves(old, old.endpoints[key])}
+    # Only a net with a function that the frozen module lacks can stand in
+    known = {old.value(net, leaf_value) for net in old.driver}
+    candidates = []
+    for net in new.driver:
+        source = new.driver[net]
+        if source[0] == "cell" and SEQUENTIAL.match(new.cell[source[1]][0]):
+            continue
+        value = new.value(net, leaf_value)
+        if value not in known and value ^ MASK not in known:
+            candidates.append((net, value))
+    for leaf_net in sorted(supports):
+        key = old.driver[leaf_net]
+        leaf = old.value(leaf_net, leaf_value)
+        close = []
+        for net, value in candidates:
+            for inverted in (False, True):
+                if inverted:
+                    value ^= MASK
+                differ = bin(value ^ leaf).count("1")
+                if 0 < differ < PATTERNS // 4:
+                    close.append((differ, net, inverted, value))
+        reached = fanout(old, leaf_net)
+        if any(old.endpoints[key_changed] not in reached for key_changed in changed_old):
+            continue
+        for differ, net, inverted, value in sorted(close)[:20]:
+            values = evaluate_with(old, leaf_value, key, value, reached)
+            if all(values[endpoint] == target[(aliases.get(endpoint[0], endpoint[0]), endpoint[1])]
+                   for endpoint in values):
+                print(f"cones: {name}: {leaf_net} read through {'the inverse of ' if inverted else ''}new net {net}"
+                      " gives every new function")
+                return leaf_net, net, inverted
+    return None
+
+
+def cone_leaves(view, net, seen=None):
+    """The leaf nets that a net depends on"""
+    if seen is None:
+        seen = set()
+    if net in seen or net.startswith("const:"):
+        return set()
+    seen.add(net)
+    source = view.driver.get(net)
+    if source is None:
+        return set()
+    kind, name, pin = source
+    if kind != "cell" or SEQUENTIAL.match(view.cell[name][0]):
+        return {net}
+    cell_type, connections = view.cell[name]
+    leaves = set()
+    for input_pin, expression in connections.items():
+        if not view.driver_pin_is_output(cell_type, input_pin):
+            leaves |= cone_leaves(view, bits(view.module, expression)[0], seen)
+    return leaves
+
+
+def loads_of(view, net):
+    """The cell input pins of a module that read a net"""
+    if ("port", net) in view.endpoints:
+        raise SystemExit(f"cones: {view.module.name}: {net} is also an output, which the ECO does not handle")
+    loads = []
+    for name, (cell_type, connections) in view.cell.items():
+        for pin, expression in connections.items():
+            if view.driver_pin_is_output(cell_type, pin) or net not in bits(view.module, expression):
+                continue
+            if len(bits(view.module, expression)) != 1 or not DIRECTIONS.get(cell_type):
+                raise SystemExit(f"cones: {view.module.name}: {net} reaches {name}.{pin}, which the ECO does not handle")
+            loads.append((name, pin))
+    return loads
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -375,6 +582,10 @@ def main():
     print(f"cones: {len(placed)} cells in the frozen final netlist", flush=True)
     paths = instance_paths(patched, arguments.top)
     frozen_paths = instance_paths(frozen, arguments.top)
+    # Match the clock gates by the registers that they clock
+    # Yosys numbers its unnamed cells in order, so a change ahead of a clock
+    # gate renames it, while the gates and their registers stay the same.
+    print(f"cones: {match_clock_gates(frozen, patched)} clock gates renamed to their frozen names", flush=True)
     new_views = {name: View(module, patched, DIRECTIONS) for name, module in patched.items()}
     old_views = {name: View(module, frozen, DIRECTIONS) for name, module in frozen.items()}
 
@@ -382,20 +593,28 @@ def main():
     # Both netlists see the same random values at their registers, ports and
     # submodule outputs, so an endpoint whose values differ has a new function.
     changes = []
+    aliases = defaultdict(dict)
     for name in sorted(patched):
         if frozen[name].text == patched[name].text:
             continue
         print(f"cones: module {name} differs in text", flush=True)
-        leaf_value = random_leaves(name)
         old = old_views[name]
         new = new_views[name]
+        aliases[name] = renamed_registers(old, new, random_leaves(name))
+        for register, kept in aliases[name].items():
+            print(f"cones: {name}: register {register} is named {kept} in the patched synthesis")
+        leaf_value = with_aliases(random_leaves(name), aliases[name])
+        old.memo = {}
+        new.memo = {}
+        reverse = {kept: register for register, kept in aliases[name].items()}
         for key, net in sorted(new.endpoints.items()):
             instance, pin = key
-            old_net = old.endpoints.get(key)
+            instance = reverse.get(instance, instance)
+            old_net = old.endpoints.get((instance, pin))
             new_value = new.value(net, leaf_value)
             if old_net is not None and old.value(old_net, leaf_value) == new_value:
                 continue
-            if instance != "port" and new.cell[instance][0] in patched:
+            if instance != "port" and new.cell[key[0]][0] in patched:
                 print(f"cones: {name}: connection {instance}.{pin} is new or changed, followed through the hierarchy")
                 continue
             if instance == "port":
@@ -403,10 +622,32 @@ def main():
             changes.append((name, instance, pin, net))
             print(f"cones: {name}: {instance}/{pin} has a new function")
         for key in old.endpoints:
+            if key[0] in aliases[name]:
+                continue
             if key not in new.endpoints:
                 raise SystemExit(f"cones: {name}: endpoint {key} was removed, which the ECO does not handle")
     if not changes:
         raise SystemExit("cones: no register, clock gate or macro input has a new function")
+
+    # Look for one net to read in place of a register output or an input
+    # A change that only widens or narrows a condition is then a few new
+    # cells and the loads of that net moved to them, instead of a copy of
+    # every cone that the condition reaches.
+    substitutions = {}
+    for name in sorted({change[0] for change in changes}):
+        keys = [(instance, pin) for module_name, instance, pin, net in changes if module_name == name]
+        found = find_substitution(name, old_views[name], new_views[name], with_aliases(random_leaves(name), aliases[name]), keys, aliases[name])
+        if found:
+            substitutions[name] = found
+    changes = [change for change in changes if change[0] not in substitutions]
+    for name, (leaf_net, net, inverted) in sorted(substitutions.items()):
+        changes.append((name, None, None, net))
+
+    renamed = {}
+    for module_name, pairs in aliases.items():
+        prefix = paths[module_name][0]
+        prefix = prefix + "/" if prefix else ""
+        renamed.update({prefix + kept: prefix + register for register, kept in pairs.items()})
 
     # Write the new cones as Tcl
     # A net of the new cone whose values equal those of a net that the frozen
@@ -418,11 +659,14 @@ def main():
     for module_name, instance, pin, net in changes:
         new = new_views[module_name]
         old = old_views[module_name]
-        leaf_value = random_leaves(module_name)
+        leaf_value = with_aliases(random_leaves(module_name), aliases[module_name])
         prefix = paths[module_name][0]
         prefix = prefix + "/" if prefix else ""
         existing = {}
+        moved = fanout(old, substitutions[module_name][0]) if module_name in substitutions else set()
         for old_net, source in old.driver.items():
+            if old_net in moved and old_net != substitutions[module_name][0]:
+                continue
             if source[0] == "cell" and not SEQUENTIAL.match(old.cell[source[1]][0]):
                 if prefix + source[1] not in placed:
                     continue
@@ -437,8 +681,22 @@ def main():
                 cuts[new_net] = existing[value]
         cells = {}
         new.cone(net, cells, cuts)
-        print(f"cones: {prefix}{instance}/{pin}, {len(cells)} cells in its cone")
-        lines.append(f"eco_endpoint {tcl_word(prefix + instance)} {pin} {tcl_word(prefix + 'eco' + net)}")
+        if instance is None:
+            leaf_net, net, inverted = substitutions[module_name]
+            loads = loads_of(old, leaf_net)
+            print(f"cones: {prefix}{leaf_net} read through {net} at {len(loads)} pins, {len(cells)} cells in its cone")
+            target = prefix + "eco" + net
+            if inverted:
+                target = prefix + "eco" + net + "_inverse"
+                lines.append(f"eco_cell {tcl_word(target)} {INVERTER} {{A {tcl_word(prefix + 'eco' + net)} Y {tcl_word(target)}}}")
+                total += 1
+            for load, load_pin in loads:
+                if prefix + load not in placed:
+                    raise SystemExit(f"cones: load {prefix}{load} is not in the frozen final netlist")
+                lines.append(f"eco_substitute {tcl_word(prefix + load)} {load_pin} {tcl_word(target)}")
+        else:
+            print(f"cones: {prefix}{instance}/{pin}, {len(cells)} cells in its cone")
+            lines.append(f"eco_endpoint {tcl_word(prefix + instance)} {pin} {tcl_word(prefix + 'eco' + net)}")
         for cell, (cell_type, connections) in sorted(cells.items()):
             if prefix + cell in written:
                 continue
@@ -458,6 +716,8 @@ def main():
                     leaf = resolve(frozen, old_views, frozen_paths, module_name, cuts[bit])
                 else:
                     leaf = resolve(patched, new_views, paths, module_name, bit)
+                if leaf[0] == "pin":
+                    leaf = ("pin", renamed.get(leaf[1], leaf[1]), leaf[2])
                 if leaf[0] == "pin" and leaf[1] not in placed:
                     raise SystemExit(f"cones: leaf {leaf[1]} is not in the frozen final netlist")
                 lines.append(f"eco_leaf {tcl_word(prefix + 'eco' + bit)} {' '.join(tcl_word(part) for part in leaf)}")

@@ -229,8 +229,13 @@ if {$step eq "logic"} {
     global endpoints
     lappend endpoints [list $instance $pin $net]
   }
+  set substitutes {}
+  proc eco_substitute {instance pin net} {
+    global substitutes
+    lappend substitutes [list $instance $pin $net]
+  }
   source $design_dir/cones.tcl
-  progress "[llength $cells] cells for [llength $endpoints] endpoints read"
+  progress "[llength $cells] cells for [llength $endpoints] endpoints and [llength $substitutes] moved loads read"
 
   # Find the nets of the leaves
   set nets [dict create]
@@ -310,6 +315,25 @@ if {$step eq "logic"} {
     puts "eco: $instance/$pin moved from [$old getName] to $net_name"
   }
 
+  # Move each load of a substituted net to the new net
+  foreach substitute $substitutes {
+    lassign $substitute instance pin net_name
+    set inst [find_inst $instance]
+    if {$inst eq "NULL"} {
+      error "load $instance not found"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      error "load $instance has no input $pin"
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $nets $net_name]
+    lappend orphans $old
+    lappend touched [$old getName]
+    puts "eco: $instance/$pin moved from [$old getName] to $net_name"
+  }
+
   # Remove the gates that drive nothing any more
   set removed {}
   while {[llength $orphans]} {
@@ -357,8 +381,9 @@ if {$step eq "logic"} {
   # cell toward the middle of that net. A few rounds spread a chain of new
   # cells between its leaves and its endpoint, and legalization then takes
   # them to free sites nearby.
+  set anchor [lindex [concat $endpoints $substitutes] 0 0]
   foreach name $added {
-    [$block findInst $name] setLocation {*}[[find_inst [lindex [lindex $endpoints 0] 0]] getLocation]
+    [$block findInst $name] setLocation {*}[[find_inst $anchor] getLocation]
   }
   for {set round 0} {$round < 20} {incr round} {
     foreach name $added {
