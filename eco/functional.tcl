@@ -335,11 +335,14 @@ if {$step eq "logic"} {
   }
 
   # Remove the gates that drive nothing any more
+  # The orphans are kept by name, because a net can be listed more than once
+  # and a handle to a destroyed net is not safe to use.
   set removed {}
+  set orphans [lmap net $orphans {$net getName}]
   while {[llength $orphans]} {
-    set net [lindex $orphans 0]
+    set net [$block findNet [lindex $orphans 0]]
     set orphans [lrange $orphans 1 end]
-    if {[catch {$net getName}]} continue
+    if {$net eq "NULL"} continue
     set loads 0
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -366,7 +369,7 @@ if {$step eq "logic"} {
     foreach iterm [$driver getITerms] {
       set input [$iterm getNet]
       if {[$iterm isInputSignal] && $input ne "NULL"} {
-        lappend orphans $input
+        lappend orphans [$input getName]
         lappend touched [$input getName]
       }
     }
