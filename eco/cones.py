@@ -688,7 +688,10 @@ def main():
             target = prefix + "eco" + net
             if inverted:
                 target = prefix + "eco" + net + "_inverse"
-                lines.append(f"eco_cell {tcl_word(target)} {INVERTER} {{A {tcl_word(prefix + 'eco' + net)} Y {tcl_word(target)}}}")
+                # The cell takes a name of its own, since SPEF readers take a net's node
+                # named like a cell for a pin of that cell.
+                inverter = prefix + "eco" + net + "_inverter"
+                lines.append(f"eco_cell {tcl_word(inverter)} {INVERTER} {{A {tcl_word(prefix + 'eco' + net)} Y {tcl_word(target)}}}")
                 total += 1
             for load, load_pin in loads:
                 if prefix + load not in placed:
