@@ -298,33 +298,18 @@ if {$step eq "logic"} {
     }
   }
 
-  # Move each endpoint to its new cone
+  # Move each endpoint to its new cone, and each load of a substituted net
+  # to the new net
   set orphans {}
-  foreach endpoint $endpoints {
-    lassign $endpoint instance pin net_name
+  foreach move [concat $endpoints $substitutes] {
+    lassign $move instance pin net_name
     set inst [find_inst $instance]
     if {$inst eq "NULL"} {
-      error "endpoint $instance not found"
-    }
-    set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [dict get $nets $net_name]
-    lappend orphans $old
-    lappend touched [$old getName]
-    puts "eco: $instance/$pin moved from [$old getName] to $net_name"
-  }
-
-  # Move each load of a substituted net to the new net
-  foreach substitute $substitutes {
-    lassign $substitute instance pin net_name
-    set inst [find_inst $instance]
-    if {$inst eq "NULL"} {
-      error "load $instance not found"
+      error "$instance not found"
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-      error "load $instance has no input $pin"
+      error "$instance has no input $pin"
     }
     set old [$iterm getNet]
     $iterm disconnect
