@@ -58,35 +58,42 @@ The function of each port is given in the Crepe-HSE interface, section Ports.
 Releases
 --------
 
-Release 1.2 is release 1.1's routed database with one functional ECO. After
-a reset of the clk_h domain alone during a pass, the host interface holds an
-ARM_CAPTURE until the core domain has replayed the cut pass, where release
-1.1 passed it at once and lost the capture words taken meanwhile (Crepe-HSE
-interface, section Reset of the clk_h domain). Nothing else that you see at
-the ports changes, and the ID register reads the same in both releases.
-Release 1.2 is not signed off: its clean-checkout run (6ba161f) passed every
-check that measures the design, but the ECO's target of nets routed again
-is missed (52 against 44) and its record check has still to pass in a whole
-run (``runs/release-1.2.rst``).
+Release 1.2 and release 1.3 are release 1.1's routed database with a
+functional ECO. Release 1.2 holds an ARM_CAPTURE that follows a reset of the
+clk_h domain alone during a pass until the core domain has replayed the cut
+pass, where release 1.1 passed it at once and lost the capture words taken
+meanwhile (Crepe-HSE interface, section Reset of the clk_h domain). Release
+1.3 adds three mends that you see at the ports: a clk_q reset during the
+finish of START only delays it, ABORT is ignored once the outcome is
+settled, and an arm met by a clk_q reset always ends with CAPTURE or ERROR
+(Crepe-HSE interface, sections Commands, Outcome codes and Reset of the
+clk_q domain). The ID register reads the same in every release. Neither
+release is signed off. Release 1.3's ``make signoff`` in a working build
+(run eco4, 458be08) had passed 27 checks, the timing, DRC and LVS
+checks among them, when this was written, and its clean-checkout run has
+not been made
+(``runs/eco4.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2 against release 1.1
+     - Release 1.3 against release 1.1
    * - ports, pin shapes, pin order, outline
      - unchanged
    * - clock trees, scan chains
      - unchanged, no register added
    * - logic
-     - 13 cells added and 6 removed in the host interface, for the next
-       state of ``arm_pending`` and ``arm_capture``
+     - 31 cells added and 11 removed: the host interface's next state of
+       ``arm_pending``, ``arm_capture``, ``capture_aborted_h`` and
+       ``capture_aborted_seen``, the sequencer's ABORT request and the
+       solver's memory wait
    * - routing
-     - the 44 nets that the ECO touched are routed again, and two more whose
-       wires cross a new cell's pins; every other net keeps its wires
+     - the 90 nets that the ECO touched are routed again, and 9 more whose
+       wires lie over a new cell; every other net keeps its wires
    * - views
-     - ``make views`` writes release 1.2's views from the ECO's database
-       into ``build/eco/crepe_hse/views/``
+     - ``make eco-views`` writes release 1.3's views from the ECO's
+       database into ``build/eco/crepe_hse/views/``
 
 Pins
 ----
@@ -190,8 +197,8 @@ No port budget counts from ``clk_in``, so you need not balance ``clk_in``
 against your clock trees. Its insertion delay enters only the block's internal
 timing and the timing model. In release 1.1 it was 336.9 ps to the latest
 core sink at SS (an SRAM clock pin), within the specification's 350 ps, and
-the skew was 49.1 ps at SS and 40.7 ps at FF (clock report with sign-off's
-parasitics).
+the skew over registers and SRAMs is 51.9 ps at SS and 40.7 ps at FF
+(release 1.3's clock report with the flow's extraction).
 
 Port budgets
 ------------
@@ -472,13 +479,12 @@ Hand-off views
 sizes below are those of release 1.1's views (``make views`` on the
 release's final database, 376 s), and the checks in the table were run on
 them. The model arcs further down were compared on release 1.0's views and
-not again. ``make eco-views`` writes release 1.2's views the same way into
-``build/eco/crepe_hse/views/``. In release 1.2's run (6ba161f) the two
-timing models took 185 s, and every view is byte for byte run eco3's
-except the dates, time stamps and paths that the writers record. The sizes
-are within 0.1% of release 1.1's (GDS 274.8 MB, netlist 64.9 MB, each SPEF
-271.6 MB), and every check of the table, run on eco3's views, gave the same
-result as on release 1.1's views.
+not again. ``make eco-views`` writes release 1.3's views the same way into
+``build/eco/crepe_hse/views/``. In run eco4 (458be08) the two timing models
+took 173 s, and the sizes are within 0.1% of release 1.1's (GDS 274.9 MB,
+netlist 64.9 MB, each SPEF 271.7 MB). The checks of the table were run on
+release 1.2's views, which gave release 1.1's results, and not again on
+release 1.3's.
 
 .. list-table::
    :header-rows: 1

@@ -1181,16 +1181,25 @@ report, with sign-off's parasitics, gave the same figures
      - 316.2
      - 322.8
      - 311.7
-   * - skew at SS
+   * - skew at SS, registers and SRAMs
      - 80
-     - 49.1
+     - 51.9
      - 48.1
-     - 67.1
-   * - skew at FF
+     - 79.3
+   * - skew at FF, registers and SRAMs
      - 80
      - 40.7
      - 40.0
-     - 51.6
+     - 56.6
+
+Skew is the spread of the arrivals over every clock sink of a domain, its
+registers and its SRAMs' clock pins. The figures are release 1.3's, whose
+ECO routed no clock net (run eco4, clock report with the flow's
+extraction). The registers alone spread over 49.1, 48.1 and 67.1 ps at SS
+and 40.7, 40.0 and 51.6 ps at FF. The SRAMs widen clk_core's skew at SS and
+clk_q's at both corners, where the fix SRAM's clock pin is the latest sink
+(334.5 ps at SS) and the ingest's capture registers the earliest
+(255.2 ps), so clk_q meets 80 ps at SS by 0.7 ps.
 
 At every register pair that crosses a ratio, the capture clock's arrival
 less the launch clock's is within 80 ps at both corners.
@@ -1396,8 +1405,8 @@ Frozen figures
 The ECO's sign-off configuration compares its final database with release
 1.1's ``6_final.odb``. Ports, pin shapes, pin order, outline, placement and
 the clock tree are kept. The ECO's own targets bound the figures of that
-comparison, and were set from the cones that ``eco/cones.py`` found before
-the first ECO run: 13 cells added (the new cones, with no repair buffer
+comparison. For release 1.2 they were set from the cones that
+``eco/cones.py`` found before the first ECO run: 13 cells added (the new cones, with no repair buffer
 expected at 106 ps of hold and 419 ps of setup slack through them on the
 global route), 6 removed (the old cones' gates that drive nothing else), none
 resized or moved, and 44 nets routed again (the new nets and every net that
@@ -1411,3 +1420,81 @@ touched nets and two held nets that the router took to clear its last
 violation, so the comparison counts 52 (``runs/eco2.rst``). Release 1.2's
 clean-checkout run made the same databases and counted 52 again
 (``runs/release-1.2.rst``).
+
+Release 1.3 functional ECO
+--------------------------
+
+Release 1.3 mends the faults of review rows R36 to R39 with a second patch,
+``eco/rtl-1.3.patch``, applied after release 1.2's, and the ECO is made
+again on release 1.1's routed database with both patches. Release 1.2's
+change stays as it is.
+
+Logic change
+~~~~~~~~~~~~
+
+The solver reads ``waiting`` where it read ``memory_waiting``. It is
+``memory_waiting`` unless the solver is in MEMORY during the finish and the
+orbit memory's answer with the request's tag carries ``mem_rsp_error``. Such
+an answer then ends the wait without ending the operation, and the access is
+launched again at the next q edge. The orbit memory answers with an error
+only while the clk_q domain is in reset, because the finish's addresses are
+in range, so the finish goes on once the domain leaves reset.
+
+The sequencer reads ``abort_request``, which is ``cmd_abort`` unless the
+outcome is settled: in FINISH, in the SOLVE cycle in which the last solve
+converges without a fail code, in the PREDICT cycle in which the predictor
+ends without an error, in DRAIN with no end code and no search hit (after a
+finish or such a predictor), and in the PASS cycle in which the pass ends.
+
+The host interface clears ``arm_pending`` only when the ingest takes the
+arm, that is at the end of the h cycle with ``q_last`` at 1 in which
+``arm_capture`` is 1 and ``rst_q`` is 0, and it clears
+``capture_aborted_h`` and ``capture_aborted_seen`` at the same edge. An arm
+whose passing edge starts a clk_q reset is therefore passed again by
+release 1.2's rule once the reset has ended.
+
+Every new path stays within clk_h, except the host interface's read of
+``rst_q``, a q to h level that release 1.2's ``arm_release`` already reads,
+so no exception is needed.
+
+ECO method
+~~~~~~~~~~
+
+The steps are those of release 1.2, with three additions to
+``eco/cones.py``, which release 1.3's patched synthesis needed.
+
+- Yosys numbers its unnamed cells in order, so 28 of the solver's clock
+  gates have new names. Clock gates are matched by the registers that they
+  clock.
+- Synthesis merges the solver's equal registers ``rd_word`` and ``tap``,
+  and kept ``rd_word`` in the frozen netlist but ``tap`` in the patched one.
+  A vanished register bus is paired with a new one of the same width and
+  cells, and every endpoint is then compared with the pair reading one
+  value.
+- A change that only narrows a condition reaches every cone that the
+  condition feeds, and copying those cones took 345 cells, 166 of them for
+  one state bit of the sequencer. Where one new net, read in place of a
+  register output or a module input, gives every new function on all the
+  endpoints that the leaf reaches, the ECO copies that net's cone and moves
+  the leaf's loads in the module to it, with an inverter where the net has
+  the opposite sense. ``waiting`` and ``abort_request`` are kept nets in
+  the RTL for this reason.
+
+The ECO then takes 31 cells: 20 in the host interface's four new cones,
+8 for ``abort_request`` (read at 4 pins in place of ``cmd_abort``) and 3 and
+an inverter for ``waiting`` (read at 3 pins in place of
+``memory_waiting``). 11 gates of the host interface's old cones drive
+nothing else and are removed.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The targets were set before the first route from the cones and the logic
+step: 31 cells added, 11 removed, none resized or moved, and 101 nets routed
+again (the 90 nets that are new or gained or lost a load, and the 11 nets
+of the removed gates). No repair buffer is expected, with 219.9 ps of setup
+slack at SS and 57.2 ps of hold slack at FF through the new cells on the
+global route. Run eco4
+met the cell targets and routed 110 nets again, because the router also
+took 9 held nets whose M2 wires lie over the new cells
+(``runs/eco4.rst``).

@@ -350,6 +350,58 @@ measured. The records below the table give the cause and the fix.
        route step 46 nets in 1,460 s, 25.1 GB); sign-off's routing, DRC
        and LVS pass
      - 23,969 (13 cells added, 6 removed)
+   * - eco-bench3
+     - b3362e0, working build
+     - bench only: the release 1.3 sweeps fail on release 1.2's RTL and pass
+       on release 1.3's; 27 of 32 mutants of the change caught, 2 proved,
+       5 misses; sign-off's bench, coverage and mutants pass
+       (``eco-bench-1.3.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-b3362e0
+     - b3362e0, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 27 min 11 s on 7 cores
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-458be08
+     - 458be08, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 24 min 31 s on 7 cores
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-56e67e7
+     - 56e67e7, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 27 min 34 s on 7 cores
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - eco4
+     - 458be08, working build
+     - release 1.1's database rebuilt byte for byte, release 1.3's ECO, GDS
+       and views; ``make signoff SIGNOFF_ARGS=--record`` not ended at landing, 27
+       checks passed; scan, reset and clock scripts passed by hand
+       (``eco4.rst``)
+     - +10.1 at SS, +221.7 at FF (sign-off)
+     - 0
+     - func and shift +13.2 at SS and +1.3 at FF (sign-off)
+     - 0
+     - router 0 violations (99 nets routed in 1,633 s, 25.2 GB); sign-off's DRC and
+       LVS pass, its routing check not ended
+     - not measured (31 cells added, 11 removed)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
@@ -418,3 +470,9 @@ Records
   release 1.2's final database at both corners, with sign-off's parasitics
 - ``worst-paths-release-1.2.txt``: the five worst setup and hold paths of
   each mode at SS and FF from release 1.2's sign-off run
+- ``eco-bench-1.3.rst``: release 1.3's bench sweeps for review rows R36 to
+  R39 on release 1.2's and release 1.3's RTL, and the mutants of the change
+- ``eco4.rst``: release 1.3's ECO on release 1.1's database, its route and
+  its ``make signoff`` in a working build, against release 1.2
+- ``cross-ratio-eco4.txt``, ``worst-paths-eco4.txt``: eco4's cross-ratio
+  report and worst paths

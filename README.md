@@ -10,11 +10,12 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of release 1.2's final database (run release
-1.2, commit 6ba161f), each channel in its own colour, with the snapshot
-SRAMs along the north edge and the orbit and fix SRAMs in the south-west.
-The 13 cells that release 1.2's ECO added to the host interface are drawn as
-magenta squares of 3 um, enlarged so that they can be seen at this scale.
+The picture shows the cells of release 1.3's final database (run eco4,
+commit 458be08), each channel in its own colour, with the snapshot SRAMs
+along the north edge and the orbit and fix SRAMs in the south-west. The 31
+cells that release 1.3's ECO adds to the host interface, the sequencer and
+the solver are drawn as magenta squares of 3 um, enlarged so that they can
+be seen at this scale.
 
 The design is signed off at release 1.1, commit 478b1ec
 (`runs/release-1.1.rst`). One `make signoff` from a clean clone of that
@@ -26,8 +27,9 @@ corners and the worst path listing. `signoff run --release` on the same
 build then gave `SIGNOFF PASS crepe_hse: 29 passed`, its record check
 finding every recorded figure again. The specification's clock targets are
 met: clk_core's insertion is 336.9 ps at SS against 350 ps, and its skew
-49.1 ps at SS and 40.7 ps at FF against 80 ps. The release's databases from
-the clock tree on are byte for byte those of pass9
+over registers and SRAMs 51.9 ps at SS and 40.7 ps at FF against 80 ps
+(release 1.3's clock report with the flow's extraction; its ECO routed no
+clock net). The release's databases from the clock tree on are byte for byte those of pass9
 (`runs/clock-tree-4.rst`), where the fourth clock tree design was built.
 
 Release 1.2 fixes review row R19 by a functional ECO on release 1.1's routed
@@ -47,7 +49,25 @@ carried a pending row for the record check, which a `--record` run leaves
 with nothing to cover; that row is now removed and the run's record row
 committed. Release 1.1's final database was rebuilt byte for byte, and the
 ECO's databases are byte for byte those of run eco3 (`runs/eco2.rst`).
-`signoff run --release` was not run on release 1.2.
+`signoff run --release` was not run on release 1.2. From commit 57fa827 on,
+`make signoff` makes release 1.3, so release 1.2 alone is made by commit
+088444f.
+
+Release 1.3 mends three faults of release 1.2 and one measurement (review
+rows R36 to R40). A clk_q reset during START's finish no longer leaves the
+result rows half written, ABORT no longer replaces an outcome that is
+settled, an accepted ARM_CAPTURE met by a clk_q reset always ends with
+CAPTURE or ERROR, and the clock report's skew counts every clock sink,
+SRAMs included. The RTL change is a second patch, `eco/rtl-1.3.patch`, and
+`make signoff` makes the ECO of both patches on release 1.1's database.
+**Release 1.3 is not signed off.** Its `make signoff
+SIGNOFF_ARGS=--record` in a working build (run eco4, commit 458be08) had passed 27 checks (2 not applicable) when this was
+landed, with routing, levels, goals, faults and record still running and
+its own scripts still to follow (`runs/eco4.rst`). Run by hand on the same
+database, the scan shift simulation, the reset simulation and the clock
+report passed. The ECO's net goal is missed (110 nets routed again against
+101) and stands in `signoff/pending`. Its clean-checkout `make signoff
+SIGNOFF_ARGS=--record`, about five hours, has not been run.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -86,7 +106,7 @@ placement or global routes, not extracted ones.
 | power in the workload, TT | none | 41.93 mW (leakage 1.63 mW, clock network 6.81 mW), an estimate (SRAM power) | release 1.1, 478b1ec |
 | SLVT share of cells | at most 25% | 17.8% (every clock cell is SLVT) | release 1.1, 478b1ec |
 | insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), pass, with sign-off's parasitics | release 1.1, 478b1ec |
-| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps (core / h / q), pass | release 1.1, 478b1ec |
+| skew within a domain | 80 ps at both corners | registers only, as the clock report then measured: SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps (core / h / q); with the SRAMs see release 1.3 | release 1.1, 478b1ec |
 | cross-ratio alignment, worst pair | 80 ps at both corners | all 6 pairs pass at both corners, worst 53.9 ps (clk_q to clk_core, SS) (`runs/cross-ratio-release-1.1.txt`) | release 1.1, 478b1ec |
 | scan shift simulation, 8 chains | every bit after the chain length | pass, chains of 2,560 or 2,561 flops | release 1.1, 478b1ec |
 | four-state reset simulation | no unknown control output | pass, 8 runs on the RTL and the synthesized netlist | release 1.1, 478b1ec |
@@ -116,7 +136,7 @@ are byte for byte those of run eco3, the same ECO in a working build
 | router violations, DRC, LVS | 0, clean | 0 violations in sign-off's routing check, 0 DRC markers, LVS 7 of 7 | release 1.2, 6ba161f |
 | IR drop, power grid, power at TT | pass | 0.68% on VDD, grid 7 of 7, 41.93 mW, estimates (SRAM power) | release 1.2, 6ba161f |
 | insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), with sign-off's parasitics, as release 1.1 | release 1.2, 6ba161f |
-| skew within a domain | 80 ps at both corners | SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps, as release 1.1 | release 1.2, 6ba161f |
+| skew within a domain | 80 ps at both corners | registers only: SS 49.1 / 48.1 / 67.1 ps, FF 40.7 / 40.0 / 51.6 ps, as release 1.1 | release 1.2, 6ba161f |
 | cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps; clk_core to clk_h has 1,329 register pairs against release 1.1's 1,327, two more, which the two new paths from `pass_active` account for (`runs/cross-ratio-release-1.2.txt`) | release 1.2, 6ba161f |
 | SLVT share, utilization | at most 25% | 17.8%, 59.9% | release 1.2, 6ba161f |
 | scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops | release 1.2, 6ba161f |
@@ -124,19 +144,55 @@ are byte for byte those of run eco3, the same ECO in a working build
 | ECO route step, 8 threads | fits the machine | 46 nets routed in 1,460 s, peak 25.1 GB (the router works over the whole block) | release 1.2, 6ba161f |
 | hand-off views | every view from the ECO's database | built by `make eco-views`, byte for byte eco3's views except dates, time stamps and paths; the checks of `doc/integration.rst`, run on eco3's views, give release 1.1's results | release 1.2, 6ba161f; eco3, b0a1580 |
 
-Open: release 1.2 is not signed off. Its net target is missed (52 nets
-routed again against 44), and its record check is still to pass in a whole
-run, which compares the figures with the record row that the release run
-wrote. The ECO's route step peaks at 25.1 GB for 46 nets, because the
-router works over the whole block. Review row R33 (the ID register does not
-tell the releases apart) and the unspecified register writes while BUSY
-(R35) are open, and the bound of R32 is derived, not run. Each channel is
-placed as two loosely joined parts up to 169 um apart (`doc/plan.rst`,
-section Placement); keeping them together was not tried. The forwarded
-clocks leave the block 52 to 58 ps after their domains' means at SS,
-because the ECO stage delays them for their shift output hold. The
-repository keeps no tags, so the passes and releases are marked by this
-table and their records.
+### Release 1.3
+
+The ECO's figures from release 1.3's `make signoff SIGNOFF_ARGS=--record`
+in a working build (`runs/eco4.rst`, with a table against release 1.2). The
+bench figures are from `runs/eco-bench-1.3.rst`.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| whole `make signoff`, working build | SIGNOFF PASS | not ended at landing: 27 passed (lock, size, bench, structure, design, coverage, frozen, equiv, crossings, grid, placement, gatesim, lvs, mutants, drc, power, macros, rtl, electrical, parasitics, slack, corners, exceptions, clocks, constrained, sdc, ir), 2 N/A (rebuilt, antenna), routing, levels, goals, faults and record still running | eco4, 458be08 |
+| whole `make signoff` from a clean checkout | SIGNOFF PASS | not run | - |
+| `signoff run --release` on release 1.3 | SIGNOFF PASS | not run | - |
+| R36 to R39 sweeps in `reset_alone`, `failures` and `reset_crossing` | fail on release 1.2, pass on release 1.3 | 19 of 32, 22 of 35, 1 of 15 and 12 of 48 runs wrong on release 1.2's RTL, none on release 1.3's | eco-bench3, b3362e0 |
+| mutants of the changed logic | all caught or proved | 27 of 32 caught, 2 proved unable to change an output, 5 misses with no decided proof | eco-bench3, b3362e0 |
+| mutants and coverage, sign-off's draw | 85% / 70%, 90% / 90% | 93.3% / 85.0%, lines 98.8%, branches 97.4% | eco-bench3, b3362e0 |
+| bench on RTL, 12 runs | all pass, under 40 s | all pass, `rtl_simulation_s` 21.3 | eco-bench3, b3362e0 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 11 removed gates listed under `except` | eco4, 458be08 |
+| cells added / removed / resized / moved | 31 / 11 / 0 / 0 | 31 / 11 / 0 / 0 (ECO steps; no repair cell) | eco4, 458be08 |
+| nets routed again | 101 | 110 (ECO route step: 99 routed, 9 of them held nets whose M2 wires lie over new cells; with the 11 nets of the removed gates), missed, in `signoff/pending` | eco4, 458be08 |
+| equiv, rtl, gatesim | pass | pass (6 of 6, 7 of 7, 24 of 24) | eco4, 458be08 |
+| setup WNS, func, SS / FF | 0 ps | +10.1 / +221.7 ps (release 1.2: +10.0 / +221.7) | eco4, 458be08 |
+| hold WNS, func and shift, SS / FF | 0 ps | +13.2 / +1.3 ps in both modes, as release 1.2 | eco4, 458be08 |
+| new paths through the ECO's cells, SS | met | setup +214.3 ps, hold +112.2 ps (flow extraction) | eco4, 458be08 |
+| DRC, LVS, IR drop, power grid | clean, 3% | DRC 3 of 3, LVS 7 of 7, IR 2 of 2, grid 7 of 7 | eco4, 458be08 |
+| insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), as release 1.1 | eco4, 458be08 |
+| skew within a domain, every clock sink | 80 ps at both corners | SS 51.9 / 48.1 / 79.3 ps, FF 40.7 / 40.0 / 56.6 ps (core / h / q), pass; clk_q at SS by 0.7 ps | eco4, 458be08 |
+| cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps (clk_q to clk_core, SS); 1,342 and 1,916 register pairs from clk_core and clk_q to clk_h, against 1,329 and 1,755 in release 1.2, from the new paths (`runs/cross-ratio-eco4.txt`, flow extraction) | eco4, 458be08 |
+| scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops (run by hand on eco4's netlist) | eco4, 458be08 |
+| four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | eco4, 458be08 |
+| ECO route step, 8 threads | fits the machine | 99 nets routed in 1,633 s, peak 25.2 GB | eco4, 458be08 |
+| hand-off views | every view from the ECO's database | built by `make eco-views` (timing models 173 s); the integration checks were not run again on them | eco4, 458be08 |
+
+Open: releases 1.2 and 1.3 are not signed off. Release 1.3's clean-checkout
+`make signoff SIGNOFF_ARGS=--record` and `signoff run --release` have not
+been run; together they take about five hours and must start at the
+beginning of a session. Its net target is missed (110 nets routed again
+against 101), because the router also routed 9 held nets whose M2 wires lie
+over the new cells. Five mutants of release 1.3's change survive with no
+decided proof (`runs/eco-bench-1.3.rst`). clk_q's skew over every clock
+sink is 79.3 ps at SS against 80 ps, set by the fix SRAM's clock pin
+against the ingest's capture registers. The ECO's route step peaks at
+25.2 GB for 99 nets, because the router works over the whole block. Review
+row R33 (the ID register does not tell the releases apart) is open, no
+bench case writes the engine settings while BUSY (R35), and the bound of
+R32 is derived, not run. Each channel is placed as two loosely joined parts
+up to 169 um apart (`doc/plan.rst`, section Placement); keeping them
+together was not tried. The forwarded clocks leave the block 52 to 58 ps
+after their domains' means at SS, because the ECO stage delays them for
+their shift output hold. The repository keeps no tags, so the passes and
+releases are marked by this table and their records.
 
 ## Using the repository
 
@@ -156,7 +212,7 @@ Python 3 with NumPy runs the reference model.
 | `make cts`, `make route`, `make eco`, `make final` | the flow to clock trees, to detailed routing, through the closure ECO stage, and to the GDS of release 1.1 |
 | `make eco-src`, `make eco-synth` | the patched copy of `rtl/` and `tb/` under `build/eco/src`, and its synthesis with the frozen settings |
 | `make eco-final`, `make eco-views` | release 1.1's database, its checksum, the ECO's steps and the GDS, and the hand-off views of the ECO's database in `build/eco/crepe_hse/views/` |
-| `make signoff` | release 1.2: the ECO's GDS and views, the whole `signoff run` of `signoff/crepe_hse_eco.toml`, and the scan, reset and clock checks below on the ECO's database; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | release 1.3: the ECO's GDS and views, the whole `signoff run` of `signoff/crepe_hse_eco.toml`, and the scan, reset and clock checks below on the ECO's database; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make signoff-frozen` | the same for release 1.1 alone, with `signoff/crepe_hse.toml` |
 | `make scan-sim` | flushes a pattern through every scan chain of the final netlist |
 | `make reset-sim` | four-state reset simulation of the RTL and a netlist (`RESET_SIM_NETLIST`, default the synthesized one) |
