@@ -69,9 +69,9 @@ settled, and an arm met by a clk_q reset always ends with CAPTURE or ERROR
 (Crepe-HSE interface, sections Commands, Outcome codes and Reset of the
 clk_q domain). The ID register reads the same in every release. Neither
 release is signed off. Release 1.3's ``make signoff`` in a working build
-(run eco4, 458be08) had passed 27 checks, the timing, DRC and LVS
-checks among them, when this was written, and its clean-checkout run has
-not been made
+(run eco4, 458be08) gave SIGNOFF OPEN, 28 checks passed and the ECO's
+target of nets routed again missed (110 against 101), and its
+clean-checkout run has not been made
 (``runs/eco4.rst``).
 
 .. list-table::

@@ -88,10 +88,14 @@ f9237b2 routed the same 99 nets in the same 51 iterations.
 Sign-off
 --------
 
-The sign-off run of ``make signoff`` started at 16:00 UTC. When this record
-was landed it had passed 27 checks, with 2 not applicable (rebuilt: no view
-is listed; antenna: the kit has no antenna rules), and routing, levels,
-goals, faults and record were still running::
+The sign-off run of ``make signoff`` started at 16:00 UTC and took 4,762 s
+(routing last)::
+
+    SIGNOFF OPEN crepe_hse_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 110 (at most 101) [open: ...]
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    PASS  routing      6 of 6 items passed, 4762 s
 
     PASS  frozen       7 of 7 items passed, 444 s
     PASS  equiv        6 of 6 items passed, 453 s
@@ -103,17 +107,19 @@ goals, faults and record were still running::
     PASS  slack        39 of 39 items passed, 2926 s
     PASS  ir           2 of 2 items passed, 4268 s
 
-The others that had passed: lock, size, bench, structure, design,
+The other passes: lock, size, bench, structure, design,
 coverage, crossings, grid, placement, power, macros, electrical,
 parasitics, corners, exceptions, clocks, constrained and sdc. The worst
 paths from its timing reports (``scripts/worst_paths.py``, in
 ``worst-paths-eco4.txt``): func setup +10.1 ps at SS and +221.7 ps at FF,
-hold +13.2 ps at SS and +1.3 ps at FF in both modes. The goals check is
-expected to fail on ``nets_rerouted`` (99 routed and the 11 nets of the
-removed gates, 110 against 101), which ``signoff/pending`` lists; the other
-goals (31 cells added, 11 removed, none resized or moved) were met by the
-ECO's own lists. The run's verdict, its record row and the own scripts that
-``make signoff`` runs after it are not in this record.
+hold +13.2 ps at SS and +1.3 ps at FF in both modes. The goals check
+fails only ``nets_rerouted``, 110 against 101 (99 routed and the 11 nets of
+the removed gates), which ``signoff/pending`` lists; cells added 31, removed
+11, resized 0 and moved 0 are met. Power is 41.93 mW and IR drop 0.68% on
+VDD, estimates (SRAM power), cell area 23,970 um2 and ``rtl_simulation_s``
+19.2. The run's record row is in ``signoff.csv``. The own scripts that
+``make signoff`` runs after the sign-off run had not ended at landing, and
+their results are not in this record.
 
 Own scripts
 -----------
@@ -176,8 +182,8 @@ output on eco4's cones is byte for byte eco4's ``eco_1_logic.odb``.
 Open
 ----
 
-- The run's verdict and its last checks, the own scripts inside ``make
-  signoff``, and its record row.
+- The own scripts inside eco4's ``make signoff``, which ran after the
+  sign-off run (the same scripts passed when run by hand).
 - The clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of release 1.3
   and ``signoff run --release``.
 - The net goal, 110 against 101.

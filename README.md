@@ -61,11 +61,11 @@ CAPTURE or ERROR, and the clock report's skew counts every clock sink,
 SRAMs included. The RTL change is a second patch, `eco/rtl-1.3.patch`, and
 `make signoff` makes the ECO of both patches on release 1.1's database.
 **Release 1.3 is not signed off.** Its `make signoff
-SIGNOFF_ARGS=--record` in a working build (run eco4, commit 458be08) had passed 27 checks (2 not applicable) when this was
-landed, with routing, levels, goals, faults and record still running and
-its own scripts still to follow (`runs/eco4.rst`). Run by hand on the same
-database, the scan shift simulation, the reset simulation and the clock
-report passed. The ECO's net goal is missed (110 nets routed again against
+SIGNOFF_ARGS=--record` in a working build (run eco4, commit 458be08)
+gave `SIGNOFF OPEN crepe_hse_eco: 28 passed; open: goals` (antenna,
+rebuilt, levels, faults and record not applicable), and its record row is
+committed (`runs/eco4.rst`). Run by hand on the same database, the scan
+shift simulation, the reset simulation and the clock report passed. The ECO's net goal is missed (110 nets routed again against
 101) and stands in `signoff/pending`. Its clean-checkout `make signoff
 SIGNOFF_ARGS=--record`, about five hours, has not been run.
 
@@ -152,7 +152,7 @@ bench figures are from `runs/eco-bench-1.3.rst`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `make signoff`, working build | SIGNOFF PASS | not ended at landing: 27 passed (lock, size, bench, structure, design, coverage, frozen, equiv, crossings, grid, placement, gatesim, lvs, mutants, drc, power, macros, rtl, electrical, parasitics, slack, corners, exceptions, clocks, constrained, sdc, ir), 2 N/A (rebuilt, antenna), routing, levels, goals, faults and record still running | eco4, 458be08 |
+| whole `make signoff`, working build | SIGNOFF PASS | SIGNOFF OPEN, 28 passed (routing 6 of 6, slack 39 of 39, gatesim 24 of 24 among them); open: goals (nets routed again, in `signoff/pending`); antenna, rebuilt, levels, faults, record not applicable | eco4, 458be08 |
 | whole `make signoff` from a clean checkout | SIGNOFF PASS | not run | - |
 | `signoff run --release` on release 1.3 | SIGNOFF PASS | not run | - |
 | R36 to R39 sweeps in `reset_alone`, `failures` and `reset_crossing` | fail on release 1.2, pass on release 1.3 | 19 of 32, 22 of 35, 1 of 15 and 12 of 48 runs wrong on release 1.2's RTL, none on release 1.3's | eco-bench3, b3362e0 |
@@ -166,7 +166,7 @@ bench figures are from `runs/eco-bench-1.3.rst`.
 | setup WNS, func, SS / FF | 0 ps | +10.1 / +221.7 ps (release 1.2: +10.0 / +221.7) | eco4, 458be08 |
 | hold WNS, func and shift, SS / FF | 0 ps | +13.2 / +1.3 ps in both modes, as release 1.2 | eco4, 458be08 |
 | new paths through the ECO's cells, SS | met | setup +214.3 ps, hold +112.2 ps (flow extraction) | eco4, 458be08 |
-| DRC, LVS, IR drop, power grid | clean, 3% | DRC 3 of 3, LVS 7 of 7, IR 2 of 2, grid 7 of 7 | eco4, 458be08 |
+| routing, DRC, LVS, IR drop, power grid, power at TT | clean, 3% | routing 6 of 6, DRC 3 of 3, LVS 7 of 7, IR 0.68% on VDD, grid 7 of 7, 41.93 mW, estimates (SRAM power) | eco4, 458be08 |
 | insertion delay, max at SS | 350 ps core, 420 ps divided | 336.9 / 337.7 / 334.5 ps (core / h / q), as release 1.1 | eco4, 458be08 |
 | skew within a domain, every clock sink | 80 ps at both corners | SS 51.9 / 48.1 / 79.3 ps, FF 40.7 / 40.0 / 56.6 ps (core / h / q), pass; clk_q at SS by 0.7 ps | eco4, 458be08 |
 | cross-ratio alignment | 80 ps at both corners | all 6 pairs pass, worst 53.9 ps (clk_q to clk_core, SS); 1,342 and 1,916 register pairs from clk_core and clk_q to clk_h, against 1,329 and 1,755 in release 1.2, from the new paths (`runs/cross-ratio-eco4.txt`, flow extraction) | eco4, 458be08 |
