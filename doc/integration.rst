@@ -198,7 +198,7 @@ against your clock trees. Its insertion delay enters only the block's internal
 timing and the timing model. In release 1.1 it was 336.9 ps to the latest
 core sink at SS (an SRAM clock pin), within the specification's 350 ps, and
 the skew over registers and SRAMs is 51.9 ps at SS and 40.7 ps at FF
-(release 1.3's clock report with the flow's extraction).
+(release 1.3's clock report with sign-off's parasitics).
 
 Port budgets
 ------------

@@ -1194,8 +1194,8 @@ report, with sign-off's parasitics, gave the same figures
 
 Skew is the spread of the arrivals over every clock sink of a domain, its
 registers and its SRAMs' clock pins. The figures are release 1.3's, whose
-ECO routed no clock net (run eco4, clock report with the flow's
-extraction). The registers alone spread over 49.1, 48.1 and 67.1 ps at SS
+ECO routed no clock net (run eco4, clock report with sign-off's
+parasitics). The registers alone spread over 49.1, 48.1 and 67.1 ps at SS
 and 40.7, 40.0 and 51.6 ps at FF. The SRAMs widen clk_core's skew at SS and
 clk_q's at both corners, where the fix SRAM's clock pin is the latest sink
 (334.5 ps at SS) and the ingest's capture registers the earliest

@@ -118,8 +118,9 @@ the removed gates), which ``signoff/pending`` lists; cells added 31, removed
 11, resized 0 and moved 0 are met. Power is 41.93 mW and IR drop 0.68% on
 VDD, estimates (SRAM power), cell area 23,970 um2 and ``rtl_simulation_s``
 19.2. The run's record row is in ``signoff.csv``. The own scripts that
-``make signoff`` runs after the sign-off run had not ended at landing, and
-their results are not in this record.
+``make signoff`` runs after it all passed, and the command exited 0: scan
+shift simulation, reset simulation, and the clock report with sign-off's
+parasitics, whose figures equal those below.
 
 Own scripts
 -----------
@@ -182,8 +183,6 @@ output on eco4's cones is byte for byte eco4's ``eco_1_logic.odb``.
 Open
 ----
 
-- The own scripts inside eco4's ``make signoff``, which ran after the
-  sign-off run (the same scripts passed when run by hand).
 - The clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of release 1.3
   and ``signoff run --release``.
 - The net goal, 110 against 101.
