@@ -139,3 +139,18 @@ $(ECO_DESIGN_DIR)/6_final.gds: $(ECO_DESIGN_DIR)/6_final.odb FORCE
 
 $(ECO_DESIGN_DIR)/views/crepe_hse_slow.lib: $(ECO_DESIGN_DIR)/6_final.gds FORCE
 	$(ECO_FROZEN_RULES) views
+
+# Mutants of release 1.3's change and the proofs of those that survive
+# Neither target is part of CI or make signoff. Each run of a mutant and each
+# proof is pinned to one CPU of its list, so the list sets the parallel jobs.
+MUTANT_CPUS ?= 0-3
+PROOF_CPUS  ?= 0-1
+MUTANT_DIR   = $(ECO_DIR)/mutants
+
+.PHONY: eco-mutants eco-proofs
+
+eco-mutants: $(ECO_SRC)/applied
+	python3 eco/mutants/run_mutants.py --design eco/design.json --source $(ECO_SRC) --out $(MUTANT_DIR) --cpus $(MUTANT_CPUS)
+
+eco-proofs: $(ECO_SRC)/applied
+	python3 eco/mutants/prove.py --source $(ECO_SRC)/rtl --out $(MUTANT_DIR)/proofs --cpus $(PROOF_CPUS)
