@@ -126,7 +126,10 @@ def main():
         built = time.time() - start
         runs = run_all(binary, name, tests, cpus, out, period)
         caught = [test for test in tests if not runs[test][0]]
-        verdict = "caught by " + ",".join(caught) if caught else "survived"
+        if file is None:
+            verdict = "failed " + ",".join(caught) if caught else "passed every run"
+        else:
+            verdict = "caught by " + ",".join(caught) if caught else "survived"
         print(f"mutants: [{number}/{len(chosen) - 1}] {name}: {verdict} "
               f"(build {built:.0f} s, runs {time.time() - start - built:.0f} s)", flush=True)
         for test in caught:
