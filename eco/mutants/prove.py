@@ -230,7 +230,7 @@ def write_job(proof, source, out):
         tops = " ".join(f"--top {file[:-3]}" for file in slang_files if file[:-3] in SOLVER_MODULES + ["crepe_seq"])
         script = [f"read_slang {' '.join(slang_files)} {tops} -G NUM_CHANNELS=8",
                   f"read_verilog -formal -sv {wrapper}"]
-    script += [f"hierarchy -top {setup['top']}", "setundef -undriven -anyseq"]
+    script += [f"hierarchy -top {setup['top']}", "proc", "setundef -undriven -anyseq"]
     cuts = []
     for module in SOLVER_MODULES:
         if setup["slang_top"]:
