@@ -21,7 +21,7 @@ SOLVER_MODULES = ["crepe_solver", "crepe_solver_gate"]
 
 # The solver's arithmetic units become free outputs
 # This over-approximates the solver, so a proof on the cut design also holds
-# for the whole one, and the units' wide state stays out of the solver's way.
+# for the whole one, and the units' wide registers drop out of the proof.
 SOLVER_CUTS = ["u_multiplier.out_valid", "u_multiplier.product",
                "u_divider.busy", "u_divider.done", "u_divider.overflow", "u_divider.quotient",
                "u_divider.remainder", "u_sqrt.busy", "u_sqrt.done", "u_sqrt.root"]
@@ -48,7 +48,7 @@ ENVIRONMENTS = {
 }
 
 # Deliberately wrong designs for the failing runs
-# Each one breaks exactly the fact that its proof rests on.
+# Each one breaks the fact that its proof rests on.
 WRONG = {
     # q_last marks the cycle after a q edge, so the memory answer can change
     # between the clear and the relaunch
