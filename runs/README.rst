@@ -362,6 +362,19 @@ measured. The records below the table give the cause and the fix.
      - not measured
      - not measured
      - not measured
+   * - eco-mutants-1.3
+     - de82ea5, working build
+     - mutants and proofs only: ``make eco-mutants``, 25 of 32 mutants of
+       release 1.3's change caught in 13 min 18 s; ``make eco-proofs``, 21
+       of 21 proofs and wrong variants decided as expected in 2 min 13 s,
+       six mutants proved unable to change an output, the tag check's
+       mutant changes only the finish's length (``eco-mutants-1.3.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - ci-b3362e0
      - b3362e0, clean clone
      - ``.ci/run`` with an empty HOME, exit 0 in 27 min 11 s on 7 cores
@@ -473,6 +486,8 @@ Records
   each mode at SS and FF from release 1.2's sign-off run
 - ``eco-bench-1.3.rst``: release 1.3's bench sweeps for review rows R36 to
   R39 on release 1.2's and release 1.3's RTL, and the mutants of the change
+- ``eco-mutants-1.3.rst``: the mutants of release 1.3's change from the
+  committed runner, and the proofs of the mutants that survive
 - ``eco4.rst``: release 1.3's ECO on release 1.1's database, its route and
   its ``make signoff`` in a working build, against release 1.2
 - ``cross-ratio-eco4.txt``, ``worst-paths-eco4.txt``: eco4's cross-ratio

@@ -73,7 +73,7 @@ in the drain of a search hit and the edge on which CAPTURE_ERROR clears.
    * - Result
      - Mutants
    * - caught
-     - 27
+     - 25 (first given as 27, which did not add up to 32)
    * - proved unable to change an output
      - 2: only ``capture_aborted_h`` cleared when the arm is taken
        (k-induction, depth 3, with the invariant that the two copies agree
@@ -99,9 +99,11 @@ ended after about 25 minutes. The tag check may only change how long the
 finish waits after a clk_q reset, for which the interface gives no bound,
 so no test from the interface can catch it.
 
-The mutant list and its runner were scratch files and are not kept. The
-runs were Verilator builds of the bench, one per mutant, pinned to four
-cores.
+The runs were Verilator builds of the bench, one per mutant, pinned to four
+cores. The mutant list, its runner and the proofs that decide the five
+misses are now kept in ``eco/mutants/`` (run eco-mutants-1.3), and four of
+the misses are proved unable to change an output. The tag check changes
+only the length of the finish after a clk_q reset.
 
 Run time
 --------

@@ -157,7 +157,7 @@ bench figures are from `runs/eco-bench-1.3.rst`.
 | whole `make signoff` from a clean checkout | SIGNOFF PASS | not run | - |
 | `signoff run --release` on release 1.3 | SIGNOFF PASS | not run | - |
 | R36 to R39 sweeps in `reset_alone`, `failures` and `reset_crossing` | fail on release 1.2, pass on release 1.3 | 19 of 32, 22 of 35, 1 of 15 and 12 of 48 runs wrong on release 1.2's RTL, none on release 1.3's | eco-bench3, b3362e0 |
-| mutants of the changed logic | all caught or proved | 27 of 32 caught, 2 proved unable to change an output, 5 misses with no decided proof | eco-bench3, b3362e0 |
+| mutants of the changed logic | all caught or proved | 25 of 32 caught, 6 proved unable to change an output, 1 (the tag check) proved to change only the finish's length after a clk_q reset, which the interface leaves free (`runs/eco-mutants-1.3.rst`) | eco-mutants-1.3, de82ea5 |
 | mutants and coverage, sign-off's draw | 85% / 70%, 90% / 90% | 93.3% / 85.0%, lines 98.8%, branches 97.4% | eco-bench3, b3362e0 |
 | bench on RTL, 12 runs | all pass, under 40 s | all pass, `rtl_simulation_s` 21.3 | eco-bench3, b3362e0 |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 11 removed gates listed under `except` | eco4, 458be08 |
@@ -181,8 +181,9 @@ Open: releases 1.2 and 1.3 are not signed off. Release 1.3's clean-checkout
 been run; together they take about five hours and must start at the
 beginning of a session. Its net target is missed (110 nets routed again
 against 101), because the router also routed 9 held nets whose M2 wires lie
-over the new cells. Five mutants of release 1.3's change survive with no
-decided proof (`runs/eco-bench-1.3.rst`). clk_q's skew over every clock
+over the new cells. The mutant of release 1.3's change without the tag check
+survives the bench, because it only lengthens the finish after a clk_q
+reset (`runs/eco-mutants-1.3.rst`). clk_q's skew over every clock
 sink is 79.3 ps at SS against 80 ps, set by the fix SRAM's clock pin
 against the ingest's capture registers. The ECO's route step peaks at
 25.2 GB for 99 nets, because the router works over the whole block. Review
@@ -200,6 +201,8 @@ releases are marked by this table and their records.
 You need these tools on the PATH: `signoff` (the sign-off command), OpenROAD
 and OpenROAD-flow-scripts (at `$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of the flow.
+The mutant proofs also need SymbiYosys (`sby`) with `yices-smt2` and
+`yosys-abc`.
 Python 3 with NumPy runs the reference model.
 
 | Command | What it does |
@@ -213,6 +216,8 @@ Python 3 with NumPy runs the reference model.
 | `make cts`, `make route`, `make eco`, `make final` | the flow to clock trees, to detailed routing, through the closure ECO stage, and to the GDS of release 1.1 |
 | `make eco-src`, `make eco-synth` | the patched copy of `rtl/` and `tb/` under `build/eco/src`, and its synthesis with the frozen settings |
 | `make eco-final`, `make eco-views` | release 1.1's database, its checksum, the ECO's steps and the GDS, and the hand-off views of the ECO's database in `build/eco/crepe_hse/views/` |
+| `make eco-mutants` | release 1.3 and the 32 mutants of its change against the twelve bench runs, one run per CPU of `MUTANT_CPUS` (default `0-3`), into `build/eco/mutants/` |
+| `make eco-proofs` | the proofs of the mutants that the bench does not catch, each with its wrong variant, one per CPU of `PROOF_CPUS` (default `0-1`); fails unless every one ends as expected |
 | `make signoff` | release 1.3: the ECO's GDS and views, the whole `signoff run` of `signoff/crepe_hse_eco.toml`, and the scan, reset and clock checks below on the ECO's database; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make signoff-frozen` | the same for release 1.1 alone, with `signoff/crepe_hse.toml` |
 | `make scan-sim` | flushes a pattern through every scan chain of the final netlist |
