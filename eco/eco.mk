@@ -141,8 +141,9 @@ $(ECO_DESIGN_DIR)/views/crepe_hse_slow.lib: $(ECO_DESIGN_DIR)/6_final.gds FORCE
 	$(ECO_FROZEN_RULES) views
 
 # Mutants of release 1.3's change and the proofs of those that survive
-# Neither target is part of CI or make signoff. Each run of a mutant and each
-# proof is pinned to one CPU of its list, so the list sets the parallel jobs.
+# Neither target is part of CI or make signoff. A mutant's build uses its
+# whole CPU list, and each bench run and each proof is pinned to one CPU of
+# its list, so the list sets the parallel jobs.
 MUTANT_CPUS ?= 0-3
 PROOF_CPUS  ?= 0-1
 MUTANT_DIR   = $(ECO_DIR)/mutants
@@ -150,7 +151,8 @@ MUTANT_DIR   = $(ECO_DIR)/mutants
 .PHONY: eco-mutants eco-proofs
 
 eco-mutants: $(ECO_SRC)/applied
-	python3 eco/mutants/run_mutants.py --design eco/design.json --source $(ECO_SRC) --out $(MUTANT_DIR) --cpus $(MUTANT_CPUS)
+	python3 eco/mutants/run_mutants.py --design eco/design.json --source $(ECO_SRC) --out $(MUTANT_DIR) \
+	  --cpus $(MUTANT_CPUS) --cells $(PLATFORM_DIR)/verilog/stdcell
 
 eco-proofs: $(ECO_SRC)/applied
 	python3 eco/mutants/prove.py --source $(ECO_SRC)/rtl --out $(MUTANT_DIR)/proofs --cpus $(PROOF_CPUS)

@@ -12,9 +12,9 @@ signoff``.
 
 The targets need ``python3``, ``verilator``, ``yosys`` with ``read_slang``,
 ``sby``, ``yices-smt2`` and ``yosys-abc``, and the ASAP7 cell models of the
-flow (``/opt/orfs/flow/platforms/asap7/verilog/stdcell``). Each run of a
-mutant and each proof is pinned to one CPU of ``MUTANT_CPUS`` (default
-``0-3``) or ``PROOF_CPUS`` (default ``0-1``).
+flow. A mutant's Verilator build uses every CPU of ``MUTANT_CPUS`` (default
+``0-3``), and each bench run and each proof is pinned to one CPU of
+``MUTANT_CPUS`` or ``PROOF_CPUS`` (default ``0-1``).
 
 Mutant runs
 -----------

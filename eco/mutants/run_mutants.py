@@ -13,7 +13,6 @@ from concurrent.futures import ThreadPoolExecutor
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mutants import MUTANTS, apply
 
-KIT_CELLS = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
 RUN_LIMIT = 600
 
 
@@ -28,7 +27,7 @@ def make_tree(name, file, old, new, source, out):
     return tree
 
 
-def build(name, tree, design, source, out, cpus):
+def build(name, tree, design, source, out, cpus, cells):
     files = [os.path.join(tree, path.split("build/eco/src/", 1)[1]) for path in design["files"]]
     models = sorted(os.path.join(tree, "rtl", "models", model) for model in os.listdir(os.path.join(tree, "rtl", "models")))
     bench = os.path.join(source, "tb", "crepe_hse_tb.sv")
@@ -37,8 +36,8 @@ def build(name, tree, design, source, out, cpus):
     command = ["taskset", "-c", ",".join(cpus), "verilator", "--binary", "--timing", "-j", str(len(cpus)),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "--top-module", design["bench"]["top"], "-Mdir", objects] + files + models + [bench,
-               "-v", f"{KIT_CELLS}/asap7sc7p5t_SEQ_RVT_TT_220101.v",
-               "-v", f"{KIT_CELLS}/asap7sc7p5t_AO_RVT_TT_201020.v"]
+               "-v", f"{cells}/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "-v", f"{cells}/asap7sc7p5t_AO_RVT_TT_201020.v"]
     with open(os.path.join(out, "logs", f"{name}.build.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -94,6 +93,8 @@ def main():
     parser.add_argument("--source", default="build/eco/src")
     parser.add_argument("--out", default="build/eco/mutants")
     parser.add_argument("--cpus", default="0-3")
+    parser.add_argument("--cells", default="/opt/orfs/flow/platforms/asap7/verilog/stdcell",
+                        help="the kit's cell models that the clock generator instantiates")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
@@ -116,7 +117,7 @@ def main():
     for number, (name, file, old, new, description) in enumerate(chosen):
         start = time.time()
         tree = make_tree(name, file, old, new, source, out)
-        binary = build(name, tree, design, source, out, cpus)
+        binary = build(name, tree, design, source, out, cpus, args.cells)
         if binary is None:
             print(f"mutants: {name} build FAILED, see logs/{name}.build.log", flush=True)
             results[name] = {"description": description, "build": False, "caught": [], "runs": {}}
