@@ -363,10 +363,10 @@ measured. The records below the table give the cause and the fix.
      - not measured
      - not measured
    * - eco-mutants-1.3
-     - de82ea5, working build
+     - d437dfe, working build
      - mutants and proofs only: ``make eco-mutants``, 25 of 32 mutants of
-       release 1.3's change caught in 13 min 18 s; ``make eco-proofs``, 21
-       of 21 proofs and wrong variants decided as expected in 2 min 13 s,
+       release 1.3's change caught in 12 min 53 s; ``make eco-proofs``, 21
+       of 21 proofs and wrong variants decided as expected in 2 min 44 s,
        six mutants proved unable to change an output, the tag check's
        mutant changes only the finish's length (``eco-mutants-1.3.rst``)
      - not measured

@@ -19,12 +19,12 @@ flow. A mutant's Verilator build uses every CPU of ``MUTANT_CPUS`` (default
 Mutant runs
 -----------
 
-``make eco-mutants MUTANT_CPUS=11-14`` took 13 min 18 s in a working build
-at commit de82ea5, on average 15 s for each build and 9 s for each
+``make eco-mutants MUTANT_CPUS=11-14`` took 12 min 53 s in a working build
+at commit d437dfe, on average 14 s for each build and 9 s for each
 mutant's twelve runs::
 
-    mutants: [0/32] release_1_3: passed every run (build 15 s, runs 9 s)
-    caught 25 of 32, survived 7, build failed 0, 798 s
+    mutants: [0/32] release_1_3: passed every run (build 14 s, runs 10 s)
+    caught 25 of 32, survived 7, build failed 0, 773 s
     survived: seq_solve_no_done seq_solve_no_code sol_no_state_check sol_no_tag_check sol_clear_no_waiting sol_launch_old axi_clear_h_only
 
 Each caught mutant fails the same runs as in the bench record's run. That
@@ -72,7 +72,7 @@ data, free host and predictor requests, and clk_h domain resets of at
 least three clk_h cycles, which the reset synchronizer guarantees.
 
 ``make eco-proofs PROOF_CPUS=9-10`` decided all 21 jobs as expected in
-2 min 13 s at the same commit::
+2 min 44 s at the same commit::
 
     prove: 21 of 21 decided as expected
 
@@ -100,8 +100,8 @@ least three clk_h cycles, which the reset synchronizer guarantees.
    * - ``seq_solve_no_done``
      - with the solver attached, SOLVE with fail code 0 and ``sol_converged``
        implies ``sol_done``
-     - PDR, 87 s
-     - a solver whose group ending reports converged, fails in 25 s
+     - PDR, 124 s
+     - a solver whose group ending reports converged, fails in 12 s
    * - ``seq_solve_no_code``
      - the solver never shows ``converged`` with a fail code
      - k-induction, depth 2, 1 s
@@ -132,7 +132,7 @@ pair with two unchanged solvers agrees to depth 60.
 The length is all that changes. In release 1.3 and in the mutant alike, the
 finish never ends on an error answer, and every answer that it takes is
 for a request of the access in progress, with its address, write flag and
-data (PDR, 54 s for the mutant and 30 s for release 1.3; a solver that ends
+data (PDR, 90 s for the mutant and 26 s for release 1.3; a solver that ends
 an access on an answer of any tag fails it). Once both domains are out of
 reset, an access of the finish waits at most 6 clk_h cycles in release 1.3
 and at most 10 in the mutant (PDR, each under 10 s). The bound of 6 fails

@@ -157,7 +157,7 @@ bench figures are from `runs/eco-bench-1.3.rst`.
 | whole `make signoff` from a clean checkout | SIGNOFF PASS | not run | - |
 | `signoff run --release` on release 1.3 | SIGNOFF PASS | not run | - |
 | R36 to R39 sweeps in `reset_alone`, `failures` and `reset_crossing` | fail on release 1.2, pass on release 1.3 | 19 of 32, 22 of 35, 1 of 15 and 12 of 48 runs wrong on release 1.2's RTL, none on release 1.3's | eco-bench3, b3362e0 |
-| mutants of the changed logic | all caught or proved | 25 of 32 caught, 6 proved unable to change an output, 1 (the tag check) proved to change only the finish's length after a clk_q reset, which the interface leaves free (`runs/eco-mutants-1.3.rst`) | eco-mutants-1.3, de82ea5 |
+| mutants of the changed logic | all caught or proved | 25 of 32 caught, 6 proved unable to change an output, 1 (the tag check) proved to change only the finish's length after a clk_q reset, which the interface leaves free (`runs/eco-mutants-1.3.rst`) | eco-mutants-1.3, d437dfe |
 | mutants and coverage, sign-off's draw | 85% / 70%, 90% / 90% | 93.3% / 85.0%, lines 98.8%, branches 97.4% | eco-bench3, b3362e0 |
 | bench on RTL, 12 runs | all pass, under 40 s | all pass, `rtl_simulation_s` 21.3 | eco-bench3, b3362e0 |
 | frozen: ports, pins, pin order, outline, placement, clock tree | unchanged | pass (7 of 7), the 11 removed gates listed under `except` | eco4, 458be08 |
