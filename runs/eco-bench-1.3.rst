@@ -93,9 +93,10 @@ The five misses stand. Each looks unable to change an output
 (``sol_converged`` is only set with ``sol_done`` in SOLVE,
 ``memory_waiting`` is 1 only in MEMORY, and the memory's answer changes only
 at clk_q edges, so the relaunch falls on the same edge either way), but
-none of their proofs was decided: two whole solver copies stalled the SMT
-solver for over five minutes, and the PDR run for the SOLVE term had not
-ended after about 25 minutes. The tag check may only change how long the
+none of their proofs was decided. The kept logs of the last two-copy
+miters of the solver end FAIL at step 1 of the base case, a fault of those
+miters rather than a counterexample, and the PDR run for the SOLVE term had
+not ended after about 25 minutes. The tag check may only change how long the
 finish waits after a clk_q reset, for which the interface gives no bound,
 so no test from the interface can catch it.
 
