@@ -475,16 +475,12 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
-``build/crepe_hse/views/``, writing each corner in a separate session. The
-sizes below are those of release 1.1's views (``make views`` on the
-release's final database, 376 s), and the checks in the table were run on
-them. The model arcs further down were compared on release 1.0's views and
-not again. ``make eco-views`` writes release 1.3's views the same way into
-``build/eco/crepe_hse/views/``. In run eco4 (458be08) the two timing models
-took 173 s, and the sizes are within 0.1% of release 1.1's (GDS 274.9 MB,
-netlist 64.9 MB, each SPEF 271.7 MB). The checks of the table were run on
-release 1.2's views, which gave release 1.1's results, and not again on
-release 1.3's.
+``build/crepe_hse/views/``, writing each corner in a separate session.
+``make eco-views`` writes release 1.3's views the same way into
+``build/eco/crepe_hse/views/``. The sizes and checks below are those of
+release 1.3's views from run eco4 (458be08), whose two timing models took
+173 s. Every check of the table passed on them, and the model arcs further
+down were measured on them.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +492,7 @@ release 1.3's.
    * - ``crepe_hse.gds``
      - final layout, with fillers in the empty sites and empty SRAM cells
      - the KLayout line below prints ``crepe_hse (0,0;267.516,191.7)``
-     - 274.8 MB
+     - 274.9 MB
    * - ``crepe_hse.lef``
      - abstract, with the layers that the block uses obstructed
      - ``openroad``, as below, prints 267.516 x 191.7 um and 200 pins
@@ -512,11 +508,11 @@ release 1.3's.
      - ``sta`` session below, unannotated drivers only on the unread
        ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` and on outputs
        without a load
-     - 271.5 MB
+     - 271.7 MB
    * - ``crepe_hse_fast.spef``
      - the same parasitics, because the kit has one extraction rule set
      - as above
-     - 271.5 MB
+     - 271.7 MB
    * - ``crepe_hse_slow.lib``
      - timing model at SS in func mode
      - ``sta``, ``read_liberty`` and the arc listing below: 310 arc sets,
@@ -612,29 +608,64 @@ with the models, define ``clk_h_out`` and ``clk_q_out`` as generated clocks
 scan shift at the chip level with the netlist, the parasitics and the shift
 constraints.
 
-The table compares the slow model at a 5 fF load with the block's own
-timing under the models' constraints (release 1.0, SS, the final database
-with its extracted parasitics). The block's clock-to-output is the arrival at the pin,
-and its setup is the period less the input delay, the slack and the setup
-uncertainty. The block's figures include the constraints' 5% derates, which
-the models leave out, so they differ by about 5% of the clock-to-output and
-of the clock latency.
+The table compares each model at a 5 fF load, with ``clk_in`` propagated
+so that the models' clock tree arcs count, against the block's own timing
+under the models' constraints at the same corner (release 1.3's views from
+run eco4, with their own parasitics). The block's clock-to-output is the
+arrival at the pin, and its setup is the period less the input delay, the
+slack and the setup uncertainty. The block's figures include the
+constraints' 5% derates, which the models leave out, so its clock-to-output
+is about 5% above the model's. The fast model gives fast delays of its own,
+so a top that reads it for hold does not get the slow corner's
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - Arc
      - Slow model (ps)
-     - Block timing at SS (ps)
+     - Block at SS (ps)
+     - Fast model (ps)
+     - Block at FF (ps)
    * - ``clk_in`` to ``s_axi_rdata[0]``, clock to output
-     - 614.0 rise, 594.7 fall
-     - 646.0
+     - 489.4 rise, 482.3 fall
+     - 514.2
+     - 293.6 rise, 294.6 fall
+     - 309.6
    * - ``clk_in`` to ``irq``, clock to output
-     - 583.3 rise, 608.6 fall
-     - 639.8
+     - 517.6 rise, 540.7 fall
+     - 568.0
+     - 309.0 rise, 313.2 fall
+     - 329.1
    * - ``s_axi_awaddr[2]``, setup to ``clk_in``
-     - -176.7 rise, -170.1 fall
-     - -153.1 rise, -145.8 fall
+     - -133.0 rise, -131.9 fall
+     - -113.2 rise, -111.7 fall
+     - -118.1 rise, -119.8 fall
+     - -105.4 rise, -107.0 fall
    * - ``smp_data[0]``, setup to ``clk_in``
-     - -193.7 rise, -192.0 fall
-     - -176.0 rise, -173.9 fall
+     - -172.3 rise, -173.4 fall
+     - -158.2 rise, -158.9 fall
+     - -121.1 rise, -123.7 fall
+     - -112.1 rise, -114.6 fall
+
+The model figures come from ``sta`` with the model read alone and a top
+module that instantiates ``crepe_hse`` as ``u_block`` with every port
+brought out:
+
+::
+
+  read_liberty crepe_hse_slow.lib
+  read_verilog top.v
+  link_design top
+  create_clock -name clk_core -period 941.177 [get_ports clk_in]
+  set_propagated_clock [get_clocks clk_core]
+  set_load 5 [all_outputs]
+  set_input_delay 0 -clock clk_core [get_ports {s_axi_awaddr[2] smp_data[0]}]
+  set_output_delay 0 -clock clk_core [get_ports {s_axi_rdata[0] irq}]
+  report_checks -rise_to [get_ports {s_axi_rdata[0]}]
+  report_checks -rise_from [get_ports {s_axi_awaddr[2]}]
+
+The block figures come from the ``sta`` session of the netlist above, with
+the cells of the same corner, that corner's SPEF and the models'
+constraints (``crepe_hse_func_views.sdc`` in the ECO's design folder) in
+place of ``crepe_hse_func.sdc``.
