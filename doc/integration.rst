@@ -68,11 +68,10 @@ finish of START only delays it, ABORT is ignored once the outcome is
 settled, and an arm met by a clk_q reset always ends with CAPTURE or ERROR
 (Crepe-HSE interface, sections Commands, Outcome codes and Reset of the
 clk_q domain). The ID register reads the same in every release. Neither
-release is signed off. Release 1.3's ``make signoff`` in a working build
-(run eco4, 458be08) gave SIGNOFF OPEN, 28 checks passed and the ECO's
-target of nets routed again missed (110 against 101), and its
-clean-checkout run has not been made
-(``runs/eco4.rst``).
+release is signed off. Release 1.3's clean-checkout ``make signoff``
+(commit 0c4d95f) gave SIGNOFF OPEN, 28 checks passed and the ECO's target
+of nets routed again missed (110 against 101), with every own script
+passing (``runs/release-1.3.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1494,7 +1494,7 @@ step: 31 cells added, 11 removed, none resized or moved, and 101 nets routed
 again (the 90 nets that are new or gained or lost a load, and the 11 nets
 of the removed gates). No repair buffer is expected, with 219.9 ps of setup
 slack at SS and 57.2 ps of hold slack at FF through the new cells on the
-global route. Run eco4
-met the cell targets and routed 110 nets again, because the router also
-took 9 held nets whose M2 wires lie over the new cells
-(``runs/eco4.rst``).
+global route. Run eco4 and release 1.3's clean-checkout run, which made
+the same databases, met the cell targets and routed 110 nets again, because
+the router also took 9 held nets whose M2 wires lie over the new cells
+(``runs/eco4.rst``, ``runs/release-1.3.rst``).

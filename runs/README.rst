@@ -353,22 +353,9 @@ measured. The records below the table give the cause and the fix.
    * - eco-bench3
      - b3362e0, working build
      - bench only: the release 1.3 sweeps fail on release 1.2's RTL and pass
-       on release 1.3's; 27 of 32 mutants of the change caught, 2 proved,
-       5 misses; sign-off's bench, coverage and mutants pass
+       on release 1.3's; 25 of 32 mutants of the change caught (first
+       given as 27, a miscount), 2 proved, 5 misses; sign-off's bench, coverage and mutants pass
        (``eco-bench-1.3.rst``)
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-   * - eco-mutants-1.3
-     - d437dfe, working build
-     - mutants and proofs only: ``make eco-mutants``, 25 of 32 mutants of
-       release 1.3's change caught in 12 min 53 s; ``make eco-proofs``, 21
-       of 21 proofs and wrong variants decided as expected in 2 min 44 s,
-       six mutants proved unable to change an output, the tag check's
-       mutant changes only the finish's length (``eco-mutants-1.3.rst``)
      - not measured
      - not measured
      - not measured
@@ -415,6 +402,52 @@ measured. The records below the table give the cause and the fix.
      - 0
      - router 0 violations (99 nets routed in 1,633 s, 25.2 GB); sign-off's routing,
        DRC and LVS pass
+     - 23,970 (31 cells added, 11 removed)
+   * - eco-mutants-1.3
+     - d437dfe, working build
+     - mutants and proofs only: ``make eco-mutants``, 25 of 32 mutants of
+       release 1.3's change caught in 12 min 53 s; ``make eco-proofs``, 21
+       of 21 proofs and wrong variants decided as expected in 2 min 44 s,
+       six mutants proved unable to change an output, the tag check's
+       mutant changes only the finish's length (``eco-mutants-1.3.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-831402f
+     - 831402f, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 26 min 55 s on 7 cores
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ci-3407f06
+     - 3407f06, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 25 min 24 s on 7 cores
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - release 1.3
+     - 0c4d95f, clean clone
+     - release 1.1's database rebuilt byte for byte, the ECO's databases,
+       netlist and timing models byte for byte eco4's; ``make signoff
+       SIGNOFF_ARGS=--record`` SIGNOFF OPEN, 28 passed, open goals (110
+       nets routed again against 101); every own script passed; 5 h 09
+       min, exit 0 (``release-1.3.rst``)
+     - +10.1 at SS, +221.7 at FF (sign-off)
+     - 0
+     - func and shift +13.2 at SS and +1.3 at FF (sign-off)
+     - 0
+     - router 0 violations (frozen flow 40.2 and 46.3 min, 25.0 GB; ECO
+       route step 99 nets in 1,740 s, 25.2 GB); sign-off's routing, DRC
+       and LVS pass
      - 23,970 (31 cells added, 11 removed)
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
@@ -488,6 +521,8 @@ Records
   R39 on release 1.2's and release 1.3's RTL, and the mutants of the change
 - ``eco-mutants-1.3.rst``: the mutants of release 1.3's change from the
   committed runner, and the proofs of the mutants that survive
+- ``release-1.3.rst``: release 1.3's clean-checkout ``make signoff``, its
+  stage times, sign-off items and own checks, against release 1.2
 - ``eco4.rst``: release 1.3's ECO on release 1.1's database, its route and
   its ``make signoff`` in a working build, against release 1.2
 - ``cross-ratio-eco4.txt``, ``worst-paths-eco4.txt``: eco4's cross-ratio

@@ -10,8 +10,9 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of release 1.3's final database (run eco4,
-commit 458be08), each channel in its own colour, with the snapshot SRAMs
+The picture shows the cells of release 1.3's final database (release
+1.3's clean-checkout run at commit 0c4d95f, which drew it byte for byte as
+run eco4 at 458be08 had), each channel in its own colour, with the snapshot SRAMs
 along the north edge and the orbit and fix SRAMs in the south-west. The 31
 cells that release 1.3's ECO adds to the host interface, the sequencer and
 the solver are drawn as magenta squares of 3 um, enlarged so that they can
@@ -60,15 +61,18 @@ settled, an accepted ARM_CAPTURE met by a clk_q reset always ends with
 CAPTURE or ERROR, and the clock report's skew counts every clock sink,
 SRAMs included. The RTL change is a second patch, `eco/rtl-1.3.patch`, and
 `make signoff` makes the ECO of both patches on release 1.1's database.
-**Release 1.3 is not signed off.** Its `make signoff
-SIGNOFF_ARGS=--record` in a working build (run eco4, commit 458be08)
-gave `SIGNOFF OPEN crepe_hse_eco: 28 passed; open: goals` (antenna,
-rebuilt, levels, faults and record not applicable), and its record row is
-committed (`runs/eco4.rst`). Run by hand on the same database, the scan
-shift simulation, the reset simulation and the clock report passed, and
-so did the same scripts inside `make signoff`, which exited 0. The ECO's net goal is missed (110 nets routed again against
-101) and stands in `signoff/pending`. Its clean-checkout `make signoff
-SIGNOFF_ARGS=--record`, about five hours, has not been run.
+**Release 1.3 is not signed off.** Its one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 0c4d95f, with an empty
+build folder and 8 threads, took 5 h 09 min and gave `SIGNOFF OPEN crepe_hse_eco: 28 passed; open: goals`
+(`runs/release-1.3.rst`). Every check that measures the design passed, and
+every own script passed: the scan shift simulation, the reset simulation,
+the clock report at both corners and the worst path listing. `make` exited
+0. The one open item is the ECO's net goal, 110 nets routed again
+against 101, which stands in `signoff/pending`. Release 1.1's database was
+rebuilt byte for byte, and the ECO's databases, netlist and timing models
+are byte for byte those of run eco4, the same ECO in a working build
+(`runs/eco4.rst`). `signoff run --release` was not run, since nothing may
+be open under it.
 
 The RTL was frozen at commit 42c7728 (`runs/rtl-freeze.rst`). Two changes
 followed, each with its reason in its commit: the core reset copies
@@ -147,15 +151,17 @@ are byte for byte those of run eco3, the same ECO in a working build
 
 ### Release 1.3
 
-The ECO's figures from release 1.3's `make signoff SIGNOFF_ARGS=--record`
-in a working build (`runs/eco4.rst`, with a table against release 1.2). The
-bench figures are from `runs/eco-bench-1.3.rst`.
+The ECO's figures from release 1.3's clean-checkout run
+(`runs/release-1.3.rst`). Its databases are byte for byte those of run
+eco4, the same ECO in a working build (`runs/eco4.rst`, with a table
+against release 1.2), so every figure below is eco4's too. The bench
+figures are from `runs/eco-bench-1.3.rst` and `runs/eco-mutants-1.3.rst`.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| whole `make signoff`, working build | SIGNOFF PASS | SIGNOFF OPEN, 28 passed (routing 6 of 6, slack 39 of 39, gatesim 24 of 24 among them); open: goals (nets routed again, in `signoff/pending`); antenna, rebuilt, levels, faults, record not applicable | eco4, 458be08 |
-| whole `make signoff` from a clean checkout | SIGNOFF PASS | not run | - |
-| `signoff run --release` on release 1.3 | SIGNOFF PASS | not run | - |
+| whole `make signoff` from a clean checkout | SIGNOFF PASS | SIGNOFF OPEN, 28 passed (routing 6 of 6, slack 39 of 39, gatesim 24 of 24 among them); open: goals (nets routed again, in `signoff/pending`); antenna, rebuilt, levels, faults, record not applicable; every own script passed; 5 h 09 min at 8 threads, exit 0 | release 1.3, 0c4d95f |
+| whole `make signoff`, working build | SIGNOFF PASS | the same verdict and figures | eco4, 458be08 |
+| `signoff run --release` on release 1.3 | SIGNOFF PASS | not run: `goals` is open | release 1.3, 0c4d95f |
 | R36 to R39 sweeps in `reset_alone`, `failures` and `reset_crossing` | fail on release 1.2, pass on release 1.3 | 19 of 32, 22 of 35, 1 of 15 and 12 of 48 runs wrong on release 1.2's RTL, none on release 1.3's | eco-bench3, b3362e0 |
 | mutants of the changed logic | all caught or proved | 25 of 32 caught, 6 proved unable to change an output, 1 (the tag check) proved to change only the finish's length after a clk_q reset, which the interface leaves free (`runs/eco-mutants-1.3.rst`) | eco-mutants-1.3, d437dfe |
 | mutants and coverage, sign-off's draw | 85% / 70%, 90% / 90% | 93.3% / 85.0%, lines 98.8%, branches 97.4% | eco-bench3, b3362e0 |
@@ -174,13 +180,11 @@ bench figures are from `runs/eco-bench-1.3.rst`.
 | scan shift simulation with release 1.1's chains | every bit after the chain length | pass, 8 chains of 2,560 or 2,561 flops (run by hand on eco4's netlist) | eco4, 458be08 |
 | four-state reset simulation | no unknown control output | pass, 8 runs on the patched RTL and the ECO's synthesis | eco4, 458be08 |
 | ECO route step, 8 threads | fits the machine | 99 nets routed in 1,633 s, peak 25.2 GB | eco4, 458be08 |
-| hand-off views | every view from the ECO's database | built by `make eco-views` (timing models 173 s); the integration checks were not run again on them | eco4, 458be08 |
+| hand-off views | every view from the ECO's database | built by `make eco-views`; the release run's views equal eco4's except dates, time stamps and paths; every check of `doc/integration.rst` passed on eco4's views, and the model arcs were measured on them at SS and FF | release 1.3, 0c4d95f; eco4, 458be08 |
 
-Open: releases 1.2 and 1.3 are not signed off. Release 1.3's clean-checkout
-`make signoff SIGNOFF_ARGS=--record` and `signoff run --release` have not
-been run; together they take about five hours and must start at the
-beginning of a session. Its net target is missed (110 nets routed again
-against 101), because the router also routed 9 held nets whose M2 wires lie
+Open: releases 1.2 and 1.3 are not signed off, so `signoff run --release`
+has not been run on either. Release 1.3's net target is missed (110 nets
+routed again against 101), because the router also routed 9 held nets whose M2 wires lie
 over the new cells. The mutant of release 1.3's change without the tag check
 survives the bench, because it only lengthens the finish after a clk_q
 reset (`runs/eco-mutants-1.3.rst`). clk_q's skew over every clock
