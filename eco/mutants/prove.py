@@ -213,8 +213,11 @@ def write_job(proof, source, out):
 
     # Add the wrapper and the properties
     files = list(setup["files"])
+    headers = []
     if "crepe_orbit_mem.sv" in files:
         files.append("memory_model.sv")
+        headers.append("start_resets.svh")
+        shutil.copy(os.path.join(FORMAL, "start_resets.svh"), work)
     wrapper = setup["top"] + ".sv"
     if os.path.exists(os.path.join(FORMAL, wrapper)):
         shutil.copy(os.path.join(FORMAL, wrapper), work)
@@ -241,7 +244,7 @@ def write_job(proof, source, out):
         script.append("cutpoint " + " ".join(sorted(set(cuts))))
     script.append(f"prep -top {setup['top']}")
     job = ["[options]", f"mode {proof.get('mode', 'prove')}", f"depth {proof['depth']}", "",
-           "[engines]", proof["engine"], "", "[script]"] + script + ["", "[files]"] + files
+           "[engines]", proof["engine"], "", "[script]"] + script + ["", "[files]"] + files + headers
     open(os.path.join(work, "proof.sby"), "w").write("\n".join(job) + "\n")
     return work
 
