@@ -76,6 +76,10 @@ least three clk_h cycles, which the reset synchronizer guarantees.
 
     prove: 21 of 21 decided as expected
 
+The same target gave 21 of 21 again at eb10fcd (2 min 54 s on CPUs 9 and
+10) and at 9161e2e, where the two memory proofs share one file of reset
+rules (CPUs 9 to 14).
+
 .. list-table::
    :header-rows: 1
 
