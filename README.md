@@ -10,9 +10,9 @@ block, `crepe_hse`, in ASAP7, with a 1.0625 GHz core clock at SS (0.63 V,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the cells of release 1.3's final database (release
-1.3's clean-checkout run at commit 0c4d95f, which drew it byte for byte as
-run eco4 at 458be08 had), each channel in its own colour, with the snapshot SRAMs
+The picture shows the cells of release 1.3's final database, drawn from
+run eco4 (458be08). `make image` on the database of release 1.3's
+clean-checkout run (0c4d95f) draws it byte for byte. Each channel is drawn in its own colour, with the snapshot SRAMs
 along the north edge and the orbit and fix SRAMs in the south-west. The 31
 cells that release 1.3's ECO adds to the host interface, the sequencer and
 the solver are drawn as magenta squares of 3 um, enlarged so that they can
