@@ -449,6 +449,15 @@ measured. The records below the table give the cause and the fix.
        route step 99 nets in 1,740 s, 25.2 GB); sign-off's routing, DRC
        and LVS pass
      - 23,970 (31 cells added, 11 removed)
+   * - ci-ab52269
+     - ab52269, clean clone
+     - ``.ci/run`` with an empty HOME, exit 0 in 31 min 31 s on 7 cores
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 Checks by signoff with ``--only`` and ``-D stage=3_place``, on the placed
 database of pass2-e5a96b9 standing in for the final one: gatesim-pass2 (96 of
